@@ -1,0 +1,500 @@
+Iolaus-CMPR specification
+=========================
+
+Iolaus-CMPR is one slice of the probe's channel data compressor. It takes
+16 channels of 10-bit RF from the beamformer, two samples a cycle, predicts
+every sample from its own channel and from the previous firing, codes the
+residuals losslessly with a Rice code, and sends the coded stream to the cable
+serializer over two credited 16-bit lanes. The slice never stalls the
+beamformer. The probe holds eight slices.
+
+This document defines what you see at the ports: the packets, the registers,
+the coded bitstream, the frames, the timing rules and the reset. The port list
+and the register map are tabulated in ``interface.rst``, the requirements on the
+surrounding chip in ``integration.rst``, and the floorplan and clocking in
+``physical.rst``. The reference model in ``tb/cmpr_model_pkg.sv`` implements
+this document and is the executable form of the bitstream.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``RICE_BLOCK`` (B)
+     - 8 (6 to 10 allowed)
+     - residuals per lane in one coded block
+   * - ``CHANNELS``
+     - 16
+     - channels per slice
+   * - ``MAX_LENGTH``
+     - 768
+     - largest firing length, in samples per channel
+   * - ``SERIAL_DEPTH`` (D)
+     - 8
+     - serializer FIFO depth per lane, and the credit counter's start value
+   * - ``LANE_FIFO_DEPTH``
+     - 16
+     - lane words held per lane inside the slice
+   * - ``GAP_MIN`` (G)
+     - 32·B + 64 cycles (320 at B = 8)
+     - minimum gap between firings, derived below
+   * - ``DRAIN_MAX``
+     - 32·B + 112 cycles (368 at B = 8)
+     - latency from a firing's end event to its END word on both lanes
+   * - ``RESET_MIN``
+     - 8 cycles
+     - minimum length of a reset
+   * - ``RESET_IGNORE``
+     - 2 cycles
+     - cycles after reset in which the inputs are still ignored
+
+Samples and firings
+-------------------
+
+A sample is a 10-bit two's complement value. A firing delivers ``LENGTH``
+samples for every channel, where ``LENGTH`` is a register (even, 2 to 768,
+reset value 768). Depth ``d`` counts the samples of one channel within the
+firing from 0.
+
+The sample bus carries one beat per cycle when ``smp_valid`` is high. A sample
+beat (kind 0) holds the samples at depths 2j and 2j+1 of one channel. Channels
+arrive in the fixed order 0 to 15, so beat j of channel c is the
+(16·j + c)-th beat of the firing. A firing of ``LENGTH`` samples therefore
+has 8·``LENGTH`` beats (6,144 at 768). A cycle with ``smp_valid`` low inside a
+firing is a bubble: nothing happens, and the firing goes on with the next beat.
+
+Packets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind ``smp_data[27:25]``
+     - Packet
+     - Fields
+   * - 0
+     - sample beat
+     - ``[9:0]`` sample at depth 2j, ``[19:10]`` sample at depth 2j+1,
+       ``[23:20]`` channel, ``[24]`` start of firing
+   * - 1
+     - register write
+     - ``[19:16]`` address, ``[15:0]`` data, ``[24:20]`` ignored
+   * - 2
+     - status request
+     - ``[24:0]`` ignored
+   * - 3 to 7
+     - reserved
+     - counted as protocol errors, otherwise ignored
+
+Firing sequence
+~~~~~~~~~~~~~~~
+
+The ingress is in one of three states: ready, firing, or gap.
+
+* In the ready state, a sample beat with the start flag set and channel 0 is
+  accepted as beat 0 of a new firing. The firing takes the ``LENGTH`` in force
+  at that cycle.
+* In the firing state, a sample beat without the start flag whose channel is
+  the expected one is accepted. The beat that completes 8·``LENGTH`` beats is
+  the end event of the firing (a normal end).
+* Any other packet in the firing state ends the firing early. Its cycle is the
+  end event. A sample beat that ends a firing is dropped. A register write or a
+  status request that ends a firing then takes effect as it would in the gap.
+* After the end event the ingress is in the gap state for ``GAP_MIN`` cycles.
+  If the end event is in cycle T, a start beat is accepted in cycle T + G or
+  later, and refused in cycles T + 1 to T + G - 1.
+
+Each case, and how it is counted in the status frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - State
+     - Outcome
+     - Counter
+   * - start beat, channel 0
+     - ready
+     - new firing
+     - ``firings_accepted``
+   * - start beat, channel 1 to 15
+     - ready
+     - dropped
+     - ``protocol_errors``
+   * - start beat (an early firing)
+     - firing
+     - ends the firing early; the beat is dropped and the new firing refused
+     - ``firings_refused``
+   * - start beat (an early firing)
+     - gap
+     - dropped, the new firing refused
+     - ``firings_refused``
+   * - beat without start, expected channel
+     - firing
+     - accepted
+     - none
+   * - beat without start, other channel (out of order)
+     - firing
+     - ends the firing early; the beat is dropped
+     - ``protocol_errors``
+   * - beat without start (a stray beat)
+     - ready or gap
+     - dropped
+     - none
+   * - register write, status request, reserved kind
+     - firing
+     - ends the firing early, then as below
+     - as below
+   * - register write, known address and legal value
+     - any
+     - applied
+     - none
+   * - register write, unknown address or illegal ``LENGTH``
+     - any
+     - ignored
+     - ``protocol_errors``
+   * - status request
+     - any
+     - a status frame is queued
+     - none
+   * - reserved kind
+     - any
+     - ignored
+     - ``protocol_errors``
+
+A long firing (more beats than ``LENGTH`` gives) ends normally at its last
+expected beat. The beats after it are stray beats of the gap and are dropped
+silently. The beats of a refused firing are dropped the same way.
+
+Every beat of a firing is counted. Channel c of a firing that ended after N
+beats holds n_c = floor(N / 16) + (1 if c < N mod 16 else 0) beats, which is
+2·n_c samples. The frame trailer carries N.
+
+Prediction
+----------
+
+For each accepted beat of channel c at beat index j, lane 0 codes the sample at
+depth d = 2j and lane 1 the sample at depth d = 2j + 1. Both lanes use the same
+rule. Let x[d] be this firing's sample of the channel and y[d] the previous
+firing's sample of the channel at the same depth. With v_c the valid depth of
+the channel (below), y[d] reads as 0 when d is not below v_c. x[-1] and y[-1]
+are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Predictor
+     - Code
+     - Prediction P
+   * - previous sample
+     - 0
+     - x[d-1]
+   * - previous firing
+     - 1
+     - y[d]
+   * - planar
+     - 2
+     - x[d-1] + y[d] - y[d-1], modulo 1024
+   * - mean
+     - 3
+     - floor((x[d-1] + y[d]) / 2), with signed operands
+
+The residual is e = x[d] - P modulo 1024, read as a signed 10-bit value
+(-512 to 511). It is mapped to z = 2e for e >= 0 and z = -2e - 1 for e < 0,
+so z lies in 0 to 1023.
+
+The predictor is chosen per channel and per block. Block 0 of every firing uses
+the previous sample. For every block, the slice sums |e| over the block's
+residuals of both lanes for each of the four predictors. Such a sum is held at
+16383 (its maximum) for predictors 1 to 3 once any residual of the block read
+y[d] or y[d-1] at a depth that is not valid. The predictor of block r + 1 is
+the one with the smallest sum of block r, the lowest code on a tie.
+
+Valid depth
+~~~~~~~~~~~
+
+The line store holds the previous firing. v_c is the number of samples of
+channel c that it holds from that firing:
+
+* At reset, v_c = 0 for every channel.
+* At the end event of an accepted firing, v_c = 2·n_c, the samples of the
+  channel that this firing wrote.
+* A discarded (aborted) firing, a ``CLEAR_HISTORY`` command and a reset set
+  every v_c to 0. These take effect before the next firing is accepted.
+
+The frame header's ``history`` bit is 1 when any v_c is above 0 at the start
+of the firing. The receiver must use y only from the frame before, and only
+where that frame had a good CRC. After a frame that it could not check, the
+receiving system must write ``CLEAR_HISTORY`` before the next firing, so that
+the slice codes the next firing without the previous one.
+
+Rice coding
+-----------
+
+Block r of channel c holds the residuals of beats rB to min((r+1)B, n_c) - 1,
+so p residuals per lane, where p = B except in the channel's last block. Each
+lane codes its p residuals with one parameter k:
+
+* The code of z with parameter k is q = floor(z / 2^k) one bits, a zero bit,
+  and the k low bits of z, most significant first. Its length is q + 1 + k.
+* k may be 0 to 8, and only where every code of the block is at most 10 bits
+  long.
+* Of those, the k with the smallest total length is chosen, the smaller k on
+  a tie.
+* If no k qualifies, the block is raw: each residual is sent as the 10 bits of
+  z, most significant first.
+
+Each lane's block starts with a 6-bit header: a 4-bit field with k (0 to 8) or
+15 for raw, then the 2-bit predictor code, most significant first.
+
+Bitstream
+~~~~~~~~~
+
+The stream of a firing is the sequence of its blocks ordered by block index r,
+then by channel c. A block pair is coded as both lanes in lockstep. Its bits
+are, in order: lane 0's header and first code, lane 1's header and first code,
+then for each further residual i, lane 0's code i followed by lane 1's code i.
+
+The stream is packed into 32-bit words, most significant bit first: the first
+bit of the stream is bit 31 of the first payload word. After the last block the
+stream is padded with zero bits to a whole word. A decoder learns B from the
+header and every n_c from the trailer, so it can split the stream without other
+information.
+
+At most 32 bits enter the packer in a cycle. The average at B = 8 with raw
+blocks is 2 x (10·8 + 6) / 8 = 21.5 bits a cycle against the lanes' 32.
+
+Frames
+------
+
+Each lane word is 16 bits with a control flag. A 32-bit frame word is striped
+over the lanes: bits [15:0] on lane 0 and bits [31:16] on lane 1, in the same
+position of both lanes' sequences.
+
+Control words (``laneN_ctrl`` = 1) carry a kind in ``[15:8]`` and a sequence
+number in ``[7:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Word
+     - Lanes
+   * - 0x01
+     - data frame start
+     - both
+   * - 0x02
+     - data frame end
+     - both
+   * - 0x03
+     - data frame abort
+     - both
+   * - 0x11
+     - status frame start
+     - lane 0
+   * - 0x12
+     - status frame end
+     - lane 0
+
+A data frame is, on each lane: start, the header word, the payload words, the
+trailer word, the CRC word, end. Its sequence number is the count of firings
+accepted since reset, modulo 256, starting from 0. A status frame's sequence
+number is the count of status frames sent since reset, modulo 256.
+
+.. list-table:: Header word H
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:24]
+     - 0xC7, the frame format
+   * - [23:16]
+     - sequence number
+   * - [15:12]
+     - B
+   * - [11]
+     - history
+   * - [10]
+     - 0
+   * - [9:0]
+     - ``LENGTH`` of this firing
+
+.. list-table:: Trailer word T
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:24]
+     - 0xE7
+   * - [23:13]
+     - 0
+   * - [12:0]
+     - N, the beats that the firing accepted
+
+The CRC word is the CRC-32 of IEEE 802.3 (polynomial 0x04C11DB7, reflected,
+initial value and final XOR 0xFFFFFFFF) over H, the payload words and T, each
+word taken as four bytes with bits [7:0] first. It equals zlib's ``crc32`` of
+those words written little-endian.
+
+Status frames
+~~~~~~~~~~~~~
+
+A status frame goes out on lane 0 only: status start, the words S0 to S3 and
+their CRC word (each 32-bit word sent as bits [15:0] and then bits [31:16]),
+and status end. That is 12 lane words. Lane 1 is idle meanwhile unless it
+carries a data frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits [31:16]
+     - Bits [15:0]
+   * - S0
+     - 0x5C in [31:24], B in [19:16]
+     - ``LENGTH`` in [9:0]
+   * - S1
+     - ``firings_accepted``
+     - ``firings_aborted``
+   * - S2
+     - ``words_dropped``
+     - ``protocol_errors``
+   * - S3
+     - ``firings_refused``
+     - 0
+
+The CRC word is computed over S0 to S3 as for a data frame. The counters are
+16 bits, stop at 0xFFFF and are cleared by reset and by ``CLEAR_COUNTERS``.
+``words_dropped`` counts payload words not sent because of a discard. The
+words are taken in the cycle in which the status start word is sent.
+
+Frame order
+~~~~~~~~~~~
+
+Frames go out on lane 0 in the order of their start events: a data frame's is
+the acceptance of its firing, a status frame's is the request. A status frame
+requested during a firing therefore follows that firing's data frame, which
+the request ended. A request while another status frame is waiting to start
+is merged with it.
+
+Credits
+-------
+
+Each lane has a credit counter that starts at D = 8 after reset. A lane sends a
+word (``laneN_valid`` high) only in a cycle in which its counter is above 0,
+and the word costs one credit. A credit pulse (``creditN`` high for one cycle)
+returns one credit. A credit and a send in the same cycle leave the counter
+unchanged. A credit that would raise the counter above 8 is ignored.
+
+A credit pulse in cycle t that reaches a lane whose counter is 0 while it has a
+word to send makes ``laneN_valid`` high no later than cycle t + 3.
+
+Each lane holds a FIFO of 16 payload words. A payload word of the packer is
+written to both lanes' FIFOs in the same cycle, or to neither. Header,
+trailer, CRC and control words are inserted at the lane side of the FIFOs, so
+the FIFOs can take a payload word in every cycle.
+
+Discard
+~~~~~~~
+
+If a payload word finds either FIFO full, the slice discards the rest of the
+firing on both lanes. Each lane sends the words that it has already admitted,
+then the abort control word in place of the trailer, CRC and end. Every
+dropped payload word counts in ``words_dropped``, and the firing counts once in
+``firings_aborted``. Every v_c is set to 0, so the next accepted firing is
+coded without this one and its header has ``history`` = 0. The receiver
+resynchronizes at that firing.
+
+Schedule
+--------
+
+The coders run at the input rate, so each block must be coded before the
+block buffer that holds it is written again. The slice aligns the block
+boundaries of all channels and gives every channel two block buffers per lane,
+which it uses in turn.
+
+In steady state the 16 channels complete block r within 16 cycles of each
+other (channel c's last beat of the block is at cycle 16·(rB + B - 1) + c of
+the firing). Each coder takes one block at a time, one residual a cycle, so it
+works through the 16 blocks in channel order in 16·B cycles, while every
+channel fills its second buffer with block r + 1. The first buffer is free
+again before block r + 2 begins.
+
+At the end event the last, partial blocks of all channels are queued in
+channel order behind the full blocks still waiting. At most 32 blocks wait
+then (16 full, 16 partial), so the coders finish within 32·B cycles plus the
+pipeline, which is under 64 cycles from the port to the packer's last word.
+The next firing may start only once the last payload word of this firing has
+reached the lane FIFOs, so that a discard is known before the next firing
+reads the line store. That gives ``GAP_MIN`` = 32·B + 64 cycles.
+
+``DRAIN_MAX`` adds 48 cycles for the FIFO, the trailer, CRC and end words at
+line-rate credits.
+
+Throughput
+~~~~~~~~~~
+
+A full-rate firing offers a beat in every cycle, two samples a cycle. Nothing
+is lost as long as the serializer returns credits at line rate.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0
+     - ``LENGTH``
+     - [9:0]
+     - 768
+     - firing length in samples per channel; a write of an odd value, or of a
+       value below 2 or above 768, is ignored and counted
+   * - 1
+     - ``CONTROL``
+     - [0] ``CLEAR_HISTORY``, [1] ``CLEAR_COUNTERS``
+     - 0
+     - commands; bits [15:2] are ignored, and the bits read as 0 after the
+       cycle of the write
+
+A write of ``LENGTH`` takes effect for the next firing accepted. There is no
+register read: the status frame reports the state.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It must be held low for at least
+``RESET_MIN`` = 8 cycles. The slice's own reset follows ``rst_n`` through two
+register stages, so:
+
+* Beats and credit pulses in the cycles in which ``rst_n`` is low, and in the
+  first two cycles in which it is high again, are ignored. A beat or credit in
+  the third cycle is taken.
+* If ``rst_n`` is first low in cycle t, the lanes may still send words in
+  cycles t + 1 and t + 2. From cycle t + 3 until the reset ends,
+  ``laneN_valid`` and ``laneN_ctrl`` are 0.
+* The serializer's lane FIFOs and credit return must be reset by the same
+  ``rst_n`` (see ``integration.rst``). Otherwise the credit counters restart
+  at 8 while the serializer still holds words, and words are lost.
+
+After reset every counter is 0, ``LENGTH`` is 768, every v_c is 0, both
+sequence numbers are 0, both credit counters are 8, the FIFOs are empty, the
+lanes are idle and the ingress is ready. A firing cut by a reset is never
+closed on the lanes: neither end nor abort follows its last word. The
+receiver, reset with the slice, starts again at the next start word.
+
+Scan
+----
+
+``scan_en`` selects shift mode for every flop. The eight chains run from
+``scan_in[i]`` to ``scan_out[i]``. The RTL drives ``scan_out`` low; the chains
+are stitched after placement. During shift the SRAM wrappers hold the chip
+select and write enable inactive, and every clock gate is open.
