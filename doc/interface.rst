@@ -1,0 +1,189 @@
+Iolaus-CMPR interface
+=====================
+
+The slice has one clock, one synchronous reset, the sample bus from the
+beamformer, two credited lanes to the cable serializer and eight scan chains.
+Every input and output is registered at the port, so the budgets below leave
+each neighbour a full register-to-register path. The packets, frames and rules
+that these ports carry are defined in ``specification.rst``; this page gives
+the ports, their timing and the outcome wherever two requests meet.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Edge (A0)
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - south, below the east strip
+     - 80 MHz main clock, 20 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - synchronous reset, active low, at least 8 cycles
+   * - ``smp_valid``
+     - in
+     - 1
+     - west, at H1
+     - a packet is on ``smp_data``; there is no ready
+   * - ``smp_data``
+     - in
+     - 28
+     - west, at H1
+     - packet: kind in [27:25] (see the specification's Packets)
+   * - ``lane0_valid``, ``lane1_valid``
+     - out
+     - 1 each
+     - east, north end
+     - a lane word is sent and spends one credit
+   * - ``lane0_ctrl``, ``lane1_ctrl``
+     - out
+     - 1 each
+     - east, north end
+     - the word is a control word
+   * - ``lane0_data``, ``lane1_data``
+     - out
+     - 16 each
+     - east, north end
+     - lane word
+   * - ``credit0``, ``credit1``
+     - in
+     - 1 each
+     - east, north end
+     - one-cycle pulse returning one credit
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - south
+     - scan chain outputs
+
+In B0 the lane and credit ports move to the east third of the north edge.
+
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the registers, at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - A0 budget
+     - B0 budget
+   * - ``smp_valid``, ``smp_data`` input delay
+     - 5.0 ns
+     - 6.25 ns
+   * - ``credit0``, ``credit1`` input delay
+     - 5.6 ns
+     - 6.8 ns
+   * - lane outputs, output delay
+     - 5.0 ns
+     - 6.25 ns
+   * - ``rst_n``, ``scan_*`` in functional mode
+     - 5.0 ns
+     - 5.0 ns
+   * - every port in scan shift (50 ns)
+     - 10.0 ns
+     - 10.0 ns
+
+Each port is driven by the equivalent of ``sky130_fd_sc_hd__buf_2`` and each
+output drives 10 fF.
+
+Cycle rules at the ports
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Figure
+   * - beats per cycle
+     - at most one; a bubble is allowed anywhere
+   * - minimum gap between firings
+     - 32·B + 64 cycles from the end event (320 at B = 8)
+   * - last word of a firing on both lanes
+     - within 32·B + 112 cycles of the end event, with credits at line rate
+   * - credit to word
+     - a credit in cycle t to a lane that waits for credit gives a word by
+       cycle t + 3
+   * - credits outstanding
+     - at most 8 words per lane without a credit
+   * - reset length
+     - at least 8 cycles
+   * - inputs ignored after reset
+     - the first 2 cycles with ``rst_n`` high
+   * - lanes after ``rst_n`` falls
+     - may send in the 2 cycles after the first low cycle, then idle
+
+Requests that meet
+------------------
+
+One packet arrives in a cycle at most, so packets are taken in bus order. The
+cases below are the ones where two requests meet on one register, counter,
+frame or lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - register write during a firing
+     - the write ends the firing (end event in its cycle), then is applied;
+       ``LENGTH`` applies from the next firing accepted
+   * - ``CLEAR_HISTORY`` that ends a firing
+     - the firing sets its valid depths at the end event and the command then
+       clears them, so the next firing is coded without history
+   * - status request during a firing
+     - ends the firing; the status frame follows that firing's data frame
+   * - status request while a status frame waits to start
+     - merged into the waiting frame
+   * - status request while a data frame is open on lane 0
+     - the status frame starts after that frame's end or abort word
+   * - a firing accepted while a status frame waits
+     - the status frame goes first on lane 0 (order of start events); lane 1
+       starts the data frame at once
+   * - start beat during a firing (early firing)
+     - ends the firing, the new firing is refused
+   * - credit pulse and a sent word in one cycle
+     - the credit count is unchanged
+   * - credit pulse at a count of 8
+     - ignored
+   * - overflow while another frame is still draining
+     - only the firing whose word found a FIFO full is discarded; words
+       already admitted are sent
+   * - ``CLEAR_COUNTERS`` and a counted event in the same cycle
+     - the clear wins, and the event is not counted
+   * - a counter at 0xFFFF and an event
+     - the counter stays at 0xFFFF
+   * - reset in mid-firing
+     - the open frame is left without end or abort, everything returns to the
+       state after reset, and the serializer is reset by the same ``rst_n``
+   * - SRAM accesses of the two channels that share a macro
+     - never in the same cycle: channel c and c + 8 arrive at least 8 cycles
+       apart and each beat uses at most two accesses in fixed slots
+
+Scan
+----
+
+In scan shift (``scan_en`` = 1) every flop is on one of eight chains from
+``scan_in[i]`` to ``scan_out[i]``, every clock gate is open, and the SRAMs are
+deselected. The chains are balanced by count and stitched by placement, so
+their order is listed in the hand-off netlist, not here.
