@@ -391,7 +391,11 @@ returns one credit. A credit and a send in the same cycle leave the counter
 unchanged. A credit that would raise the counter above 8 is ignored.
 
 A credit pulse in cycle t that reaches a lane whose counter is 0 while it has a
-word to send makes ``laneN_valid`` high no later than cycle t + 3.
+word to send makes ``laneN_valid`` high no later than cycle t + 3. The path is
+the credit port flop, the counter, and the lane flop, which is loaded from the
+FIFO head (or from an output register that is kept filled ahead of the send)
+in the cycle in which the counter is above 0. A registered FIFO read in that
+path would make it four cycles.
 
 Each lane holds a FIFO of 16 payload words. A payload word of the packer is
 written to both lanes' FIFOs in the same cycle, or to neither. Header,
@@ -408,6 +412,22 @@ dropped payload word counts in ``words_dropped``, and the firing counts once in
 ``firings_aborted``. Every v_c is set to 0, so the next accepted firing is
 coded without this one and its header has ``history`` = 0. The receiver
 resynchronizes at that firing.
+
+Each lane keeps the frames that it still has to send (header, trailer, CRC,
+the count of payload words admitted, and whether the frame was discarded) in
+a queue of two frame descriptors. A frame holds its descriptor on lane 0 from
+its start event until its end or abort word is sent, and on lane 1 likewise
+for data frames. While the serializer withholds credit, every discarded
+firing still owes its start, header and abort words, so no queue depth would
+be enough. The rule is therefore:
+
+* A firing accepted while either lane has no free descriptor, or while a
+  status frame waits for one, is discarded whole. No word of it is sent on
+  either lane. It counts once in ``firings_aborted`` and its payload words in
+  ``words_dropped``, every v_c is set to 0, and its sequence number is used,
+  so the receiver sees the gap in the sequence numbers.
+* A status frame that waits for a descriptor takes the first one that is
+  freed on lane 0, ahead of any later firing.
 
 Schedule
 --------
@@ -482,7 +502,9 @@ register stages, so:
   cycles t + 1 and t + 2. From cycle t + 3 until the reset ends,
   ``laneN_valid`` and ``laneN_ctrl`` are 0.
 * The serializer's lane FIFOs and credit return must be reset by the same
-  ``rst_n`` (see ``integration.rst``). Otherwise the credit counters restart
+  ``rst_n`` (see ``integration.rst``). The serializer drops any word that
+  reaches it during its reset and returns no credit until the slice takes
+  inputs again. Otherwise the credit counters restart
   at 8 while the serializer still holds words, and words are lost.
 
 After reset every counter is 0, ``LENGTH`` is 768, every v_c is 0, both

@@ -1,0 +1,5 @@
+# Link models
+
+.PHONY: all
+all:
+	sh run.sh
