@@ -3,8 +3,10 @@ Iolaus-CMPR interface
 
 The slice has one clock, one synchronous reset, the sample bus from the
 beamformer, two credited lanes to the cable serializer and eight scan chains.
-Every input and output is registered at the port, so the budgets below leave
-each neighbour a full register-to-register path. The packets, frames and rules
+Every functional input and output is registered at the port, so the budgets
+below leave each neighbour a full register-to-register path. ``scan_en`` is
+the exception: it goes straight to the clock gates, the SRAM deselect and the
+scan multiplexers, and is static in functional mode. The packets, frames and rules
 that these ports carry are defined in ``specification.rst``; this page gives
 the ports, their timing and the outcome wherever two requests meet.
 
@@ -178,7 +180,9 @@ frame or lane.
        state after reset, and the serializer is reset by the same ``rst_n``
    * - SRAM accesses of the two channels that share a macro
      - never in the same cycle: channel c and c + 8 arrive at least 8 cycles
-       apart and each beat uses at most two accesses in fixed slots
+       apart and each beat uses at most two accesses in fixed slots; after
+       the end event the partial words are written one channel a cycle, in
+       channel order, within 17 cycles
 
 Scan
 ----

@@ -125,11 +125,11 @@ Each case, and how it is counted in the status frame:
      - ready
      - dropped
      - ``protocol_errors``
-   * - start beat (an early firing)
+   * - start beat, any channel (an early firing)
      - firing
      - ends the firing early; the beat is dropped and the new firing refused
      - ``firings_refused``
-   * - start beat (an early firing)
+   * - start beat, any channel (an early firing)
      - gap
      - dropped, the new firing refused
      - ``firings_refused``
@@ -476,8 +476,8 @@ Registers
      - ``LENGTH``
      - [9:0]
      - 768
-     - firing length in samples per channel; a write of an odd value, or of a
-       value below 2 or above 768, is ignored and counted
+     - firing length in samples per channel; a write whose 16-bit value is
+       odd, below 2 or above 768 is ignored and counted
    * - 1
      - ``CONTROL``
      - [0] ``CLEAR_HISTORY``, [1] ``CLEAR_COUNTERS``
