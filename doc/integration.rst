@@ -44,7 +44,7 @@ Beamformer
 ----------
 
 The beamformer sends the channels of a firing in order 0 to 15, one beat per
-cycle at full rate, and waits at least 32·B + 64 cycles (320 at B = 8) between
+cycle at full rate, and waits at least 32·B + 64 cycles (384 at B = 10) between
 the end of one firing and the start of the next. Register writes and status
 requests go in that gap. A packet inside a firing ends the firing early.
 

@@ -120,7 +120,7 @@ Cycle rules at the ports
    * - beats per cycle
      - at most one; a bubble is allowed anywhere
    * - minimum gap between firings
-     - 32·B + 64 cycles from the end event (320 at B = 8)
+     - 32·B + 64 cycles from the end event (384 at B = 10)
    * - last word of a firing on both lanes
      - within 32·B + 112 cycles of the end event, with credits at line rate
    * - credit to word

@@ -9,14 +9,17 @@ serializer over two credited 16-bit lanes. The slice never stalls the
 beamformer. The probe holds eight slices.
 
 This document defines what you see at the ports: the packets, the registers,
-the coded bitstream, the frames, the timing rules and the reset. The port list
-and the register map are tabulated in ``interface.rst``, the requirements on the
-surrounding chip in ``integration.rst``, and the floorplan and clocking in
-``physical.rst``. The reference model in ``tb/cmpr_model_pkg.sv`` implements
+the coded bitstream, the frames, the timing rules and the reset. The ports and
+their budgets are tabulated in *Iolaus-CMPR interface*, the requirements on the
+surrounding chip in *Integration notes*, and the floorplan and clocking in
+*Floorplan, clocking and power*. The testbench's reference model implements
 this document and is the executable form of the bitstream.
 
 Parameters
 ----------
+
+``RICE_BLOCK`` was set from the first synthesis: at 8 the slice came to 26,400
+cells, and 10, the largest block accepted, comes nearest the planned 34,000.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +28,7 @@ Parameters
      - Value
      - Meaning
    * - ``RICE_BLOCK`` (B)
-     - 8 (6 to 10 allowed)
+     - 10 (6 to 10 allowed)
      - residuals per lane in one coded block
    * - ``CHANNELS``
      - 16
@@ -40,10 +43,10 @@ Parameters
      - 16
      - lane words held per lane inside the slice
    * - ``GAP_MIN`` (G)
-     - 32·B + 64 cycles (320 at B = 8)
+     - 32·B + 64 cycles (384 at B = 10)
      - minimum gap between firings, derived below
    * - ``DRAIN_MAX``
-     - 32·B + 112 cycles (368 at B = 8)
+     - 32·B + 112 cycles (432 at B = 10)
      - latency from a firing's end event to its END word on both lanes
    * - ``RESET_MIN``
      - 8 cycles
@@ -182,7 +185,7 @@ depth d = 2j and lane 1 the sample at depth d = 2j + 1. Both lanes use the same
 rule. Let x[d] be this firing's sample of the channel and y[d] the previous
 firing's sample of the channel at the same depth. With v_c the valid depth of
 the channel (below), y[d] reads as 0 when d is not below v_c. x[-1] and y[-1]
-are 0.
+are defined as 0 and count as valid, so they never hold a sum.
 
 .. list-table::
    :header-rows: 1
@@ -265,8 +268,8 @@ stream is padded with zero bits to a whole word. A decoder learns B from the
 header and every n_c from the trailer, so it can split the stream without other
 information.
 
-At most 32 bits enter the packer in a cycle. The average at B = 8 with raw
-blocks is 2 x (10·8 + 6) / 8 = 21.5 bits a cycle against the lanes' 32.
+At most 32 bits enter the packer in a cycle. The average at B = 10 with raw
+blocks is 2 x (10·10 + 6) / 10 = 21.2 bits a cycle against the lanes' 32.
 
 Frames
 ------
@@ -379,7 +382,7 @@ Frames go out on lane 0 in the order of their start events: a data frame's is
 the acceptance of its firing, a status frame's is the request. A status frame
 requested during a firing therefore follows that firing's data frame, which
 the request ended. A request while another status frame is waiting to start
-is merged with it.
+is merged with it, and keeps that frame's place in the order.
 
 Credits
 -------
@@ -455,6 +458,36 @@ reads the line store. That gives ``GAP_MIN`` = 32·B + 64 cycles.
 ``DRAIN_MAX`` adds 48 cycles for the FIFO, the trailer, CRC and end words at
 line-rate credits.
 
+Latencies inside the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The credit rule applies once a lane has a word to send. The slice has a word
+ready no later than the cycles below, counted from the port event. The status
+words include every counted event at least 16 cycles older than the cycle in
+which the status start word is sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Ready by
+   * - start and header of a data frame
+     - 16 cycles after its start beat, once every earlier frame of the lane
+       has ended
+   * - status start
+     - 64 cycles after the request, once every earlier frame of lane 0 has
+       ended
+   * - trailer, CRC and end
+     - ``GAP_MIN`` + 8 cycles after the end event
+   * - abort
+     - ``GAP_MIN`` + 8 cycles after the end event, for a firing discarded in
+       mid-frame
+
+A frame's descriptor is free again in the cycle after its end or abort word
+is sent. Whether a firing accepted within 8 cycles of that moment finds the
+descriptor free is not specified; either outcome of the descriptor rule
+above may occur then.
+
 Throughput
 ~~~~~~~~~~
 
@@ -502,7 +535,7 @@ register stages, so:
   cycles t + 1 and t + 2. From cycle t + 3 until the reset ends,
   ``laneN_valid`` and ``laneN_ctrl`` are 0.
 * The serializer's lane FIFOs and credit return must be reset by the same
-  ``rst_n`` (see ``integration.rst``). The serializer drops any word that
+  ``rst_n`` (see *Integration notes*, Reset). The serializer drops any word that
   reaches it during its reset and returns no credit until the slice takes
   inputs again. Otherwise the credit counters restart
   at 8 while the serializer still holds words, and words are lost.

@@ -1,7 +1,7 @@
 // Iolaus-CMPR slice
 
 module cmpr #(
-  parameter int RICE_BLOCK = 8
+  parameter int RICE_BLOCK = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,
