@@ -28,7 +28,7 @@ Units
      - ``cmpr_linestore``
      - strip, with one read group in each channel
      - word packing and unpacking, valid depths, SRAM access schedule
-   * - ``u_linestore.u_sram[k]``
+   * - ``u_linestore.u_sram[k].u_wrapper``
      - ``cmpr_sram``
      - H1 (k = 0 to 3), H2 (k = 4 to 7)
      - one macro, read capture flops, shift protection
@@ -49,6 +49,10 @@ Units
      - strip, north end
      - lane FIFOs, frames, CRC, credits, status frames, lane and credit port
        flops
+   * - ``u_linestore.u_group0``, ``u_group1``
+     - ``cmpr_read_group``
+     - H1, H2
+     - 4:1 read multiplexer and register of one channel's macros
    * - ``u_framer.u_crc*``
      - ``cmpr_crc32``
      - strip
@@ -157,7 +161,12 @@ valid flag for each. The end event travels with the beats as a token, so
        ``res_valid``, and before the next firing's first
 
 Both ``cmpr_rice`` instances see the same control signals, so they choose the
-same block in the same cycle and stay in lockstep. A full block is queued when
+same block in the same cycle and stay in lockstep. Each channel keeps its two
+block buffers as one chain of 2·B residuals behind the channel's clock gate.
+A residual enters at the head, so a completed block moves to the far half
+when the next block fills, and it is copied out to the coder before the chain
+can push it out. The chain needs no write multiplexer, which saves about
+1,800 cells a lane against two addressed buffers. A full block is queued when
 ``res_block_end`` arrives. At ``res_flush`` every channel with a partial block
 is queued in channel order, and the last queued block carries the end of the
 stream.
@@ -204,12 +213,21 @@ words ``status_word0`` to ``status_word3`` from ``cmpr_regs``. It returns
 ``event_abort`` (one pulse per discarded firing, which also clears the valid
 depths) and ``event_dropped`` (one pulse per dropped payload word).
 
+``fire_end`` always reaches the framer before the firing's last payload word,
+because the coding latency is far longer than the path from the ingress. The
+coders need the next firing's first ``res_valid`` after the previous
+``item_last``; at B = 10 the last payload word of a firing reaches the FIFOs
+about 218 cycles after the end event, against ``GAP_MIN`` - 1 = 383, and an
+assertion checks the order.
+
 Each lane has a sequencer after its FIFO. It sends the start and header words
 when a frame opens, the FIFO's payload words, and after the last one the
 trailer, CRC and end words (or the abort word). The CRC is computed on the
 input side as the payload words are admitted, and held with the trailer for
-the lane side. Frame descriptors (header, trailer, CRC, abort) wait in a queue
-of two per lane.
+the lane side. Frame descriptors (header, trailer, CRC, the write pointer at
+the frame's close, abort) wait in a queue of two per lane, so a FIFO word
+needs no end flag. The lane flop is loaded from the FIFO head in the cycle
+in which the credit counter is above 0.
 
 The lane port flops (``laneN_valid``, ``laneN_ctrl``, ``laneN_data``) and
 the credit port flops sit at the north end of the strip.
