@@ -1,0 +1,29 @@
+# Tool commands of the make flow
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIVALENCE_TOOL := eqcheck
+
+# Versions, which the stage stamps include
+TOOL_VERSIONS := $(subst $(space),_,$(strip \
+    $(shell $(SYNTHESIS_TOOL) --version 2>&1 | head -1) \
+    $(shell $(LAYOUT_TOOL) -version 2>&1 | head -1) \
+    $(shell $(EQUIVALENCE_TOOL) --version 2>&1 | head -1)))
+
+# Synthesis: $(SYNTHESIZE) FILE_LIST SDC OUT_FOLDER
+SYNTHESIZE = THREADS=$(THREADS) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(MACRO_VIEWS)/$(MACRO).lib \
+    TECH_LEF=$(TECH_LEF) $(SYNTHESIS_TOOL) tools/synth.tcl
+
+# Layout stage: $(LAYOUT) SCRIPT, with the stage's inputs in the environment
+LAYOUT = $(LAYOUT_TOOL) -exit
+
+# Equivalence of a layout netlist with the RTL:
+# $(EQUIVALENCE) NETLIST STAGES_FOLDER FILE_LIST OUT_FOLDER
+EQUIVALENCE = THREADS=$(THREADS) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(MACRO_VIEWS)/$(MACRO).lib \
+    sh tools/eqcheck.sh
+
+TOOL_SCRIPTS := tools/synth.tcl tools/eqcheck.sh tools/eqcheck.yaml.in tools/tools.mk
+
+# The check's own name as a target
+.PHONY: eqcheck
+eqcheck: equivalence
