@@ -1,0 +1,133 @@
+# Iolaus-CMPR build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+space := $(subst ,, )
+
+TOP := cmpr
+BUILD := build/$(TOP)
+THREADS := 8
+RTL_LIST := rtl/$(TOP).f
+RTL_FILES = $(shell sed -e 's|//.*||' $(RTL_LIST) 2>/dev/null | grep -v '^ *+' | tr -s ' \t' '\n' | grep .)
+
+# Kit
+PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
+SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+MACRO := sky130_sram_2kbyte_1rw1r_32x512_8
+MACRO_VIEWS := $(BUILD)/kit
+
+include tools/tools.mk
+
+# Layout stages
+FLOW_SDC := constraints/$(TOP)_func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_SETTINGS := flow/$(TOP)/config.tcl flow/libraries.tcl flow/checks.tcl flow/geometry.tcl flow/report.tcl
+LAYOUT_ENV = BLOCK_CONFIG=flow/$(TOP)/config.tcl MACRO_VIEWS=$(MACRO_VIEWS) FLOW_SDC=$(FLOW_SDC)
+STAMP_WORDS = =$(TOOL_VERSIONS) =threads_$(THREADS) =$(PLATFORM) =$(SLOW_LIB)
+
+# Run one layout stage: $(call layout_stage,NAME,INPUT)
+define layout_stage
+	@echo "== $(1)"
+	@mkdir -p $(BUILD)/$(1)
+	$(LAYOUT_ENV) STAGE_IN=$(2) STAGE_OUT=$(BUILD)/$(1) $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/log.txt
+endef
+
+.PHONY: all synth floorplan scan pdn place equivalence early fpcheck pictures ci-flow clean FORCE
+
+all: place equivalence pictures
+
+synth: $(BUILD)/synth/$(TOP).v
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+scan: $(BUILD)/scan_swap/$(TOP).odb
+pdn: $(BUILD)/pdn/$(TOP).odb
+place: $(BUILD)/place/$(TOP).odb
+
+# Run-time views of the line store macro
+MACRO_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+$(MACRO_VIEWS)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ scripts/macro_views.sh $(MACRO_KIT)/lef/$(MACRO).lef $(MACRO_KIT)/lib/$(MACRO)_TT_1p8V_25C.lib
+$(MACRO_VIEWS)/$(MACRO).lib: $(MACRO_VIEWS)/inputs.sha
+	scripts/macro_views.sh $(MACRO_VIEWS)
+
+# Synthesis
+$(BUILD)/synth/inputs.sha: FORCE | $(MACRO_VIEWS)/$(MACRO).lib
+	@test -f $(RTL_LIST) || { echo "synthesis: $(RTL_LIST) is missing"; exit 1; }
+	@scripts/stamp.sh $@ $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(TOOL_SCRIPTS) $(MACRO_VIEWS)/$(MACRO).lib $(STAMP_WORDS)
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
+	@echo "== synthesis"
+	@rm -rf $(BUILD)/synth/stages
+	$(SYNTHESIZE) $(RTL_LIST) $(FLOW_SDC) $(BUILD)/synth 2>&1 | tee $(BUILD)/synth/log.txt
+
+# Floorplan, scan flops, power grid, placement
+$(BUILD)/floorplan/inputs.sha: FORCE | $(BUILD)/synth/$(TOP).v
+	@scripts/stamp.sh $@ $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(STAMP_WORDS)
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
+	$(call layout_stage,floorplan,$(BUILD)/synth/$(TOP).v)
+
+$(BUILD)/scan_swap/inputs.sha: FORCE | $(BUILD)/floorplan/$(TOP).odb
+	@scripts/stamp.sh $@ $(BUILD)/floorplan/$(TOP).odb flow/scan_swap.tcl $(FLOW_SETTINGS) $(STAMP_WORDS)
+$(BUILD)/scan_swap/$(TOP).odb: $(BUILD)/scan_swap/inputs.sha
+	$(call layout_stage,scan_swap,$(BUILD)/floorplan/$(TOP).odb)
+
+$(BUILD)/pdn/inputs.sha: FORCE | $(BUILD)/scan_swap/$(TOP).odb
+	@scripts/stamp.sh $@ $(BUILD)/scan_swap/$(TOP).odb flow/pdn.tcl $(FLOW_SETTINGS) $(STAMP_WORDS)
+$(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
+	$(call layout_stage,pdn,$(BUILD)/scan_swap/$(TOP).odb)
+
+$(BUILD)/place/inputs.sha: FORCE | $(BUILD)/pdn/$(TOP).odb
+	@scripts/stamp.sh $@ $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(STAMP_WORDS)
+$(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
+	$(call layout_stage,place,$(BUILD)/pdn/$(TOP).odb)
+
+# Equivalence of the placed netlist with the RTL
+equivalence: $(BUILD)/equivalence/passed
+$(BUILD)/equivalence/inputs.sha: FORCE | $(BUILD)/place/$(TOP).odb
+	@scripts/stamp.sh $@ $(BUILD)/place/$(TOP).v $(RTL_LIST) $(RTL_FILES) $(TOOL_SCRIPTS) $(STAMP_WORDS)
+$(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha
+	@rm -f $@
+	$(EQUIVALENCE) $(BUILD)/place/$(TOP).v $(BUILD)/synth/stages $(RTL_LIST) $(BUILD)/equivalence
+	@touch $@
+
+# Sign-off's early checks on the placed layout; never two sign-off runs at once
+early: $(BUILD)/place/$(TOP).odb
+	@if pgrep -f "[s]ignoff run" > /dev/null; then echo "early: another sign-off run is active"; exit 1; fi
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
+
+# Floorplan and scan targets of the placed layout
+fpcheck: $(BUILD)/place/$(TOP).odb
+	@mkdir -p $(BUILD)/fpcheck
+	BLOCK_CONFIG=flow/$(TOP)/config.tcl MACRO_VIEWS=$(MACRO_VIEWS) CHECK_IN=$(BUILD)/place/$(TOP).odb \
+	    CHECK_CELLS=$(BUILD)/scan_swap/units.rpt CHECK_NAMES=$(BUILD)/scan_swap/instances.txt $(LAYOUT) scripts/fpcheck.tcl 2>&1 | tee $(BUILD)/fpcheck/log.txt
+
+# Pictures of the placed layout
+pictures: $(BUILD)/pictures/placed.png $(BUILD)/pictures/congestion.png
+$(BUILD)/pictures/placed.png: $(BUILD)/place/$(TOP).odb scripts/pictures.tcl
+	@mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	    MACRO_LEF=$(MACRO_VIEWS)/$(MACRO).lef LAYOUT_DEF=$(BUILD)/place/$(TOP).def OUT=$(BUILD)/pictures \
+	    openroad -gui -exit scripts/pictures.tcl 2>&1 | grep "pictures:\|ERROR"
+$(BUILD)/pictures/congestion.png: $(BUILD)/place/$(TOP).odb scripts/congestion_map.py
+	@mkdir -p $(BUILD)/pictures
+	scripts/congestion_map.py $(BUILD)/place/$(TOP).def $(MACRO_VIEWS)/$(MACRO).lef $(BUILD)/place/congestion.rpt $@
+
+# What CI runs: the flow through placement and its checks
+ci-flow: place equivalence early fpcheck
+
+# Bench, mutants and the lock on the RTL; never two sign-off runs at once
+SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+bench-checks:
+	@if pgrep -f "[s]ignoff run" > /dev/null; then echo "bench-checks: another sign-off run is active"; exit 1; fi
+	signoff run signoff/$(TOP).toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
+
+# The README's test command
+ci: bench-checks ci-flow
+
+# Link protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(BUILD)

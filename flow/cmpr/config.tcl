@@ -1,0 +1,131 @@
+# Iolaus-CMPR block settings
+
+# Design
+set top cmpr
+set threads 8
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cell_library $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib $cell_library/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell sky130_fd_sc_hd__conb_1
+set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+
+# Line store macro, from the run-time views that the make flow writes
+set macro_master sky130_sram_2kbyte_1rw1r_32x512_8
+set macro_lef $::env(MACRO_VIEWS)/$macro_master.lef
+set macro_lib $::env(MACRO_VIEWS)/$macro_master.lib
+
+# Floorplan: widths and heights of the gaps, channels and strip in um. Each
+# channel holds one lane's coder at 48% of its rows, the strip its units at
+# 44% and the north end the framer at 35%, from the synthesized area with
+# scan flops at RICE_BLOCK = 10.
+set die_margin_x 4.6
+set die_margin_y 5.44
+set west_gap 16.1
+set column_gap 60.0
+set strip_width 192.0
+set channel_height 247.0
+set south_gap 10.0
+set middle_gap 10.0
+set north_gap 10.0
+
+# Macros sit with their edges this far above a multiple of the router's
+# 6.9 um gcell; other offsets overflowed at the macros' edges.
+set macro_grid_pitch 6.9
+set macro_grid_offset 0.8
+set manufacturing_grid 0.005
+
+# Rows keep this far from a macro; the west gap keeps rows of 14 um and more,
+# since shorter rows get no tap
+set macro_halo_x 1.38
+set macro_halo_y 2.72
+
+# Macro places: slot of each line store index, row 1 at the south
+set macro_slots {
+    0 {1 west} 1 {1 east} 2 {2 west} 3 {2 east}
+    4 {3 west} 5 {3 east} 6 {4 west} 7 {4 east}
+}
+# Rows 1 and 3 are flipped so that their south-edge pins face the channel
+# above; the west column is mirrored so that its west-edge pins face the gap
+set macro_orientations {
+    {1 west} R180 {1 east} MX {2 west} MY {2 east} R0
+    {3 west} R180 {3 east} MX {4 west} MY {4 east} R0
+}
+
+# Regions, and the units that are fenced into them: the first pattern that
+# matches an instance's name decides. The sample bus port registers sit at
+# H1's west end beside their pins; each channel holds its four macros'
+# wrappers, address and write data registers, its read group and one lane's
+# coder; the framer holds the north end of the strip, the rest the strip.
+set h1_west_length 30.0
+set strip_north_length 750.0
+set region_units {
+    {u_ingress.port_*} h1_west
+    {u_linestore.u_sram\[[0-3]\].*} h1
+    {u_linestore.request_*\[[0-3]\]*} h1
+    {u_linestore.region_data\[0\]*} h1
+    {u_linestore.u_group0.*} h1
+    {u_rice0.*} h1
+    {u_linestore.u_sram\[[4-7]\].*} h2
+    {u_linestore.request_*\[[4-7]\]*} h2
+    {u_linestore.region_data\[1\]*} h2
+    {u_linestore.u_group1.*} h2
+    {u_rice1.*} h2
+    {u_framer.*} strip_north
+    {u_*} strip
+}
+set region_density_limit 0.50
+set strip_north_density_limit 0.40
+
+# Pins: metal for each edge, and the ports on each edge
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set pins_west {smp_valid smp_data*}
+set pins_east {lane0_* lane1_* credit0 credit1}
+set pins_south {clk rst_n scan_en scan_in* scan_out*}
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_layer met1
+set rail_width 0.48
+set core_strap_layer met4
+set core_strap_width 1.6
+set core_strap_pitch 27.14
+# Put the first strap in the middle of the west gap, whose rows need one
+set core_strap_offset 6.6
+set top_strap_layer met5
+set top_strap_width 1.6
+set top_strap_pitch 27.2
+set top_strap_offset 13.6
+set macro_power_pins {vccd1 vssd1}
+
+# Clock pins that are tied off and may stay unclocked: the line store
+# macros' read port, which the design does not use
+set tied_clock_pins {*/clk1}
+
+# Routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# Scan
+set scan_chains 8
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_band 20.0
+# Most loads on one net of the scan enable's buffer tree
+set scan_enable_fanout 100
+
+# Placement, and the constraints that time it against the B0 port budgets
+set b0_budget_sdc constraints/cmpr_func_b0_budget.sdc
+set place_density 0.55
+set place_setup_margin 1.0
+set tap_distance 14
+set utilization_target 0.45
+set utilization_tolerance 0.03

@@ -1,0 +1,143 @@
+# Floorplan stage
+
+source $::env(BLOCK_CONFIG)
+source flow/libraries.tcl
+source flow/report.tcl
+source flow/checks.tcl
+set out $::env(STAGE_OUT)
+
+read_verilog $::env(STAGE_IN)
+link_design $top
+read_checked_sdc $::env(FLOW_SDC)
+check_constraints
+source flow/geometry.tcl
+
+# Cut every row around the keep-out boxes, dropping pieces too short for a tap
+proc cut_rows_around {boxes shortest} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        set pieces [list [list [$box xMin] [$box xMax]]]
+        foreach keep $boxes {
+            lassign [lmap value $keep {expr {round($value * $dbu)}}] kx0 ky0 kx1 ky1
+            if {$ky1 <= $y0 || $ky0 >= $y1} continue
+            set cut {}
+            foreach piece $pieces {
+                lassign $piece px0 px1
+                if {$kx1 <= $px0 || $kx0 >= $px1} { lappend cut $piece; continue }
+                if {$kx0 > $px0} { lappend cut [list $px0 $kx0] }
+                if {$kx1 < $px1} { lappend cut [list $kx1 $px1] }
+            }
+            set pieces $cut
+        }
+        set site [$row getSite]
+        set step [$site getWidth]
+        set name [$row getName]
+        set orientation [$row getOrient]
+        set origin [lindex [$row getOrigin] 0]
+        odb::dbRow_destroy $row
+        set index 0
+        foreach piece $pieces {
+            lassign $piece px0 px1
+            set first [expr {$origin + (($px0 - $origin + $step - 1) / $step) * $step}]
+            set sites [expr {($px1 - $first) / $step}]
+            if {$sites * $step < $shortest * $dbu} continue
+            odb::dbRow_create $block ${name}_$index $site $first $y0 $orientation HORIZONTAL $sites $step
+            incr index
+            incr count
+        }
+    }
+    puts "floorplan: $count row pieces after cutting"
+}
+
+# Die and core by coordinates
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/make_tracks.tcl
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" \
+    $die_x1 $die_y1 [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+
+# Place each line store macro in its slot
+set block [ord::get_db_block]
+set placed 0
+foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getName] ne $macro_master} continue
+    set name [$instance getName]
+    if {![regexp {u_sram\[(\d+)\]} [string map {\\ {}} $name] -> index] || ![dict exists $macro_slots $index]} {
+        error "floorplan: no slot for macro $name"
+    }
+    set slot [dict get $macro_slots $index]
+    lassign $slot row column
+    set orientation [dict get $macro_orientations $slot]
+    place_macro -macro_name $name -location [list $column_x($column) $row_y($row)] \
+        -orientation $orientation -exact
+    $instance setPlacementStatus FIRM
+    puts "floorplan: $name in row $row $column, $orientation"
+    incr placed
+}
+if {$placed != [dict size $macro_slots]} {
+    error "floorplan: placed $placed macros, expected [dict size $macro_slots]"
+}
+check_macros
+
+# Keep the gaps free of cells
+foreach {name box} [array get blocked_box] {
+    create_blockage -region $box
+}
+
+# Rebuild the rows around the macros and the blocked gaps
+set keep_out {}
+foreach instance [$block getInsts] {
+    if {![[$instance getMaster] isBlock]} continue
+    set box [$instance getBBox]
+    lappend keep_out [list \
+        [expr {[$box xMin] / double($dbu) - $macro_halo_x}] [expr {[$box yMin] / double($dbu) - $macro_halo_y}] \
+        [expr {[$box xMax] / double($dbu) + $macro_halo_x}] [expr {[$box yMax] / double($dbu) + $macro_halo_y}]]
+}
+foreach {name box} [array get blocked_box] {
+    lappend keep_out $box
+}
+cut_rows_around $keep_out $tap_distance
+
+# Fence the units into their regions
+set fence_names [lsort -unique [lmap {pattern name} $region_units {set name}]]
+foreach name $fence_names {
+    set region [odb::dbRegion_create $block $name]
+    lassign [lmap value $region_box($name) {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group($name) [odb::dbGroup_create $region $name]
+}
+set fenced [dict create]
+foreach instance [$block getInsts] {
+    if {[[$instance getMaster] isBlock]} continue
+    set name [string map {\\ {}} [$instance getName]]
+    foreach {pattern region} $region_units {
+        if {[string match $pattern $name]} {
+            $group($region) addInst $instance
+            dict incr fenced $region
+            break
+        }
+    }
+}
+dict for {region count} $fenced {
+    puts "floorplan: $count instances fenced into $region"
+}
+
+# Pins on their edges
+lassign $region_box(h1) - h1_y0 - h1_y1
+lassign $region_box(strip_north) - north_y0 - north_y1
+set_io_pin_constraint -pin_names [get_ports $pins_west] -region "left:$h1_y0-$h1_y1"
+set_io_pin_constraint -pin_names [get_ports $pins_east] -region "right:$north_y0-$north_y1"
+set_io_pin_constraint -pin_names [get_ports $pins_south] -region "bottom:$strip_x0-$core_x1"
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Cells, flops and area by unit
+report_units $out/units.rpt
+
+write_db $out/$top.odb
+write_def $out/$top.def

@@ -1,0 +1,69 @@
+# Floorplan geometry
+
+set dbu [[ord::get_db] getDbuPerMicron]
+set macro [[ord::get_db] findMaster $macro_master]
+set macro_width [expr {[$macro getWidth] / double($dbu)}]
+set macro_height [expr {[$macro getHeight] / double($dbu)}]
+foreach library [[ord::get_db] getLibs] {
+    set row_site [$library findSite $site]
+    if {$row_site ne "NULL"} break
+}
+set site_width [expr {[$row_site getWidth] / double($dbu)}]
+set row_height [expr {[$row_site getHeight] / double($dbu)}]
+
+# Round up to a whole number of steps, on the manufacturing grid
+proc snap_up {value step {offset 0.0}} {
+    set steps [expr {ceil(($value - $offset) / $step - 1e-6)}]
+    set grid $::manufacturing_grid
+    expr {round(($offset + $steps * $step) / $grid) * $grid}
+}
+
+# Round to the manufacturing grid
+proc on_grid {value} {
+    set grid $::manufacturing_grid
+    expr {round($value / $grid) * $grid}
+}
+
+# Columns, from the west, with the macros' side edges on the same grid as
+# their top edges; the macro is exactly 99 grid steps wide
+set core_x0 $die_margin_x
+set west_x [snap_up [expr {$core_x0 + $west_gap}] $macro_grid_pitch $macro_grid_offset]
+set gap_x0 [on_grid [expr {$west_x + $macro_width}]]
+set east_x [snap_up [expr {$gap_x0 + $column_gap}] $macro_grid_pitch $macro_grid_offset]
+set strip_x0 [on_grid [expr {$east_x + $macro_width}]]
+set core_x1 [snap_up [expr {$strip_x0 + $strip_width}] $site_width $core_x0]
+set die_x1 [on_grid [expr {$core_x1 + $die_margin_x}]]
+
+# Macro rows, from the south: each top edge goes up to the next grid line
+proc macro_row_bottom {lowest} {
+    set top [snap_up [expr {$lowest + $::macro_height}] $::macro_grid_pitch $::macro_grid_offset]
+    on_grid [expr {$top - $::macro_height}]
+}
+set core_y0 $die_margin_y
+set row_y(1) [macro_row_bottom [expr {$core_y0 + $south_gap}]]
+set row_y(2) [macro_row_bottom [expr {$row_y(1) + $macro_height + $channel_height}]]
+set row_y(3) [macro_row_bottom [expr {$row_y(2) + $macro_height + $middle_gap}]]
+set row_y(4) [macro_row_bottom [expr {$row_y(3) + $macro_height + $channel_height}]]
+set core_y1 [snap_up [expr {$row_y(4) + $macro_height + $north_gap}] $row_height $core_y0]
+set die_y1 [on_grid [expr {$core_y1 + $die_margin_y}]]
+set column_x(west) $west_x
+set column_x(east) $east_x
+
+# Regions that units are fenced into
+for {set row 1} {$row <= 4} {incr row} {
+    set row_top($row) [on_grid [expr {$row_y($row) + $macro_height}]]
+}
+set h1_west_x1 [snap_up [expr {$core_x0 + $h1_west_length}] $site_width $core_x0]
+set region_box(h1_west) [list $core_x0 $row_top(1) $h1_west_x1 $row_y(2)]
+set region_box(h1) [list $h1_west_x1 $row_top(1) $strip_x0 $row_y(2)]
+set region_box(h2) [list $core_x0 $row_top(3) $strip_x0 $row_y(4)]
+set strip_north_y0 [snap_up [expr {$core_y1 - $strip_north_length}] $row_height $core_y0]
+set region_box(strip) [list $strip_x0 $core_y0 $core_x1 $strip_north_y0]
+set region_box(strip_north) [list $strip_x0 $strip_north_y0 $core_x1 $core_y1]
+set region_box(west) [list $core_x0 $row_y(1) $west_x $row_top(4)]
+
+# Areas kept free of rows and cells, besides the macros
+set blocked_box(column_gap) [list $gap_x0 $core_y0 $east_x $core_y1]
+set blocked_box(south_gap) [list $core_x0 $core_y0 $strip_x0 $row_y(1)]
+set blocked_box(middle_gap) [list $core_x0 $row_top(2) $strip_x0 $row_y(3)]
+set blocked_box(north_gap) [list $core_x0 $row_top(4) $strip_x0 $core_y1]

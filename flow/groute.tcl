@@ -1,0 +1,68 @@
+# Global route stage
+
+source $::env(BLOCK_CONFIG)
+source flow/corners.tcl
+source flow/checks.tcl
+source flow/report.tcl
+set out $::env(STAGE_OUT)
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_checked_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Wires, layers and cells
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_placement_padding -masters $tie_cell -left 1 -right 1
+set_signoff_parts -noise_cures 0
+
+# Keep a fifth of the tracks of met1 and met2 for the detailed router, which
+# reaches the cells' pins on them. met3 and met4 carry through routes and the
+# block's pins only, and the channels need all their horizontal tracks on met3.
+set_global_routing_layer_adjustment met1-met2 0.2
+set_global_routing_layer_adjustment met3-met4 0.0
+
+# Route on the gcells; routes may not leave the tracks
+set started [clock seconds]
+tee -quiet -variable route_log [list global_route -keep_to_tracks -verbose \
+    -congestion_report_file $out/congestion.rpt -guide_file $out/$top.guide]
+set handle [open $out/route.log w]
+puts $handle $route_log
+close $handle
+report_congestion $route_log $out/congestion_summary.rpt
+puts "groute: routed in [expr {[clock seconds] - $started}] s"
+estimate_parasitics -global_routing
+report_corners routed
+
+# Repair slew, load, setup and hold on the routes, and update the routes of
+# what the repairs changed
+global_route -start_incremental
+repair_design
+set_opt_config -copy_registers off -keep_reset_gates 1
+repair_timing -setup -setup_margin 0.3
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners repaired
+puts "groute: repaired at [expr {[clock seconds] - $started}] s"
+
+# Diodes and bridges for the antenna rules, with a margin under each ratio
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+check_antennas -report_file $out/antenna.rpt
+check_placement
+global_connect
+check_supplies
+check_constraints
+puts "groute: done at [expr {[clock seconds] - $started}] s"
+
+write_db $out/$top.odb
+write_def $out/$top.def
+report_units $out/units.rpt
+
+# Timing on the global routes
+estimate_parasitics -global_routing
+report_stage groute
+report_corners groute
+report_ports a0

@@ -1,0 +1,81 @@
+# Placement stage
+
+source $::env(BLOCK_CONFIG)
+source flow/libraries.tcl
+source flow/checks.tcl
+source flow/report.tcl
+set out $::env(STAGE_OUT)
+read_db $::env(STAGE_IN)
+read_checked_sdc $::env(FLOW_SDC)
+source flow/geometry.tcl
+
+# Wires, layers and cells
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_placement_padding -masters $tie_cell -left 1 -right 1
+check_macros
+check_supplies
+
+# Place once for the scan order, then stitch
+set started [clock seconds]
+global_placement -density $place_density
+puts "place: first placement in [expr {[clock seconds] - $started}] s"
+source flow/scan_stitch.tcl
+
+# Place for timing from there. Buffers join no fence and would have to go
+# outside the regions, so this placement adds none.
+global_placement -density $place_density -timing_driven -incremental \
+    -keep_resize_below_overflow 0
+puts "place: timing-driven placement at [expr {[clock seconds] - $started}] s"
+
+# Release the fences: the units stay where they are placed, and buffers of
+# this and later stages go next to their loads
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+}
+
+# Repair slew, load and fanout, the scan enable's tree included, then setup
+# with a margin for the routes to come; registers keep their names, one to one
+estimate_parasitics -placement
+repair_design -case_ports
+set_opt_config -copy_registers off -keep_reset_gates 1
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
+check_placement
+global_connect
+check_supplies
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
+check_constraints
+puts "place: legal at [expr {[clock seconds] - $started}] s"
+
+write_db $out/$top.odb
+write_def $out/$top.def
+write_verilog -remove_cells [list $tap_cell] $out/$top.v
+report_units $out/units.rpt
+
+# Timing at the slow corner
+estimate_parasitics -placement
+report_stage placed
+
+# First global route, for congestion; routes may not leave the tracks. The
+# router writes its list of congested gcells only if there are any.
+close [open $out/congestion.rpt w]
+tee -quiet -variable route_log [list global_route -allow_congestion -keep_to_tracks -verbose \
+    -congestion_report_file $out/congestion.rpt]
+set handle [open $out/route.log w]
+puts $handle $route_log
+close $handle
+report_congestion $route_log $out/congestion_summary.rpt
+estimate_parasitics -global_routing
+report_stage routed
+report_ports a0
+
+# Time the same layout against the B0 port budgets
+read_checked_sdc $b0_budget_sdc
+report_ports b0
+puts "place: done in [expr {[clock seconds] - $started}] s"

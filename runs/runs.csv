@@ -1,0 +1,7 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+01-first-placement,place,-0.888,-1.704,0.186,1,,444197
+02-setup-repair,place,0.659,0.000,0.175,0,,453256
+03-channel-heights,place,1.076,0.000,0.148,0,,453355
+04-utilization,place,0.697,0.000,0.147,0,,454289
+05-rice-block-10,place,0.427,0.000,0.149,0,,507773
+06-floorplan-rice-block-10,place,1.078,0.000,0.147,0,,506955

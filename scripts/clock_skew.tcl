@@ -1,0 +1,167 @@
+# Clock insertion delay and skew
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set layout [setting CLOCK_DEF build/cmpr/cts/cmpr.def]
+set parasitics [setting CLOCK_SPEF ""]
+set sdc [setting CLOCK_SDC constraints/cmpr_func.sdc]
+set clock_name [setting CLOCK_NAME clk]
+set limit_mode [setting CLOCK_LIMITS specification]
+set report [setting CLOCK_REPORT build/ownchecks/skew/insertion.rpt]
+if {$limit_mode ni {specification below}} {
+    puts "clock: CLOCK_LIMITS must be specification or below, not $limit_mode"
+    exit 2
+}
+if {![file exists $layout]} {
+    puts "clock: FAIL, no layout at $layout"
+    exit 1
+}
+
+# Slow corner views, where the kit keeps them
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set macro_views $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef $macro_views/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $macro_views/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+puts "clock: reading $layout"
+read_def $layout
+read_sdc $sdc
+if {$parasitics ne ""} {
+    puts "clock: reading $parasitics"
+    read_spef $parasitics
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    puts "clock: wires estimated from placement"
+}
+set_propagated_clock [all_clocks]
+
+# Register clock pins and the macros' clk0 pins
+set clock [lindex [get_clocks -quiet $clock_name] 0]
+if {$clock eq ""} {
+    puts "clock: FAIL, no clock named $clock_name"
+    exit 1
+}
+# Note a clock port that drives the registers directly
+set block [ord::get_db_block]
+foreach source [get_property $clock sources] {
+    set port [$block findBTerm [get_full_name $source]]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} continue
+    set direct [llength [[$port getNet] getITerms]]
+    if {$direct > 64} {
+        puts "clock: note, [get_full_name $source] drives $direct pins directly, so the layout has no clock tree yet"
+    }
+}
+
+set sinks [dict create]
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+    set instance [$pin instance]
+    set master [get_property $instance ref_name]
+    if {[string match sky130_sram_* $master]} {
+        if {[get_property $pin lib_pin_name] ne "clk0"} continue
+    }
+    if {[lsearch -exact [get_property $pin clocks] $clock] < 0} {
+        lappend unclocked [get_full_name $pin]
+        continue
+    }
+    dict set sinks [get_full_name $instance] [list $pin [get_property $pin arrival_max_rise]]
+}
+set count [dict size $sinks]
+puts "clock: $count clock pins reached by $clock_name, [llength $unclocked] register clock pins without it"
+
+# Port registers: the first registers of the inputs, the last of the lanes
+set port_registers [dict create]
+foreach {side ports} [list input [get_ports {smp_* credit* rst_n}] output [get_ports lane*]] {
+    if {$side eq "input"} {
+        set ends [find_timing_paths -from $ports -group_path_count 100000 -endpoint_path_count 1]
+    } else {
+        set ends [find_timing_paths -to $ports -group_path_count 100000 -endpoint_path_count 1]
+    }
+    foreach end $ends {
+        set pin [get_property $end [expr {$side eq "input" ? "endpoint" : "startpoint"}]]
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $sinks $name]} {
+            dict set port_registers $name $side
+        }
+    }
+}
+
+# Arrivals, latest first
+set rows {}
+foreach {name entry} $sinks {
+    lassign $entry pin arrival
+    lappend rows [list $arrival [get_full_name $pin]]
+}
+set rows [lsort -real -decreasing -index 0 $rows]
+set handle [open $report w]
+puts $handle "# arrival_ns pin (rising edge, late, from port $clock_name)"
+foreach row $rows {
+    puts $handle [format "%8.3f %s" {*}$row]
+}
+close $handle
+
+# Figures
+set errors {}
+if {$count == 0} {
+    lappend errors "no register or macro clock pin is reached by $clock_name"
+}
+if {[llength $unclocked]} {
+    lappend errors "[llength $unclocked] register clock pins without $clock_name, such as [lindex $unclocked 0]"
+}
+if {[dict size $port_registers] == 0} {
+    lappend errors "no port register found"
+}
+if {$count > 0} {
+    lassign [lindex $rows 0] latest latest_pin
+    lassign [lindex $rows end] earliest earliest_pin
+    set skew [expr {$latest - $earliest}]
+    set total 0.0
+    foreach row $rows { set total [expr {$total + [lindex $row 0]}] }
+    set mean [expr {$total / $count}]
+    set port_total 0.0
+    dict for {name side} $port_registers {
+        set port_total [expr {$port_total + [lindex [dict get $sinks $name] 1]}]
+    }
+    set port_count [dict size $port_registers]
+    set port_mean [expr {$port_count ? $port_total / $port_count : 0.0}]
+
+    # The specification's limits, or just below the measured figures to see the check fail
+    if {$limit_mode eq "specification"} {
+        set max_insertion 3.5
+        set max_skew 0.6
+    } else {
+        set max_insertion [expr {$latest - 0.001}]
+        set max_skew [expr {$skew - 0.001}]
+        puts "clock: limits set 1 ps below the measured figures"
+    }
+
+    puts [format "clock: insertion max %.3f ns at %s" $latest $latest_pin]
+    puts [format "clock: insertion min %.3f ns at %s" $earliest $earliest_pin]
+    puts [format "clock: skew %.3f ns, mean arrival %.3f ns over %d pins" $skew $mean $count]
+    puts [format "clock: port registers %d, mean arrival %.3f ns" $port_count $port_mean]
+    puts "clock: every pin's arrival in $report"
+    if {$latest > $max_insertion} {
+        lappend errors [format "insertion delay %.3f ns is above %.3f ns" $latest $max_insertion]
+    }
+    if {$skew > $max_skew} {
+        lappend errors [format "skew %.3f ns is above %.3f ns" $skew $max_skew]
+    }
+}
+
+foreach error $errors {
+    puts "clock: ERROR $error"
+}
+if {[llength $errors]} {
+    puts "clock: FAIL"
+    exit 1
+}
+puts "clock: PASS"
