@@ -13,7 +13,13 @@ Outline
 
 The two macro columns are stacked four high, with two horizontal channels (H1
 and H2) that face the macros' south-edge pins and a blocked column gap that
-faces their west-edge pins.
+faces their west-edge pins. The plan's first cut (190 um channels and a
+150 um strip, about 1,591 by 2,076 um) was sized for about 0.40 mm2 of cells.
+With ``RICE_BLOCK`` = 10 the synthesized cells, scan flops included, cover
+0.487 mm2, and the two coders, which sit in the channels, grew by a fifth. The
+channel length is fixed by the macros, so the channels were made taller to
+hold each region at 50% or less, and the outline was derived again
+(run 06 in ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -21,26 +27,45 @@ faces their west-edge pins.
    * - Item
      - Size
      - Derivation
-   * - height
-     - about 2,076 um
-     - 4 x 416.54 (macros) + 2 x 190 (H1, H2) + 3 x 10 (south, middle and
-       north gaps)
-   * - width
-     - about 1,591 um
-     - 15 (west gap) + 2 x 683.1 (macros) + 60 (column gap) + 150 (strip)
+   * - die
+     - 1,646.8 x 2,219.5 um
+     - core plus a 4.6 um margin on the west and south and 5.5 um on the
+       east and north
+   * - channels H1, H2
+     - 252.8 um high
+     - H1 at about 48% needs 251 um of 1,322 um rows, rounded to the routing
+       grid at the macro edges
+   * - column gap, west gap
+     - 62.1 um, 16.9 um
+     - the macros' side edges on the 6.9 um routing grid
+   * - strip
+     - 192.4 um wide
+     - 44% density at the start, and an outline ratio of at most 1.35
    * - aspect
-     - about 1.30
+     - 1.348
      - height over width, as OpenROAD states the aspect ratio
    * - rows open to placement
-     - about 0.88 mm2
-     - H1 and H2 (about 1,441 x 190 um each), the strip (150 x 2,076 um) and
-       the west gap's rows
-   * - standard-cell area at 45%
-     - about 0.40 mm2
-     - 45% of the open rows, scan flops included
+     - 1,124,780 um2
+     - core less macros, column gap and blocked gaps
+   * - standard-cell area with scan flops
+     - 486,991 um2
+     - synthesis at ``RICE_BLOCK`` = 10
+   * - starting utilization
+     - 43.3%
+     - the specification's formula; the sign-off figure reads 77.5%
+
+The requirements ask for about 1.3:1 at 45%. A 178 um strip gives 44.5% at
+1.360:1, and the 192 um strip 43.3% at 1.348:1; the second was taken because
+it keeps the outline nearer 1.3:1 and gives the strip more room for the B0
+change. Both miss one of the two figures by a little, because the coders'
+area grew faster than the macros' rows.
 
 The wide orientation would need three macros side by side in about 2,060 um,
-which leaves no channels. The macros stay in R0, MX, MY or R180, because their
+which leaves no channels. At 1,322 um a channel's coder fills the whole channel rather than its east
+half. The placement regions are released after global placement, because
+the placer bars unassigned cells such as buffers from rows inside a region.
+
+The macros stay in R0, MX, MY or R180, because their
 power rings join the met5 straps only where the rings' vertical met4 segments
 cross them. The west column is mirrored (MY) so that every macro's west-edge
 pins (clock, chip select, write enable and the upper address bits) face the
@@ -59,21 +84,21 @@ Regions
 
    * - Region
      - Contents
-     - Starting density
+     - Density at the start (run 06)
    * - H1
-     - SRAM wrappers 0 to 3, read group 0, lane 0 coder buffers in the east
-       half, the sample bus port flops at the west end
-     - 50% or less
+     - SRAM wrappers 0 to 3, read group 0, the lane 0 coder, the sample bus
+       port flops at the west end
+     - 47.9% (51.2% placed)
    * - H2
-     - SRAM wrappers 4 to 7, read group 1, lane 1 coder buffers in the east
-       half
-     - 50% or less
+     - SRAM wrappers 4 to 7, read group 1, the lane 1 coder
+     - 46.5% (49.5% placed)
    * - strip
      - ingress decode, registers, line store control, predictor, packer
-     - 50% or less
+     - 44.1% (47.6% placed)
    * - strip, north end
      - framer, lane and credit port flops
-     - below 40%, so that the B0 change has room for its buffers
+     - 34.9% (37.5% placed), below 40% so that the B0 change has room for
+       its buffers
    * - column gap, south, middle and north gaps
      - no cells; side pins, clock branches to the SRAMs and tie-off routes
      - blocked
