@@ -35,7 +35,7 @@ define layout_stage
 	$(LAYOUT_ENV) STAGE_IN=$(2) STAGE_OUT=$(BUILD)/$(1) $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/log.txt
 endef
 
-.PHONY: all synth floorplan scan pdn place equivalence early fpcheck pictures ci-flow clean FORCE
+.PHONY: readme-picture all synth floorplan scan pdn place equivalence early fpcheck pictures ci-flow clean FORCE
 
 all: place equivalence pictures
 
@@ -112,6 +112,10 @@ $(BUILD)/pictures/placed.png: $(BUILD)/place/$(TOP).odb scripts/pictures.tcl
 $(BUILD)/pictures/congestion.png: $(BUILD)/place/$(TOP).odb scripts/congestion_map.py
 	@mkdir -p $(BUILD)/pictures
 	scripts/congestion_map.py $(BUILD)/place/$(TOP).def $(MACRO_VIEWS)/$(MACRO).lef $(BUILD)/place/congestion.rpt $@
+
+# README picture, reduced from the placed layout's picture
+readme-picture: $(BUILD)/pictures/placed.png
+	convert $< -resize 400x -colors 64 doc/images/$(TOP)_placed.png
 
 # What CI runs: the flow through placement and its checks
 ci-flow: place equivalence early fpcheck
