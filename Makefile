@@ -35,7 +35,7 @@ define layout_stage
 	$(LAYOUT_ENV) STAGE_IN=$(2) STAGE_OUT=$(BUILD)/$(1) $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/log.txt
 endef
 
-.PHONY: readme-picture all synth floorplan scan pdn place equivalence early fpcheck pictures ci-flow clean FORCE
+.PHONY: own-checks own-mutants fourstate scan-shift clock-skew readme-picture all synth floorplan scan pdn place equivalence early fpcheck pictures ci-flow clean FORCE
 
 all: place equivalence pictures
 
@@ -128,6 +128,33 @@ bench-checks:
 
 # The README's test command
 ci: bench-checks ci-flow
+
+# Own checks: four-state reset run, scan shift through every chain, clock insertion and skew
+OWN := build/ownchecks
+own-checks: fourstate scan-shift clock-skew
+
+fourstate:
+	tools/fourstate.sh
+
+scan-shift: $(BUILD)/place/$(TOP).odb
+	scripts/scan_shift.sh --netlist=$(BUILD)/place/$(TOP).v
+
+clock-skew:
+	@mkdir -p $(OWN)/skew
+	CLOCK_DEF=$(BUILD)/final/$(TOP).def CLOCK_SPEF=$(BUILD)/final/$(TOP).ss_100C_1v60.spef CLOCK_REPORT=$(OWN)/skew/insertion.rpt \
+	    openroad -no_splash -no_init -exit -threads 4 scripts/clock_skew.tcl 2>&1 | tee $(OWN)/skew/log.txt
+
+# Each own check seen to fail on a bad input
+own-mutants:
+	tools/fourstate.sh --mutant
+	scripts/scan_shift.sh --mutant=cut
+	scripts/scan_shift.sh --mutant=skip
+	scripts/scan_shift.sh --mutant=length
+	@mkdir -p $(OWN)/skew
+	status=0; CLOCK_DEF=$(BUILD)/final/$(TOP).def CLOCK_LIMITS=below CLOCK_REPORT=$(OWN)/skew/below.rpt \
+	    openroad -no_splash -no_init -exit -threads 4 scripts/clock_skew.tcl > $(OWN)/skew/below.log 2>&1 || status=$$?; \
+	    grep '^clock:' $(OWN)/skew/below.log; \
+	    test $$status -eq 1 && grep -q 'clock: ERROR insertion delay' $(OWN)/skew/below.log
 
 # Link protocol models, outside CI
 model:

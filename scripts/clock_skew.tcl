@@ -50,6 +50,7 @@ if {$clock eq ""} {
     puts "clock: FAIL, no clock named $clock_name"
     exit 1
 }
+
 # Note a clock port that drives the registers directly
 set block [ord::get_db_block]
 foreach source [get_property $clock sources] {
@@ -102,6 +103,7 @@ foreach {name entry} $sinks {
     lappend rows [list $arrival [get_full_name $pin]]
 }
 set rows [lsort -real -decreasing -index 0 $rows]
+file mkdir [file dirname $report]
 set handle [open $report w]
 puts $handle "# arrival_ns pin (rising edge, late, from port $clock_name)"
 foreach row $rows {
@@ -132,6 +134,7 @@ if {$count > 0} {
         set port_total [expr {$port_total + [lindex [dict get $sinks $name] 1]}]
     }
     set port_count [dict size $port_registers]
+    set inputs [llength [lsearch -all [dict values $port_registers] input]]
     set port_mean [expr {$port_count ? $port_total / $port_count : 0.0}]
 
     # The specification's limits, or just below the measured figures to see the check fail
@@ -147,7 +150,8 @@ if {$count > 0} {
     puts [format "clock: insertion max %.3f ns at %s" $latest $latest_pin]
     puts [format "clock: insertion min %.3f ns at %s" $earliest $earliest_pin]
     puts [format "clock: skew %.3f ns, mean arrival %.3f ns over %d pins" $skew $mean $count]
-    puts [format "clock: port registers %d, mean arrival %.3f ns" $port_count $port_mean]
+    puts [format "clock: port registers %d (%d input, %d output), mean arrival %.3f ns" \
+        $port_count $inputs [expr {$port_count - $inputs}] $port_mean]
     puts "clock: every pin's arrival in $report"
     if {$latest > $max_insertion} {
         lappend errors [format "insertion delay %.3f ns is above %.3f ns" $latest $max_insertion]

@@ -35,11 +35,13 @@ KIT_CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 KIT_SRAM=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
 # Work on a copy, so that a flow run beside this one cannot change it
-RUN=$BUILD/placed
+RUN=$BUILD/$(basename "$(dirname "$NETLIST")")
 [ "$MUTANT" = cut ] && RUN=$BUILD/cut
 [ "$MUTANT" = skip ] && RUN=$BUILD/skip
 mkdir -p "$RUN"
-cp "$NETLIST" "$RUN/cmpr.v"
+if [ "$(realpath "$NETLIST")" != "$(realpath -m "$RUN/cmpr.v")" ]; then
+    cp "$NETLIST" "$RUN/cmpr.v"
+fi
 if ! tail -n 3 "$RUN/cmpr.v" | grep -q endmodule; then
     echo "scan: $NETLIST ends before its endmodule; is the flow still writing it?" >&2
     exit 1
@@ -159,7 +161,7 @@ case "$MUTANT" in
         fi
         ;;
     skip)
-        if grep -q 'differ by 3 flops' "$RUN/trace.log" && grep -q '2 flops are on no chain' "$RUN/trace.log"; then
+        if grep -q 'differ by [0-9]* flops' "$RUN/trace.log" && grep -q '2 flops are on no chain' "$RUN/trace.log"; then
             echo "scan: mutant caught by the trace"
             exit 0
         fi

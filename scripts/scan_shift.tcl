@@ -32,7 +32,7 @@ foreach cell [all_registers -edge_triggered -cells] {
 puts "scan: [dict size $flops] flops in the netlist"
 
 # Buffers and inverters that a chain may pass through
-set buffer_pattern {__(buf|clkbuf|bufbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$}
+set buffer_pattern {__(buf|clkbuf|bufbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$}
 set inverter_pattern {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$}
 
 # Scan inputs and scan outputs that a net reaches, through buffers and

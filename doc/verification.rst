@@ -1,0 +1,175 @@
+Verification
+============
+
+The slice is verified against the specification by the top-level testbench
+and the unit benches, and it is signed off by the installed sign-off command,
+which runs the testbench on the RTL and the netlists and judges timing, layout
+and the physical rules. A few targets are outside what that command measures.
+The project checks them with short scripts of its own, which are described
+below. Each script prints its progress, ends with a PASS or FAIL line, and
+exits with a non-zero status when it fails or cannot run.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Input
+   * - Reset in four states
+     - ``tools/fourstate.sh``
+     - the RTL of ``rtl/cmpr.f``
+   * - Scan shift through every chain
+     - ``scripts/scan_shift.sh``
+     - the placed netlist ``build/cmpr/place/cmpr.v``
+   * - Clock insertion delay and skew
+     - ``openroad -exit scripts/clock_skew.tcl``
+     - the DEF after the clock tree, ``build/cmpr/cts/cmpr.def``
+
+Reset in four states
+~~~~~~~~~~~~~~~~~~~~
+
+The testbench ``tests/fourstate/cmpr_fourstate_tb.sv`` runs the RTL top in
+the simulator in four states, with the kit's models of the clock gate cell and
+the line store macro. Every flop and every macro word starts unknown, and
+``rst_n`` is held low for exactly ``RESET_MIN`` cycles. If ``rst_n`` is first
+sampled low at cycle 1, the testbench requires the following:
+
+* From cycle 3 on, ``lane0_valid``, ``lane0_ctrl``, ``lane1_valid``,
+  ``lane1_ctrl`` and ``scan_out`` are never unknown or floating.
+* In cycles 3 to 10 the lanes are idle.
+* ``lane0_valid`` is still unknown at cycle 1. Otherwise the run has not
+  started from unknown flops and proves nothing.
+
+In the first cycle that takes inputs the testbench writes ``LENGTH`` = 16, then
+sends one firing of 128 beats at full rate and a status request. The
+serializer model returns each credit two cycles after its word. Every lane
+word must be fully known, lane 0 must send the control kinds 01, 02, 11 and 12
+in that order, and lane 1 must send 01 and 02. The design's own assertions are
+held off until the end of cycle 2, because their ``disable iff`` sees an
+unknown reset before then.
+
+``tools/fourstate.sh --mutant`` runs the same testbench on a copy of the RTL in
+``build/ownchecks/fourstate/mutant/`` in which the flop of ``lane0_valid``
+has no reset. It passes only when the testbench fails on an unknown control
+output. ``--seed=N`` changes the sample data.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.sh`` copies the placed netlist into ``build/scanchk/``
+and traces it with ``scripts/scan_shift.tcl`` in OpenROAD. The trace follows
+each chain from ``scan_in[i]`` through the scan inputs (``SCD``) of its flops,
+and through any buffers and inverters, to ``scan_out[i]``. It fails when a
+chain is broken, forks, ends on another chain's output or meets a flop twice,
+when a register of the netlist is on no chain, and when the lengths of the
+chains differ by more than one flop. It writes the length and inversion of
+each chain to ``chains.rpt`` and the order of the flops to ``order.txt``.
+
+The testbench ``tests/scan/cmpr_scan_tb.sv`` then runs the netlist in Verilator
+with the kit's cell models and a copy of the macro model, with ``scan_en`` at
+1 and the clock at 20 MHz. It shifts 384 bits into every ``scan_in`` at once:
+a walking one and a walking zero at a place of each chain's own, then random
+bits. Each ``scan_out[i]`` must return its chain's bits after exactly the
+traced length, so a flop that is skipped, doubled or lost in a race between
+clock domains fails the chain. When a chain fails, the testbench also reports
+the delay at which its pattern was seen, if at all. The Verilator build takes
+about six minutes and is kept until the netlist changes.
+
+``--netlist=FILE`` checks another netlist, for example one written from a
+later stage's DEF, in a folder of ``build/scanchk/`` named after the
+netlist's folder. ``--trace-only`` leaves out the shift.
+
+Three bad inputs are kept as options. Each one passes only when the check
+fails on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Bad input
+     - Expected failure
+   * - ``--mutant=cut``
+     - a copy of the netlist with ``scan_in[3]`` cut from its chain
+     - The trace finds chain 3 broken and its flops on no chain, and the
+       shift never sees chain 3's pattern.
+   * - ``--mutant=skip``
+     - a copy in which ``scan_in[5]`` feeds the chain's third flop
+     - The trace finds two flops on no chain and lengths that differ by
+       more than one.
+   * - ``--mutant=length``
+     - the netlist as placed, with chain 0's length given as one more
+     - The shift finds chain 0's bits wrong after the given length.
+
+Clock insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_skew.tcl`` reads a DEF with the slow Liberty
+(ss_100C_1v60) and the macro's Liberty, then ``constraints/cmpr_func.sdc``
+with its derates, and times it with propagated clocks. It takes parasitics
+from a SPEF when ``CLOCK_SPEF`` names one and estimates them from the
+placement otherwise. The insertion delay of a pin is the late arrival of the
+rising edge of ``clk``, counted from the port. The pins are the clock pins of
+every register and the ``clk0`` pins of the eight macros. The script reports
+the latest and earliest pin, the skew between them, the mean over all pins,
+and the mean at the port registers, which are the first registers of
+``smp_*``, ``credit*`` and ``rst_n`` and the last registers of ``lane*``. It
+writes every pin's arrival to ``build/ownchecks/skew/insertion.rpt``.
+
+It fails when the insertion delay or the skew is above its limit in the
+Clocking section of "Floorplan, clocking and power", when no pin is reached
+by the clock, when a register clock pin is reached by no clock, when no port
+register is found, or when the layout is missing. ``CLOCK_DEF``,
+``CLOCK_SDC``, ``CLOCK_NAME`` and ``CLOCK_REPORT`` select other inputs and
+outputs. ``CLOCK_LIMITS=below`` sets both limits 1 ps below the measured
+figures, so that the script must fail on any layout.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+   * - Reset in four states
+     - RTL
+     - Passed. Every control output was known in cycles 3 to 739. Lane 0
+       sent 103 words with the control kinds 01 02 11 12, and lane 1 sent
+       91 with 01 02.
+   * - Reset in four states, ``--mutant``
+     - RTL copy without the ``lane0_valid`` reset
+     - Caught, with ``lane0_valid`` unknown in cycles 3 to 10.
+   * - Scan shift
+     - placed netlist, 12,866 flops
+     - Passed. Two chains of 1,609 flops and six of 1,608, none inverted,
+       each returned its 384 bits after exactly its length.
+   * - Scan shift
+     - netlist written from the DEF after the clock tree
+     - Passed with the same chains, through the clock tree and the repair
+       buffers of that stage.
+   * - Scan shift, ``--mutant=cut``, ``skip`` and ``length``
+     - the bad inputs above
+     - Each caught as expected.
+   * - Clock insertion delay and skew
+     - DEF after the clock tree
+     - Passed. The insertion delay is 1.661 to 2.044 ns over 12,874 pins
+       (12,866 registers and 8 macros), the skew 0.383 ns, the mean 1.850
+       ns, and the mean at the 68 port registers 1.790 ns.
+   * - Clock insertion delay and skew, ``CLOCK_LIMITS=below``
+     - the same DEF
+     - Failed on both limits, as it must.
+   * - Clock insertion delay and skew
+     - placed DEF, before the clock tree
+     - Failed, as it must without a tree. ``clk`` drives 5,146 pins
+       directly, and the insertion delay is 64.0 ns.
+
+The clock figures above rest on OpenROAD's estimate of the placed wires,
+which takes the clock wires straight across the macros, so they are
+estimates. The router's own estimate of the same layout leads the wires
+around the macros and gives 3.086 to 3.297 ns with a skew of 0.211 ns, also
+within the limits. The figures that decide come from a run with
+``CLOCK_SPEF`` on the routed layout, which has not been made yet.
