@@ -91,10 +91,9 @@ $(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha
 	$(EQUIVALENCE) $(BUILD)/place/$(TOP).v $(BUILD)/synth/stages $(RTL_LIST) $(BUILD)/equivalence
 	@touch $@
 
-# Sign-off's early checks on the placed layout; never two sign-off runs at once
+# Sign-off's early checks on the placed layout, in a report folder of their own
 early: $(BUILD)/place/$(TOP).odb
-	@if pgrep -f "[s]ignoff run" > /dev/null; then echo "early: another sign-off run is active"; exit 1; fi
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out build/signoff/early
 
 # Floorplan and scan targets of the placed layout
 fpcheck: $(BUILD)/place/$(TOP).odb
@@ -120,10 +119,9 @@ readme-picture: $(BUILD)/pictures/placed.png
 # What CI runs: the flow through placement and its checks
 ci-flow: place equivalence early fpcheck
 
-# Bench, mutants and the lock on the RTL; never two sign-off runs at once
+# Bench, mutants and the lock on the RTL, in a report folder of their own
 SIGNOFF_CI_CHECKS := lock,design,bench,mutants
 bench-checks:
-	@if pgrep -f "[s]ignoff run" > /dev/null; then echo "bench-checks: another sign-off run is active"; exit 1; fi
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
 
 # The README's test command
