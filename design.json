@@ -35,9 +35,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 7,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=starvation",
+      "+test=lengths",
+      "+test=registers",
+      "+test=history",
+      "+test=short",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,7 +3,7 @@
 package cmpr_model_pkg;
 
   // Specification parameters
-  parameter int RICE_BLOCK = 8;
+  parameter int RICE_BLOCK = 10;
   parameter int CHANNELS = 16;
   parameter int MAX_LENGTH = 768;
   parameter int SERIAL_DEPTH = 8;
@@ -15,6 +15,14 @@ package cmpr_model_pkg;
   parameter int RESET_LENGTH = 768;
   parameter int SUM_MAX = 16383;
   parameter int COUNTER_MAX = 16'hFFFF;
+  parameter int DESCRIPTORS = 2;
+  parameter int DESCRIPTOR_WINDOW = 8;
+
+  // Latencies inside the slice, from the port event (specification, Latencies inside the slice)
+  parameter int HEADER_READY = 16;
+  parameter int STATUS_READY = 64;
+  parameter int TAIL_READY = GAP_MIN + 8;
+  parameter int STATUS_SLACK = 16;
 
   // Packet kinds
   localparam int KIND_SAMPLE = 0;
@@ -56,6 +64,15 @@ package cmpr_model_pkg;
   localparam int OUTCOME_COMPLETE = 1;
   localparam int OUTCOME_ABORTED = 2;
 
+  // Descriptor rule for a firing: its result, and what the lanes showed
+  localparam int RULE_PENDING = 0;
+  localparam int RULE_GRANT = 1;
+  localparam int RULE_DISCARD = 2;
+  localparam int RULE_EITHER = 3;
+  localparam int DECISION_OPEN = 0;
+  localparam int DECISION_GRANTED = 1;
+  localparam int DECISION_DISCARDED = 2;
+
   localparam int NEVER = 32'h7FFF_FFFF;
 
   // Lane word: [16] control flag, [15:0] data
@@ -64,6 +81,9 @@ package cmpr_model_pkg;
   typedef bit [31:0] words_t[$];
 
   int model_errors = 0;
+
+  // Set by the bench to show that its checks fail: y[-1] taken as not valid
+  bit first_depth_unwritten = 0;
 
   function automatic void model_error(string message);
     model_errors++;
@@ -211,6 +231,11 @@ package cmpr_model_pkg;
     int admitted;
     int abort_cycle;
     int end_word_cycle[2];
+    bit whole;
+
+    // Descriptor rule
+    int rule;
+    int decision;
 
     // Coded frame
     bit encoded;
@@ -238,6 +263,9 @@ package cmpr_model_pkg;
       this.abort_cycle = NEVER;
       this.end_word_cycle[0] = NEVER;
       this.end_word_cycle[1] = NEVER;
+      this.whole = 0;
+      this.rule = RULE_PENDING;
+      this.decision = DECISION_OPEN;
       this.encoded = 0;
       for (int c = 0; c < CHANNELS; c++)
         for (int d = 0; d < MAX_LENGTH; d++)
@@ -331,6 +359,8 @@ package cmpr_model_pkg;
                 y_current = signed10(previous.samples[c][depth]);
               else
                 unwritten = 1;
+              if (depth == 0 && first_depth_unwritten)
+                unwritten = 1;
               if (depth > 0 && depth - 1 < valid[c])
                 y_previous = signed10(previous.samples[c][depth - 1]);
               for (int q = 0; q < 4; q++)
@@ -413,18 +443,25 @@ package cmpr_model_pkg;
     endfunction
   endclass
 
-  // An entry of a lane's expected frame order
+  // An entry of a lane's frame order, from its start event until its descriptor is free
   class cmpr_item;
     bit is_status;
     cmpr_firing firing;
     int request_cycle;
     bit optional;
+    bit merged;
+    bit started;
+    int free_cycle;
+    int merge_requests[$];
 
     function new(bit is_status, cmpr_firing firing, int request_cycle);
       this.is_status = is_status;
       this.firing = firing;
       this.request_cycle = request_cycle;
       this.optional = 0;
+      this.merged = 0;
+      this.started = 0;
+      this.free_cycle = NEVER;
     endfunction
   endclass
 
@@ -443,6 +480,10 @@ package cmpr_model_pkg;
   class cmpr_model;
     int block_size;
     int status_slack;
+    int merge_window;
+    int descriptors;
+    bit length_low_bits;
+    bit merging;
 
     int state;
     int gap_end;
@@ -453,14 +494,19 @@ package cmpr_model_pkg;
     cmpr_firing last_firing;
     cmpr_firing firings[$];
     cmpr_item lanes[2][$];
+    cmpr_item order[2][$];
 
     counted_event_t events[$];
     int clears[$];
     length_write_t length_writes[$];
 
-    function new(int block_size = RICE_BLOCK, int status_slack = 16);
+    function new(int block_size = RICE_BLOCK, int status_slack = STATUS_SLACK, int merge_window = STATUS_SLACK);
       this.block_size = block_size;
       this.status_slack = status_slack;
+      this.merge_window = merge_window;
+      this.descriptors = DESCRIPTORS;
+      this.length_low_bits = 0;
+      this.merging = 1;
       reset(0);
       ignore_until = 0;
     endfunction
@@ -477,6 +523,8 @@ package cmpr_model_pkg;
       firings = {};
       lanes[0] = {};
       lanes[1] = {};
+      order[0] = {};
+      order[1] = {};
       events = {};
       clears = {};
       length_writes = {};
@@ -515,10 +563,11 @@ package cmpr_model_pkg;
       state = STATE_FIRING;
       count(COUNTER_ACCEPTED, cycle);
       add_beat(cycle, data);
-      item = new(0, firing, cycle);
-      lanes[0].push_back(item);
-      item = new(0, firing, cycle);
-      lanes[1].push_back(item);
+      for (int lane = 0; lane < 2; lane++) begin
+        item = new(0, firing, cycle);
+        lanes[lane].push_back(item);
+        order[lane].push_back(item);
+      end
     endfunction
 
     function void add_beat(int cycle, bit [27:0] data);
@@ -538,6 +587,8 @@ package cmpr_model_pkg;
       length_write_t entry;
       case (address)
         ADDRESS_LENGTH: begin
+          if (length_low_bits)
+            value[15:10] = 0;
           if (value[0] == 0 && value >= 2 && value <= MAX_LENGTH) begin
             length_register = value;
             entry.cycle = cycle;
@@ -557,10 +608,133 @@ package cmpr_model_pkg;
       endcase
     endfunction
 
+    // A request joins a status frame that waits to start, and so takes its place in the order
     function void request_status(int cycle);
       cmpr_item item;
+      bit unsure;
+      unsure = 0;
+      foreach (lanes[0][i]) begin
+        if (!merging)
+          break;
+        if (lanes[0][i].is_status && !lanes[0][i].started && !lanes[0][i].merged) begin
+          if (!lanes[0][i].optional) begin
+            lanes[0][i].merge_requests.push_back(cycle);
+            return;
+          end
+          unsure = 1;
+        end
+      end
       item = new(1, null, cycle);
+      item.optional = unsure;
       lanes[0].push_back(item);
+      order[0].push_back(item);
+    endfunction
+
+    // Put an item into both lists of lane 0 at the place of its start event, behind the given item
+    function void insert_status(cmpr_item after, cmpr_item item);
+      int place;
+      place = 0;
+      foreach (lanes[0][i])
+        if (lanes[0][i] == after || lanes[0][i].request_cycle < item.request_cycle)
+          place = i + 1;
+      lanes[0].insert(place, item);
+      place = 0;
+      foreach (order[0][i])
+        if (order[0][i] == after || order[0][i].request_cycle < item.request_cycle)
+          place = i + 1;
+      order[0].insert(place, item);
+    endfunction
+
+    // Status start word sent: requests merged shortly before it may have missed the frame
+    function void start_status(cmpr_item item, int cycle);
+      item.started = 1;
+      item.optional = 0;
+      foreach (item.merge_requests[i]) begin
+        if (item.merge_requests[i] >= cycle - merge_window) begin
+          cmpr_item late;
+          late = new(1, null, item.merge_requests[i]);
+          late.optional = 1;
+          insert_status(item, late);
+        end
+      end
+      item.merge_requests = {};
+    endfunction
+
+    // Descriptor rule for a firing, from the descriptors freed on the lanes up to this cycle
+    function int descriptor_rule(cmpr_firing firing, int cycle);
+      bit pending;
+      bit either;
+      bit discard;
+      int accept;
+      accept = firing.accept_cycle;
+      pending = 0;
+      either = 0;
+      discard = 0;
+      for (int lane = 0; lane < 2; lane++) begin
+        int held;
+        int window;
+        int unknown;
+        held = 0;
+        window = 0;
+        unknown = 0;
+        foreach (order[lane][i]) begin
+          cmpr_item item;
+          bit exists;
+          int holding;
+          item = order[lane][i];
+          if (!item.is_status && item.firing == firing)
+            break;
+
+          // Existence of the frame
+          if (item.is_status) begin
+            if (item.merged)
+              continue;
+            exists = !item.optional;
+          end else begin
+            if (item.firing.decision == DECISION_DISCARDED)
+              continue;
+            exists = item.firing.decision == DECISION_GRANTED;
+          end
+
+          // Descriptor held at the acceptance: 0 free, 1 inside the window, 2 held, 3 not known yet
+          if (item.free_cycle != NEVER)
+            holding = (item.free_cycle < accept - DESCRIPTOR_WINDOW) ? 0 :
+                      (item.free_cycle > accept + DESCRIPTOR_WINDOW) ? 2 : 1;
+          else
+            holding = (cycle > accept + DESCRIPTOR_WINDOW) ? 2 : 3;
+          if (holding == 0)
+            continue;
+          if (exists && holding == 2)
+            held++;
+          else if (exists && holding == 1)
+            window++;
+          else
+            unknown++;
+        end
+        if (held >= descriptors)
+          discard = 1;
+        else if (held + window + unknown >= descriptors) begin
+          if (unknown > 0)
+            pending = 1;
+          else
+            either = 1;
+        end
+      end
+      if (discard)
+        return RULE_DISCARD;
+      if (pending)
+        return RULE_PENDING;
+      if (either)
+        return RULE_EITHER;
+      return RULE_GRANT;
+    endfunction
+
+    // A firing discarded whole: no word on either lane, every payload word dropped
+    function void discard_whole(cmpr_firing firing);
+      firing.decision = DECISION_DISCARDED;
+      firing.whole = 1;
+      firing.outcome = OUTCOME_ABORTED;
+      firing.admitted = 0;
     endfunction
 
     // One packet on the sample bus
@@ -614,9 +788,9 @@ package cmpr_model_pkg;
 
     // Where an event lies against a status snapshot: 0 counted, 1 either, 2 not counted
     function int against_snapshot(int first, int last, int snapshot);
-      if (last < snapshot - status_slack)
+      if (last <= snapshot - status_slack)
         return 0;
-      if (first > snapshot + 2)
+      if (first >= snapshot)
         return 2;
       return 1;
     endfunction
@@ -665,9 +839,12 @@ package cmpr_model_pkg;
         int dropped_last;
         int place;
         firing = firings[i];
-        abort_last = (firing.outcome == OUTCOME_ABORTED) ? firing.abort_cycle :
-                     (firing.ended ? firing.end_cycle + GAP_MIN + DRAIN_MAX : NEVER);
-        dropped_last = firing.ended ? firing.end_cycle + GAP_MIN + status_slack : NEVER;
+        abort_last = firing.ended ? firing.end_cycle + GAP_MIN + DRAIN_MAX : NEVER;
+        if (firing.outcome == OUTCOME_ABORTED && !firing.whole)
+          abort_last = firing.abort_cycle;
+        else if (firing.outcome == OUTCOME_ABORTED && firing.ended)
+          abort_last = firing.end_cycle + TAIL_READY;
+        dropped_last = firing.ended ? firing.end_cycle + GAP_MIN : NEVER;
         case (firing.outcome)
           OUTCOME_COMPLETE: continue;
           OUTCOME_ABORTED: begin

@@ -8,19 +8,22 @@ module cmpr_tb;
   localparam int SETTLE_CYCLES = DRAIN_MAX + 400;
   localparam int CYCLE_LIMIT = 400000;
 
-  // The specification gives no latency from a packet to the framer or to a status frame, so these bounds are
-  // the bench's own and generous. A request or counted event inside such a window may go either way.
-  localparam int MERGE_WINDOW = 16;
-  localparam int STATUS_SLACK = 16;
-  localparam int HEADER_READY = 16;
-  localparam int STATUS_READY = 64;
-  localparam int TAIL_READY = 8;
+  // The ready-by latencies and the status slack come from the specification (Latencies inside the slice). It
+  // gives no figure for merging a status request, so the bench takes the status slack for it, and it gives none
+  // for the status words behind the status start, so the bench allows them 8 cycles.
+  localparam int MERGE_WINDOW = STATUS_SLACK;
+  localparam int STATUS_BODY_READY = 8;
+
+  // A lane that holds credit and a ready word sends it within the three cycles of the credit rule. The bench
+  // takes a frame that may or may not exist, and did not start by then, as one that does not.
+  localparam int SEND_LATENCY = 3;
 
   // Serializer drain policies
   localparam int DRAIN_LINE = 0;
   localparam int DRAIN_STOP = 1;
   localparam int DRAIN_RANDOM = 2;
   localparam int DRAIN_EVERY = 3;
+  localparam int DRAIN_COUNT = 4;
 
   // Stimulus patterns
   localparam int PATTERN_RANDOM = 0;
@@ -30,6 +33,7 @@ module cmpr_tb;
   localparam int PATTERN_MEAN = 4;
   localparam int PATTERN_CONSTANT = 5;
   localparam int PATTERN_MIXED = 6;
+  localparam int PATTERN_NOISE = 7;
 
   // Design ports
   logic clk;
@@ -106,8 +110,10 @@ module cmpr_tb;
     function void make_channel(int channel, int pattern);
       int offset;
       int level;
+      int amplitude;
       offset = range(-200, 200);
       level = range(-512, 511);
+      amplitude = 1 << range(2, 8);
       for (int d = 0; d < MAX_LENGTH; d++) begin
         int value;
         int y;
@@ -118,17 +124,22 @@ module cmpr_tb;
           PATTERN_COPY: value = y + range(-1, 1);
           PATTERN_OFFSET: value = y + offset;
           PATTERN_MEAN: value = ((((d == 0) ? 0 : signed10(samples[channel][d - 1])) + y) >>> 1) + range(-1, 1);
+          PATTERN_NOISE: value = (d == 0) ? level : signed10(samples[channel][d - 1]) + range(-amplitude, amplitude);
           default: value = level;
         endcase
         samples[channel][d] = 10'(value);
       end
     endfunction
 
+    // A mixed firing takes the other patterns in turn over the channels, noise in place of mixed
     function void make(int pattern);
       int salt;
-      salt = range(0, 5);
-      for (int c = 0; c < CHANNELS; c++)
-        make_channel(c, (pattern == PATTERN_MIXED) ? (c + salt) % 6 : pattern);
+      int kind;
+      salt = range(0, 6);
+      for (int c = 0; c < CHANNELS; c++) begin
+        kind = (pattern == PATTERN_MIXED) ? (c + salt) % 7 : pattern;
+        make_channel(c, (kind == PATTERN_MIXED) ? PATTERN_NOISE : kind);
+      end
     endfunction
 
     // The firing just sent becomes the one that later patterns follow
@@ -161,6 +172,7 @@ module cmpr_tb;
     lane_word_t words[$];
     int cycles[$];
     cmpr_firing firing;
+    cmpr_item item;
   endclass
 
   // A status frame waiting for its counters to be judged
@@ -181,6 +193,7 @@ module cmpr_tb;
     int block;
     bit history;
     int serial;
+    int next_serial;
     int predictor_count[4];
     int parameter_count[16];
     bit [31:0] stream[$];
@@ -197,6 +210,7 @@ module cmpr_tb;
         crc_table[i] = value;
       end
       forget();
+      next_serial = -1;
       foreach (predictor_count[i])
         predictor_count[i] = 0;
       foreach (parameter_count[i])
@@ -291,6 +305,11 @@ module cmpr_tb;
         problem = $sformatf("header 0x%08h and trailer 0x%08h do not fit", header, trailer);
         return 0;
       end
+
+      // A gap in the sequence numbers is a frame discarded whole, so the history is gone
+      if (next_serial >= 0 && serial != next_serial)
+        forget();
+      next_serial = (serial + 1) % 256;
       if (history && !have_history) begin
         problem = "history is set, but the frame before was not received";
         return 0;
@@ -431,6 +450,9 @@ module cmpr_tb;
   int deadline_credit[2];
   int last_throttle[2];
   int words_sent[2];
+  int lane_free[2];
+  int credit_since[2];
+  cmpr_firing undecided[$];
 
   // Receivers
   bit in_frame[2];
@@ -453,6 +475,9 @@ module cmpr_tb;
   int firing_last_cycle[int];
   int frames_decoded;
   int frames_aborted;
+  int whole_discards;
+  int mid_frame_aborts;
+  int either_rules;
   int drain_checked;
   int rule_checked;
   int worst_drain;
@@ -467,11 +492,15 @@ module cmpr_tb;
     $display("[%0d] %s: %s", cycle, test_name, message);
   endfunction
 
-  // Lane state for the credit rule
+  // First frame that a lane still owes, past frames discarded whole and merged requests
   function automatic cmpr_item head_item(int lane);
-    if (model.lanes[lane].size() == 0)
-      return null;
-    return model.lanes[lane][0];
+    foreach (model.lanes[lane][i]) begin
+      cmpr_item item;
+      item = model.lanes[lane][i];
+      if (item.is_status ? !item.merged : item.firing.decision != DECISION_DISCARDED)
+        return item;
+    end
+    return null;
   endfunction
 
   // Whether a lane surely holds a word to send in this cycle
@@ -483,26 +512,31 @@ module cmpr_tb;
       return 0;
     if (item.is_status) begin
       if (in_frame[lane])
-        return cycle >= receiving[lane].cycles[0] + TAIL_READY;
-      return cycle >= item.request_cycle + STATUS_READY;
+        return cycle >= receiving[lane].cycles[0] + STATUS_BODY_READY;
+      return cycle >= item.request_cycle + STATUS_READY && cycle >= lane_free[lane];
     end
     firing = item.firing;
+    if (firing.decision != DECISION_GRANTED)
+      return 0;
     if (!in_frame[lane] || receiving[lane].words.size() < 2)
-      return cycle >= firing.accept_cycle + HEADER_READY;
-    if (firing.ended && cycle >= firing.end_cycle + GAP_MIN + TAIL_READY)
-      return 1;
-    if (firing.outcome == OUTCOME_ABORTED && cycle >= firing.abort_cycle + TAIL_READY)
-      return 1;
-    return 0;
+      return cycle >= firing.accept_cycle + HEADER_READY && cycle >= lane_free[lane];
+    return firing.ended && cycle >= firing.end_cycle + TAIL_READY;
+  endfunction
+
+  // Whether the lane owes a frame that the bench must see
+  function automatic bit item_due(cmpr_item item);
+    if (item.is_status)
+      return !item.optional && !item.merged;
+    return item.firing.decision == DECISION_GRANTED;
   endfunction
 
   // Expected frames at a reset: a frame that had time to drain must have arrived
   function automatic void check_overdue(int limit_cycle);
     for (int lane = 0; lane < 2; lane++) begin
-      for (int i = 0; i < model.lanes[lane].size(); i++) begin
+      foreach (model.lanes[lane][i]) begin
         cmpr_item item;
         item = model.lanes[lane][i];
-        if (item.optional)
+        if (!item_due(item))
           continue;
         if (!item.is_status && item.firing.ended && item.firing.end_cycle + DRAIN_MAX < limit_cycle
             && last_throttle[0] < item.firing.accept_cycle && last_throttle[1] < item.firing.accept_cycle)
@@ -513,6 +547,150 @@ module cmpr_tb;
           fail($sformatf("lane 0: status frame requested at cycle %0d never arrived", item.request_cycle));
       end
     end
+  endfunction
+
+  // Outcome of the descriptor rule for a firing, from the rule or from the lanes
+  function automatic void set_decision(cmpr_firing firing, int decision, string how);
+    if (firing.decision == decision)
+      return;
+    if (firing.decision != DECISION_OPEN) begin
+      fail($sformatf("firing %0d: %s, but it was %s before", firing.number, how,
+                     (firing.decision == DECISION_GRANTED) ? "sent" : "discarded whole"));
+      return;
+    end
+    if (decision == DECISION_DISCARDED) begin
+      model.discard_whole(firing);
+      frames_aborted++;
+      whole_discards++;
+      note($sformatf("firing %0d discarded whole (%s)", firing.number, how));
+    end else begin
+      firing.decision = DECISION_GRANTED;
+    end
+  endfunction
+
+  // Judge each undecided firing by the descriptor rule once its inputs are known
+  function automatic void update_decisions();
+    cmpr_firing later[$];
+    foreach (undecided[i]) begin
+      cmpr_firing firing;
+      int rule;
+      firing = undecided[i];
+      rule = model.descriptor_rule(firing, cycle);
+      if (rule == RULE_PENDING) begin
+        later.push_back(firing);
+        continue;
+      end
+      firing.rule = rule;
+      case (rule)
+        RULE_GRANT: begin
+          if (firing.decision == DECISION_DISCARDED)
+            fail($sformatf("firing %0d: discarded whole, but both lanes had a free descriptor", firing.number));
+          else
+            firing.decision = DECISION_GRANTED;
+        end
+        RULE_DISCARD: begin
+          if (firing.decision == DECISION_GRANTED)
+            fail($sformatf("firing %0d: sent, but a lane had no free descriptor", firing.number));
+          else
+            set_decision(firing, DECISION_DISCARDED, "no free descriptor");
+        end
+        default: begin
+          either_rules++;
+          note($sformatf("firing %0d accepted within %0d cycles of a freed descriptor, either outcome", firing.number,
+                         DESCRIPTOR_WINDOW));
+        end
+      endcase
+    end
+    undecided = later;
+
+    // A frame that may or may not exist and did not start in time does not exist
+    for (int lane = 0; lane < 2; lane++) begin
+      cmpr_item item;
+      int ready;
+      item = head_item(lane);
+      if (item == null || in_frame[lane] || credit_count[lane] == 0)
+        continue;
+      if (item.is_status) begin
+        if (!item.optional)
+          continue;
+        ready = item.request_cycle + STATUS_READY;
+      end else begin
+        if (item.firing.decision != DECISION_OPEN || item.firing.rule != RULE_EITHER)
+          continue;
+        ready = item.firing.accept_cycle + HEADER_READY;
+      end
+      if (ready < lane_free[lane])
+        ready = lane_free[lane];
+      if (ready < credit_since[lane])
+        ready = credit_since[lane];
+      if (cycle < ready + SEND_LATENCY)
+        continue;
+      if (item.is_status) begin
+        item.merged = 1;
+        note($sformatf("status request at cycle %0d was merged", item.request_cycle));
+      end else begin
+        set_decision(item.firing, DECISION_DISCARDED, $sformatf("no start word on lane %0d", lane));
+      end
+    end
+  endfunction
+
+  // A start word: find its frame in the lane's order, passing frames that do not exist
+  function automatic cmpr_item match_start(int lane, lane_word_t word);
+    bit status;
+    string kind;
+    status = word[15:8] == CONTROL_STATUS_START;
+    kind = status ? "status" : "data";
+    while (model.lanes[lane].size() > 0) begin
+      cmpr_item item;
+      cmpr_firing firing;
+      item = model.lanes[lane][0];
+      if (item.is_status) begin
+        if (item.merged) begin
+          void'(model.lanes[lane].pop_front());
+          continue;
+        end
+        if (status)
+          return item;
+        if (item.optional) begin
+          item.merged = 1;
+          void'(model.lanes[lane].pop_front());
+          continue;
+        end
+        fail($sformatf("lane 0: a data frame started where the status frame requested at cycle %0d was due",
+                       item.request_cycle));
+        return null;
+      end
+      firing = item.firing;
+      if (firing.decision == DECISION_DISCARDED) begin
+        void'(model.lanes[lane].pop_front());
+        continue;
+      end
+      if (!status && word[7:0] == 8'(firing.sequence_number())) begin
+        set_decision(firing, DECISION_GRANTED, $sformatf("started on lane %0d", lane));
+        return (firing.decision == DECISION_GRANTED) ? item : null;
+      end
+      if (firing.decision == DECISION_GRANTED) begin
+        fail($sformatf("lane %0d: a %s frame with sequence number %0d started where the frame of firing %0d was due",
+                       lane, kind, word[7:0], firing.number));
+        return null;
+      end
+      set_decision(firing, DECISION_DISCARDED, $sformatf("a later frame started on lane %0d", lane));
+      void'(model.lanes[lane].pop_front());
+    end
+    fail($sformatf("lane %0d: a %s frame started, none was expected", lane, kind));
+    return null;
+  endfunction
+
+  // An end or abort word: the frame's descriptor is free from the next cycle
+  function automatic void close_item(int lane, cmpr_item item);
+    if (item == null)
+      return;
+    if (model.lanes[lane].size() == 0 || model.lanes[lane][0] != item)
+      fail($sformatf("bench: lane %0d closed a frame that is not at the head of its order", lane));
+    else
+      void'(model.lanes[lane].pop_front());
+    item.free_cycle = cycle + 1;
+    lane_free[lane] = cycle + 1;
   endfunction
 
   // Judge status frames against the model's counters
@@ -570,6 +748,7 @@ module cmpr_tb;
     end
     if (firing.outcome == OUTCOME_ABORTED) begin
       decoder.forget();
+      decoder.next_serial = (firing.sequence_number() + 1) % 256;
       return;
     end
     if (low.words.size() != high.words.size()) begin
@@ -617,19 +796,10 @@ module cmpr_tb;
     cmpr_firing firing;
     lane_word_t closing;
     int admitted;
-    while (head_item(lane) != null && head_item(lane).optional)
-      void'(model.lanes[lane].pop_front());
-    item = head_item(lane);
-    if (item == null) begin
-      fail($sformatf("lane %0d: a data frame started at cycle %0d, none was expected", lane, frame.cycles[0]));
+    item = frame.item;
+    close_item(lane, item);
+    if (item == null)
       return;
-    end
-    void'(model.lanes[lane].pop_front());
-    if (item.is_status) begin
-      fail($sformatf("lane 0: a data frame started at cycle %0d where the status frame requested at cycle %0d was due",
-                     frame.cycles[0], item.request_cycle));
-      return;
-    end
     firing = item.firing;
     frame.firing = firing;
     closing = frame.words[frame.words.size() - 1];
@@ -650,6 +820,7 @@ module cmpr_tb;
         firing.admitted = admitted;
         firing.abort_cycle = frame.cycles[frame.cycles.size() - 1];
         frames_aborted++;
+        mid_frame_aborts++;
         note($sformatf("firing %0d aborted after %0d payload words", firing.number, admitted));
         if (last_throttle[0] < firing.accept_cycle && last_throttle[1] < firing.accept_cycle)
           fail($sformatf("firing %0d aborted with credits at line rate on both lanes", firing.number));
@@ -697,28 +868,13 @@ module cmpr_tb;
       fail($sformatf("lane 1: a status frame started at cycle %0d", start));
       return;
     end
-    item = head_item(0);
-    if (item == null || !item.is_status) begin
-      if (item == null)
-        fail($sformatf("lane 0: a status frame started at cycle %0d, none was expected", start));
-      else
-        fail($sformatf("lane 0: a status frame started at cycle %0d where the frame of firing %0d was due", start,
-                       item.firing.number));
+    item = frame.item;
+    close_item(0, item);
+    if (item == null)
       return;
-    end
-    void'(model.lanes[0].pop_front());
     if (item.request_cycle >= start)
       fail($sformatf("lane 0: status frame started at cycle %0d before its request at cycle %0d", start,
                      item.request_cycle));
-
-    // Requests while this frame waited are merged into it
-    while (head_item(0) != null && head_item(0).is_status && head_item(0).request_cycle < start - MERGE_WINDOW)
-      void'(model.lanes[0].pop_front());
-    for (int i = 0; i < model.lanes[0].size(); i++) begin
-      if (!model.lanes[0][i].is_status || model.lanes[0][i].request_cycle > start + 2)
-        break;
-      model.lanes[0][i].optional = 1;
-    end
 
     record = new();
     record.cycle = start;
@@ -758,6 +914,10 @@ module cmpr_tb;
       end
       receiving[lane] = new();
       receiving[lane].lane = lane;
+      if (lane == 0 || word[15:8] == CONTROL_START)
+        receiving[lane].item = match_start(lane, word);
+      if (receiving[lane].item != null && receiving[lane].item.is_status)
+        model.start_status(receiving[lane].item, cycle);
       in_frame[lane] = 1;
     end else if (inject == "lane_bit" && lane == flip_lane && words_sent[lane] == flip_word) begin
       word[3] = ~word[3];
@@ -777,7 +937,9 @@ module cmpr_tb;
   function automatic void compare_waiting();
     lane_frame later[$];
     foreach (waiting_compare[i]) begin
-      if (waiting_compare[i].firing.ended)
+      cmpr_firing firing;
+      firing = waiting_compare[i].firing;
+      if (firing.ended && (firing.previous == null || firing.previous.outcome != OUTCOME_OPEN || firing.cleared))
         compare_frame(waiting_compare[i]);
       else
         later.push_back(waiting_compare[i]);
@@ -793,10 +955,14 @@ module cmpr_tb;
       deadline[lane] = -1;
       in_frame[lane] = 0;
       waiting_decode[lane] = {};
+      lane_free[lane] = 0;
+      credit_since[lane] = 0;
     end
+    undecided = {};
     waiting_compare = {};
     status_frames = 0;
     decoder.forget();
+    decoder.next_serial = -1;
     decoded_samples.delete();
     offered_samples.delete();
     firing_first_cycle.delete();
@@ -842,8 +1008,10 @@ module cmpr_tb;
         model.packet(cycle, packet_data);
       if (open != null && open.ended)
         note($sformatf("firing %0d ended after %0d beats", open.number, open.beats));
-      if (model.current != null && model.current != open)
+      if (model.current != null && model.current != open) begin
         note($sformatf("firing %0d accepted, LENGTH %0d", model.current.number, model.current.length));
+        undecided.push_back(model.current);
+      end
     end
   endfunction
 
@@ -861,6 +1029,11 @@ module cmpr_tb;
           DRAIN_LINE: drain = 1;
           DRAIN_STOP: drain = 0;
           DRAIN_RANDOM: drain = source.chance(drain_value[lane]);
+          DRAIN_COUNT: begin
+            drain = drain_phase[lane] < drain_value[lane] && serial_fifo[lane].size() > 0;
+            if (drain)
+              drain_phase[lane]++;
+          end
           default: begin
             drain_phase[lane]++;
             drain = drain_phase[lane] >= drain_value[lane];
@@ -909,6 +1082,10 @@ module cmpr_tb;
       return;
     for (int lane = 0; lane < 2; lane++) begin
       bit taken;
+      if (credit_count[lane] == 0)
+        credit_since[lane] = NEVER;
+      else if (credit_since[lane] == NEVER)
+        credit_since[lane] = cycle;
       if (!rst_n) begin
         if (valid[lane] !== 1'b0 || control[lane] !== 1'b0)
           fail($sformatf("lane %0d: valid %b, ctrl %b during reset", lane, valid[lane], control[lane]));
@@ -961,8 +1138,10 @@ module cmpr_tb;
       drive_packet();
       drain_serializer();
       observe_lanes();
-      if (active)
+      if (active) begin
+        update_decisions();
         compare_waiting();
+      end
       if (cycle > CYCLE_LIMIT) begin
         fail("cycle limit reached");
         finish_run();
@@ -1062,10 +1241,10 @@ module cmpr_tb;
       bit open;
       open = 0;
       for (int lane = 0; lane < 2; lane++) begin
-        for (int i = 0; i < model.lanes[lane].size(); i++) begin
+        foreach (model.lanes[lane][i]) begin
           cmpr_item item;
           item = model.lanes[lane][i];
-          if (!item.optional && (item.is_status || item.firing.ended))
+          if (item.is_status ? !item.merged : (item.firing.ended && item.firing.decision != DECISION_DISCARDED))
             open = 1;
         end
       end
@@ -1091,6 +1270,65 @@ module cmpr_tb;
       fail($sformatf("bench: %0d firings accepted since reset, the test expects %0d", model.firings.size(), count));
   endfunction
 
+  function automatic void expect_whole(int number, bit whole);
+    if (number >= model.firings.size())
+      fail($sformatf("bench: firing %0d was never accepted", number));
+    else if (model.firings[number].whole != whole)
+      fail($sformatf("firing %0d: %s, expected %s", number,
+                     model.firings[number].whole ? "discarded whole" : "not discarded whole",
+                     whole ? "discarded whole" : "sent"));
+  endfunction
+
+  // Cycle after the end or abort word of a firing's frame on a lane, or NEVER
+  function automatic int free_cycle_of(int lane, int number);
+    foreach (model.order[lane][i])
+      if (!model.order[lane][i].is_status && model.order[lane][i].firing.number == number)
+        return model.order[lane][i].free_cycle;
+    return NEVER;
+  endfunction
+
+  // Words of a firing's frame that a lane has still to send, with the frame open at the lane
+  function automatic int frame_rest(int lane, int number);
+    lane_word_t words[$];
+    if (!in_frame[lane] || receiving[lane].item == null || receiving[lane].item.is_status
+        || receiving[lane].item.firing.number != number) begin
+      fail($sformatf("bench: lane %0d is not sending the frame of firing %0d", lane, number));
+      return 0;
+    end
+    words = model.firings[number].frame_words(lane);
+    return words.size() - receiving[lane].words.size();
+  endfunction
+
+  task automatic wait_freed(int lane, int number);
+    int start;
+    start = cycle;
+    while (free_cycle_of(lane, number) == NEVER) begin
+      if (cycle > start + SETTLE_CYCLES) begin
+        fail($sformatf("bench: frame of firing %0d never closed on lane %0d", number, lane));
+        return;
+      end
+      advance();
+    end
+  endtask
+
+  // A firing of all of LENGTH with a pause before its last beats
+  task automatic fire_paused(int held, int pause);
+    idle_gap();
+    source.make(PATTERN_MIXED);
+    for (int i = 0; i < 8 * model.length_register; i++) begin
+      if (i == 8 * model.length_register - held)
+        idle(pause);
+      send(source.beat(i % CHANNELS, i / CHANNELS, i == 0));
+    end
+    source.keep();
+  endtask
+
+  // A firing of a few beats, ended by a write that keeps LENGTH
+  task automatic fire_short(int beats);
+    fire(PATTERN_MIXED, beats, 0);
+    write_register(ADDRESS_LENGTH, model.length_register);
+  endtask
+
   // Model checks that need no design
   function automatic void check_model();
     bit [31:0] words[$];
@@ -1100,6 +1338,7 @@ module cmpr_tb;
     bit [31:0] frame[$];
     int lengths[5];
     int patterns[5];
+    int blocks;
 
     // CRC-32 values computed with zlib.crc32 of the words written little-endian
     words = {32'h0000_0000};
@@ -1164,6 +1403,23 @@ module cmpr_tb;
                      firing.predictor_blocks[1], firing.predictor_blocks[2], firing.predictor_blocks[3]));
       previous = firing;
     end
+
+    // x[-1] and y[-1] are 0 and valid, so a channel offset from the last firing turns planar from block 1 on
+    firing = new(5, 0, previous.length, RICE_BLOCK);
+    firing.previous = previous;
+    firing.beats = previous.beats;
+    for (int c = 0; c < CHANNELS; c++)
+      for (int d = 0; d < 2 * firing.channel_beats(c); d++)
+        firing.samples[c][d] = previous.samples[c][d] + 10'd5;
+    firing.ended = 1;
+    firing.encode();
+    blocks = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      blocks += (firing.channel_beats(c) + RICE_BLOCK - 1) / RICE_BLOCK;
+    if (firing.predictor_blocks[0] != CHANNELS || firing.predictor_blocks[2] != blocks - CHANNELS)
+      fail($sformatf("model: offset firing uses predictors %0d %0d %0d %0d, expected %0d on planar",
+                     firing.predictor_blocks[0], firing.predictor_blocks[1], firing.predictor_blocks[2],
+                     firing.predictor_blocks[3], blocks - CHANNELS));
     source.clear();
   endfunction
 
@@ -1216,8 +1472,13 @@ module cmpr_tb;
     foreach (decoder.predictor_count[i])
       if (decoder.predictor_count[i] == 0)
         fail($sformatf("bench: predictor %0d never used", i));
-    if (decoder.parameter_count[15] == 0 || decoder.parameter_count[0] == 0 || decoder.parameter_count[2] == 0)
-      fail("bench: raw blocks, k = 0 or k = 2 never used");
+    note($sformatf("lane blocks by k: %0d %0d %0d %0d %0d %0d %0d %0d %0d, raw %0d", decoder.parameter_count[0],
+                   decoder.parameter_count[1], decoder.parameter_count[2], decoder.parameter_count[3],
+                   decoder.parameter_count[4], decoder.parameter_count[5], decoder.parameter_count[6],
+                   decoder.parameter_count[7], decoder.parameter_count[8], decoder.parameter_count[15]));
+    for (int k = 0; k < 16; k++)
+      if ((k <= 8 || k == 15) && decoder.parameter_count[k] == 0)
+        fail($sformatf("bench: no block coded with k field %0d", k));
     if (drain_checked != 2 * $size(patterns))
       fail($sformatf("bench: %0d END words timed, expected %0d", drain_checked, 2 * $size(patterns)));
   endtask
@@ -1307,6 +1568,35 @@ module cmpr_tb;
       send(source.status_request());
       settle();
       idle_gap();
+    end
+
+    // Reset that starts in the cycles around a firing's end event
+    for (int offset = -3; offset <= 6; offset++) begin
+      int low_from;
+      note($sformatf("reset from %0d cycles after the last beat of a firing", offset));
+      write_register(ADDRESS_LENGTH, 2);
+      idle(4);
+      source.make(PATTERN_MIXED);
+      low_from = NEVER;
+      for (int i = 0; i < 16; i++) begin
+        if (i == 15 + offset) begin
+          planned_rst_n = 0;
+          low_from = cycle + 1;
+        end
+        send(source.beat(i % CHANNELS, i / CHANNELS, i == 0));
+      end
+      if (offset > 0) begin
+        idle(offset - 1);
+        planned_rst_n = 0;
+        low_from = cycle + 1;
+      end
+      idle_until(low_from + RESET_MIN);
+      planned_rst_n = 1;
+      idle(RESET_IGNORE);
+      write_register(ADDRESS_LENGTH, 2);
+      fire(PATTERN_MIXED, -1, 0);
+      send(source.status_request());
+      settle();
     end
   endtask
 
@@ -1404,6 +1694,154 @@ module cmpr_tb;
                      status_frames - frames_before));
     if (rule_checked == 0)
       fail("bench: no credit reached a waiting lane, so the three-cycle rule went unchecked");
+
+    // Lane 1 takes just enough words that its FIFO is full at the last payload word, or one word earlier or later
+    note("lane FIFO full at the end of the payload");
+    write_register(ADDRESS_LENGTH, 6);
+    for (int spare = -1; spare <= 1; spare++) begin
+      cmpr_firing plan;
+      int payload;
+      int credits;
+      idle_gap();
+      write_register(ADDRESS_CONTROL, 1);
+      idle(4);
+
+      // Code the firing ahead, without history, to count its payload words
+      source.make(PATTERN_RANDOM);
+      plan = new(0, 0, 6, RICE_BLOCK);
+      plan.beats = 48;
+      for (int c = 0; c < CHANNELS; c++)
+        for (int d = 0; d < 6; d++)
+          plan.samples[c][d] = source.samples[c][d];
+      plan.ended = 1;
+      payload = plan.payload_words();
+      credits = payload - 1 - LANE_FIFO_DEPTH - (SERIAL_DEPTH - 2) + spare;
+      note($sformatf("%0d payload words, lane 1 takes %0d words after the first %0d", payload, credits, SERIAL_DEPTH));
+      number = model.firings.size();
+      set_drain(1, DRAIN_COUNT, credits);
+      send_beats(48, 0);
+      idle(GAP_MIN);
+      set_drain(1, DRAIN_LINE, 0);
+      settle();
+      if (spare > 0) begin
+        expect_outcome(number, OUTCOME_COMPLETE);
+      end else begin
+        expect_outcome(number, OUTCOME_ABORTED);
+        if (model.firings[number].admitted != payload - 1 + spare)
+          fail($sformatf("firing %0d: %0d payload words admitted, expected %0d", number, model.firings[number].admitted,
+                         payload - 1 + spare));
+      end
+    end
+    send(source.status_request());
+    settle();
+  endtask
+
+  // Descriptor queues of two frames per lane
+  task automatic test_descriptors();
+    int number;
+    int frames_before;
+    reset_slice(RESET_MIN);
+    idle(4);
+    write_register(ADDRESS_LENGTH, 2);
+    idle(4);
+
+    // Lane 0 holds the first frame and the status frame requested in it
+    note("descriptors: firing, status request in it, firing at the gap end");
+    number = model.firings.size();
+    set_drain(0, DRAIN_STOP, 0);
+    fire(PATTERN_MIXED, 8, 0);
+    send(source.status_request());
+    idle_gap();
+    fire(PATTERN_MIXED, -1, 0);
+    idle(GAP_MIN);
+    settle();
+    idle_gap();
+    fire(PATTERN_MIXED, -1, 0);
+    send(source.status_request());
+    settle();
+    expect_outcome(number, OUTCOME_COMPLETE);
+    expect_whole(number + 1, 1);
+    expect_outcome(number + 2, OUTCOME_COMPLETE);
+    if (model.firings[number + 2].header[11] != 0 || model.firings[number + 2].header[23:16] != 8'(number + 2))
+      fail($sformatf("firing %0d: header 0x%08h after a firing discarded whole", number + 2,
+                     model.firings[number + 2].header));
+
+    // Lane 1 alone holds two frames
+    note("descriptors: lane 1 holds two frames, lane 0 none");
+    number = model.firings.size();
+    set_drain(1, DRAIN_STOP, 0);
+    idle_gap();
+    fire(PATTERN_MIXED, -1, 0);
+    idle_gap();
+    fire_short(2);
+    idle_gap();
+    fire_short(2);
+    idle(GAP_MIN);
+    settle();
+    idle_gap();
+    fire_short(3);
+    settle();
+    expect_outcome(number, OUTCOME_COMPLETE);
+    expect_outcome(number + 1, OUTCOME_COMPLETE);
+    expect_whole(number + 2, 1);
+    expect_outcome(number + 3, OUTCOME_COMPLETE);
+
+    // A waiting status frame takes the first descriptor freed on lane 0, ahead of a later firing
+    note("descriptors: status frame waits, then takes the first freed descriptor");
+    number = model.firings.size();
+    frames_before = status_frames;
+    set_drain(0, DRAIN_STOP, 0);
+    idle_gap();
+    fire(PATTERN_MIXED, -1, 0);
+    idle_gap();
+    fire_short(2);
+    idle(20);
+    send(source.status_request());
+    idle_gap();
+    fire_short(2);
+    idle_gap();
+    set_drain(0, DRAIN_COUNT, frame_rest(0, number));
+    wait_freed(0, number);
+    idle(2 * DESCRIPTOR_WINDOW);
+    if (credit_count[0] != 0 || status_frames != frames_before)
+      fail("bench: lane 0 did not stop after the first frame");
+    idle_gap();
+    fire_short(2);
+    idle(GAP_MIN);
+    set_drain(0, DRAIN_LINE, 0);
+    settle();
+    idle_gap();
+    fire_short(2);
+    settle();
+    expect_outcome(number, OUTCOME_COMPLETE);
+    expect_outcome(number + 1, OUTCOME_COMPLETE);
+    expect_whole(number + 2, 1);
+    expect_whole(number + 3, 1);
+    expect_outcome(number + 4, OUTCOME_COMPLETE);
+    if (status_frames != frames_before + 1)
+      fail($sformatf("%0d status frames, expected 1", status_frames - frames_before));
+
+    // Firings accepted just inside and just outside the window after a freed descriptor
+    for (int offset = 1; offset <= DESCRIPTOR_WINDOW + 1; offset += DESCRIPTOR_WINDOW) begin
+      note($sformatf("descriptors: firing %0d cycles after a freed descriptor", offset));
+      number = model.firings.size();
+      set_drain(0, DRAIN_STOP, 0);
+      idle_gap();
+      fire(PATTERN_MIXED, -1, 0);
+      send(source.status_request());
+      idle_gap();
+      set_drain(0, DRAIN_COUNT, frame_rest(0, number));
+      wait_freed(0, number);
+      idle_until(free_cycle_of(0, number) + offset);
+      fire_short(2);
+      idle(GAP_MIN);
+      set_drain(0, DRAIN_LINE, 0);
+      settle();
+      if (offset > DESCRIPTOR_WINDOW)
+        expect_whole(number + 1, 0);
+    end
+    send(source.status_request());
+    settle();
   endtask
 
   // Firing lengths, early and late beats
@@ -1452,6 +1890,16 @@ module cmpr_tb;
     idle(30);
     send(source.beat(1, 0, 0));
 
+    note("start beats of other channels during a firing and in the gap");
+    idle_gap();
+    fire(PATTERN_MIXED, 77, 0);
+    send(source.beat(7, 0, 1));
+    idle(GAP_MIN / 2);
+    send(source.beat(12, 0, 1));
+    idle(20);
+    send(source.status_request());
+    settle();
+
     note("out-of-order beat");
     idle_gap();
     source.make(PATTERN_MIXED);
@@ -1468,7 +1916,18 @@ module cmpr_tb;
     idle(GAP_MIN + 5);
     send(source.beat(1, 1, 0));
 
+    // The coders finish the other blocks and wait for the last beats of the firing. At the end of a firing the
+    // coders lag about one block time per channel, so the pause before the last beat takes every cycle around the
+    // moment at which they finish channel 14.
+    note("pause before the last beats of a firing of whole blocks");
+    write_register(ADDRESS_LENGTH, 4 * RICE_BLOCK);
+    for (int pause = 14 * RICE_BLOCK - 6; pause <= 14 * RICE_BLOCK + 6; pause++)
+      fire_paused(1, pause);
+    fire_paused(1, RICE_BLOCK);
+    fire_paused(2, 4 * RICE_BLOCK);
+
     note("bubbles inside a firing");
+    write_register(ADDRESS_LENGTH, 768);
     idle_gap();
     fire(PATTERN_MIXED, -1, 30);
     idle(40);
@@ -1480,14 +1939,16 @@ module cmpr_tb;
 
   // Register writes, status requests and reserved kinds
   task automatic test_registers();
-    int illegal[6];
+    int illegal[10];
+    int number;
+    int frames_before;
     reset_slice(RESET_MIN);
     idle(4);
     send(source.status_request());
     idle(100);
 
     note("LENGTH writes, legal and illegal");
-    illegal = '{101, 0, 1, 770, 1000, 1023};
+    illegal = '{101, 0, 1, 770, 1000, 1023, 16'h0464, 16'h8002, 16'h0402, 16'hFF00};
     write_register(ADDRESS_LENGTH, 100);
     foreach (illegal[i]) begin
       idle(source.range(0, 3));
@@ -1536,10 +1997,11 @@ module cmpr_tb;
     send(source.status_request());
     settle();
 
-    // Lane 0 holds the frame of a short firing, so the status frame waits behind it
+    // Lane 0 holds the frame of a short firing and the status frame behind it, so the next firing has no descriptor
     note("firing accepted while a status frame waits");
     write_register(ADDRESS_LENGTH, 2);
     idle_gap();
+    number = model.firings.size();
     set_drain(0, DRAIN_STOP, 0);
     fire(PATTERN_MIXED, -1, 0);
     idle(10);
@@ -1550,6 +2012,33 @@ module cmpr_tb;
     idle(30);
     set_drain(0, DRAIN_LINE, 0);
     settle();
+    expect_outcome(number, OUTCOME_COMPLETE);
+    expect_whole(number + 1, 1);
+
+    // Lane 0 has no credit, so the status frame holds a descriptor and waits to start
+    note("request merged into a waiting status frame keeps its place ahead of a firing");
+    write_register(ADDRESS_LENGTH, 2);
+    idle_gap();
+    number = model.firings.size();
+    set_drain(0, DRAIN_STOP, 0);
+    fire(PATTERN_MIXED, -1, 0);
+    idle_gap();
+    set_drain(0, DRAIN_COUNT, frame_rest(0, number));
+    wait_freed(0, number);
+    idle(2 * DESCRIPTOR_WINDOW);
+    frames_before = status_frames;
+    send(source.status_request());
+    idle(4);
+    fire(PATTERN_MIXED, 1, 0);
+    send(source.status_request());
+    idle(STATUS_READY + 40);
+    if (credit_count[0] != 0 || status_frames != frames_before)
+      fail("bench: lane 0 did not hold the status frame");
+    set_drain(0, DRAIN_LINE, 0);
+    settle();
+    expect_outcome(number + 1, OUTCOME_COMPLETE);
+    if (status_frames != frames_before + 1)
+      fail($sformatf("%0d status frames for two requests while one waited, expected 1", status_frames - frames_before));
 
     note("register writes that end firings");
     idle_gap();
@@ -1625,29 +2114,41 @@ module cmpr_tb;
 
   // Firings that end early, split by the trailer's beat count
   task automatic test_short();
-    int counts[4];
-    counts = '{188 * 16, 188 * 16 + 5, 1, 37};
+    int counts[7];
+    int delays[7];
+    int number;
+
+    // The last four firings end while channels hold a full block that waits for the coder and a partial one, or
+    // with whole blocks only and the end event long after the last beat
+    counts = '{188 * 16, 188 * 16 + 5, 1, 37, 16 * 3 * RICE_BLOCK + 16, 16 * 2 * RICE_BLOCK + 32 + 14,
+               16 * 4 * RICE_BLOCK};
+    delays = '{0, 0, 0, 0, 0, 3, 150};
     reset_slice(RESET_MIN);
     idle(4);
+    number = model.firings.size();
     fire(PATTERN_MIXED, -1, 0);
     foreach (counts[k]) begin
+      settle();
       idle_gap();
       note($sformatf("firing ended after %0d beats", counts[k]));
       fire(PATTERN_MIXED, counts[k], 0);
-      case (k)
+      idle(delays[k]);
+      case (k % 4)
         0: write_register(ADDRESS_LENGTH, 768);
         1: send(source.status_request());
         2: write_register(5, 0);
         default: send(source.reserved_packet(7));
       endcase
+      if (model.firings[number + 1 + k].beats != counts[k])
+        fail($sformatf("bench: firing ended after %0d beats, planned %0d", model.firings[number + 1 + k].beats,
+                       counts[k]));
     end
+    settle();
     idle_gap();
     fire(PATTERN_MIXED, -1, 0);
     settle();
     for (int k = 0; k < model.firings.size(); k++)
       expect_outcome(k, OUTCOME_COMPLETE);
-    if (model.firings[1].beats != 188 * 16 || model.firings[2].beats != 188 * 16 + 5)
-      fail("bench: short firings did not end where planned");
   endtask
 
   // Random traffic of every kind
@@ -1695,6 +2196,8 @@ module cmpr_tb;
       end else if (choice < 75) begin
         address = source.range(0, 3);
         value = source.range(0, 1023);
+        if (source.chance(20))
+          value = source.range(0, 65535);
         write_register(address, value);
       end else if (choice < 80) begin
         send(source.reserved_packet(source.range(3, 7)));
@@ -1722,23 +2225,27 @@ module cmpr_tb;
     if (active) begin
       compare_waiting();
       check_status_records();
-      for (int lane = 0; lane < 2; lane++)
-        for (int i = 0; i < model.lanes[lane].size(); i++)
-          if (!model.lanes[lane][i].optional)
-            if (model.lanes[lane][i].is_status)
-              fail($sformatf("lane 0: status frame requested at cycle %0d never arrived",
-                             model.lanes[lane][i].request_cycle));
-            else
-              fail($sformatf("lane %0d: frame of firing %0d never arrived", lane,
-                             model.lanes[lane][i].firing.number));
+      for (int lane = 0; lane < 2; lane++) begin
+        foreach (model.lanes[lane][i]) begin
+          cmpr_item item;
+          item = model.lanes[lane][i];
+          if (item.is_status && item_due(item))
+            fail($sformatf("lane 0: status frame requested at cycle %0d never arrived", item.request_cycle));
+          else if (!item.is_status && item_due(item))
+            fail($sformatf("lane %0d: frame of firing %0d never arrived", lane, item.firing.number));
+          else if (!item.is_status && item.firing.decision == DECISION_OPEN)
+            fail($sformatf("lane %0d: outcome of firing %0d never settled", lane, item.firing.number));
+        end
+      end
       foreach (waiting_compare[i])
         fail($sformatf("lane %0d: frame of firing %0d never compared", waiting_compare[i].lane,
                        waiting_compare[i].firing.number));
     end
     if (model_errors > 0)
       fail($sformatf("%0d model errors", model_errors));
-    $display("%s: %0d cycles, %0d data frames decoded, %0d aborted, %0d status frames, %0d drain checks (worst %0d), %0d credit-rule checks",
-             test_name, cycle, frames_decoded, frames_aborted, status_total, drain_checked, worst_drain, rule_checked);
+    $display("%s: %0d cycles, %0d data frames decoded, %0d aborted in mid-frame, %0d discarded whole, %0d accepted inside the descriptor window, %0d status frames, %0d drain checks (worst %0d), %0d credit-rule checks",
+             test_name, cycle, frames_decoded, mid_frame_aborts, whole_discards, either_rules, status_total, drain_checked,
+             worst_drain, rule_checked);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -1800,6 +2307,9 @@ module cmpr_tb;
     drop_next_frame = 0;
     frames_decoded = 0;
     frames_aborted = 0;
+    whole_discards = 0;
+    mid_frame_aborts = 0;
+    either_rules = 0;
     drain_checked = 0;
     rule_checked = 0;
     worst_drain = 0;
@@ -1816,6 +2326,8 @@ module cmpr_tb;
       last_throttle[lane] = -1;
       words_sent[lane] = 0;
       in_frame[lane] = 0;
+      lane_free[lane] = 0;
+      credit_since[lane] = 0;
     end
 
     inject = "none";
@@ -1840,8 +2352,21 @@ module cmpr_tb;
     if ($value$plusargs("period_ns=%f", period_ns))
       ;
     source = new(seed);
-    model = new(RICE_BLOCK, STATUS_SLACK);
+    model = new(RICE_BLOCK, STATUS_SLACK, MERGE_WINDOW);
     decoder = new();
+
+    // Faults of the model that the checks must catch
+    if (inject == "descriptors") begin
+      model.descriptors = DESCRIPTORS + 1;
+      if ($value$plusargs("descriptors=%d", model.descriptors))
+        ;
+    end
+    if (inject == "merge")
+      model.merging = 0;
+    if (inject == "length_low")
+      model.length_low_bits = 1;
+    if (inject == "first_depth")
+      first_depth_unwritten = 1;
     $display("%s: seed %0d, clock %0.3f ns, RICE_BLOCK %0d, GAP_MIN %0d, DRAIN_MAX %0d", test_name, seed, period_ns,
              RICE_BLOCK, GAP_MIN, DRAIN_MAX);
 
@@ -1852,7 +2377,10 @@ module cmpr_tb;
     case (test_name)
       "workload": test_workload();
       "resets": test_resets();
-      "starvation": test_starvation();
+      "starvation": begin
+        test_starvation();
+        test_descriptors();
+      end
       "lengths": test_lengths();
       "registers": test_registers();
       "history": test_history();
