@@ -14,15 +14,17 @@ TOOL_VERSIONS := $(subst $(space),_,$(strip \
 SYNTHESIZE = THREADS=$(THREADS) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(MACRO_VIEWS)/$(MACRO).lib \
     TECH_LEF=$(TECH_LEF) $(SYNTHESIS_TOOL) tools/synth.tcl
 
-# Layout stage: $(LAYOUT) SCRIPT, with the stage's inputs in the environment
-LAYOUT = $(LAYOUT_TOOL) -exit
+# Layout stage: $(LAYOUT) SCRIPT, with the stage's inputs in the environment;
+# the stage scripts source the router's own steps from LAYOUT_PROCS
+LAYOUT_STEPS := tools/layout.tcl
+LAYOUT = LAYOUT_PROCS=$(LAYOUT_STEPS) $(LAYOUT_TOOL) -exit
 
 # Equivalence of a layout netlist with the RTL:
 # $(EQUIVALENCE) NETLIST STAGES_FOLDER FILE_LIST OUT_FOLDER
 EQUIVALENCE = THREADS=$(THREADS) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(MACRO_VIEWS)/$(MACRO).lib \
     sh tools/eqcheck.sh
 
-TOOL_SCRIPTS := tools/synth.tcl tools/eqcheck.sh tools/eqcheck.yaml.in tools/tools.mk
+TOOL_SCRIPTS := tools/synth.tcl tools/eqcheck.sh tools/eqcheck.yaml.in tools/tools.mk tools/layout.tcl
 
 # The check's own name as a target
 .PHONY: eqcheck
