@@ -35,7 +35,7 @@ define layout_stage
 	$(LAYOUT_ENV) STAGE_IN=$(2) STAGE_OUT=$(BUILD)/$(1) $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/log.txt
 endef
 
-.PHONY: own-checks own-mutants fourstate scan-shift clock-skew readme-picture all synth floorplan scan pdn place equivalence early fpcheck pictures ci-flow clean FORCE
+.PHONY: own-checks own-mutants fourstate scan-shift scan-shift-final clock-skew readme-picture all synth floorplan scan pdn place equivalence early fpcheck pictures ci-flow clean FORCE
 
 all: place equivalence pictures
 
@@ -78,7 +78,7 @@ $(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
 	$(call layout_stage,pdn,$(BUILD)/scan_swap/$(TOP).odb)
 
 $(BUILD)/place/inputs.sha: FORCE | $(BUILD)/pdn/$(TOP).odb
-	@scripts/stamp.sh $@ $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(STAMP_WORDS)
+	@scripts/stamp.sh $@ $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_STEPS) $(FLOW_SETTINGS) $(SDC_FILES) $(STAMP_WORDS)
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 	$(call layout_stage,place,$(BUILD)/pdn/$(TOP).odb)
 
@@ -127,9 +127,10 @@ bench-checks:
 # The README's test command
 ci: bench-checks ci-flow
 
-# Own checks: four-state reset run, scan shift through every chain, clock insertion and skew
+# Own checks: four-state reset run, scan shift through every chain of the
+# final netlist, clock insertion and skew on the final layout
 OWN := build/ownchecks
-own-checks: fourstate scan-shift clock-skew
+own-checks: fourstate scan-shift-final clock-skew
 
 fourstate:
 	tools/fourstate.sh
@@ -137,7 +138,10 @@ fourstate:
 scan-shift: $(BUILD)/place/$(TOP).odb
 	scripts/scan_shift.sh --netlist=$(BUILD)/place/$(TOP).v
 
-clock-skew:
+scan-shift-final: $(BUILD)/final/$(TOP).def
+	scripts/scan_shift.sh --netlist=$(BUILD)/final/$(TOP).v
+
+clock-skew: $(BUILD)/final/$(TOP).def
 	@mkdir -p $(OWN)/skew
 	CLOCK_DEF=$(BUILD)/final/$(TOP).def CLOCK_SPEF=$(BUILD)/final/$(TOP).ss_100C_1v60.spef CLOCK_REPORT=$(OWN)/skew/insertion.rpt \
 	    openroad -no_splash -no_init -exit -threads 4 scripts/clock_skew.tcl 2>&1 | tee $(OWN)/skew/log.txt
@@ -160,3 +164,6 @@ model:
 
 clean:
 	rm -rf $(BUILD)
+
+# Clock tree, routing, GDS and the whole sign-off
+include flow/backend.mk

@@ -3,6 +3,7 @@
 source $::env(BLOCK_CONFIG)
 source flow/corners.tcl
 source flow/checks.tcl
+source $::env(LAYOUT_PROCS)
 source flow/report.tcl
 set out $::env(STAGE_OUT)
 read_db $::env(STAGE_IN)
@@ -12,17 +13,72 @@ read_checked_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Keep a site free beside the tie cell and and2_0, whose npc shapes break
+# npc.2 against some neighbours
+set_placement_padding -masters [list $tie_cell sky130_fd_sc_hd__and2_0] -left 1 -right 1
 
 # Keep the repairs from buffering nets against crosstalk, which no limit of
 # the sign-off asks for and which costs thousands of buffers on this die
-set_signoff_parts -noise_cures 0
+layout_no_noise_cures
+
+# Buffer each input that reaches logic straight from its pin, as the credit
+# inputs do through their reset gates; sign-off wants a buffer at every port
+set block [ord::get_db_block]
+set clock_ports [lmap source [get_property [all_clocks] sources] {get_full_name $source}]
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL" || $name in $clock_ports} continue
+    set bare 0
+    foreach term [[$port getNet] getITerms] {
+        if {![regexp {__(buf|clkbuf|inv|clkinv|clkdlybuf4s\d+|dlygate4sd\d|diode)_} [[[$term getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        set bare_name [string map {[ _ ] _} $name]
+        insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__buf_2 -buffer_name ${bare_name}_port -net_name ${bare_name}_port
+        puts "cts: buffer put on input $name"
+    }
+}
+detailed_placement
+
+# Anneal the legal placement for wire length and room for routes before the
+# tree is built on it
+set started [clock seconds]
+improve_placement
+puts "cts: placement improved in [expr {[clock seconds] - $started}] s"
+
+# Give every clock gate the strongest gate cell and keep the tree builder
+# from resizing it. The coder gates each drive about 200 registers across a
+# whole channel; with the builder's own sizing one of them stayed at
+# sdlclkp_1, the whole tree was padded to that branch, and the insertion delay
+# reached 3.71 ns on extracted wires.
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        set_dont_touch [$inst getName]
+        incr gates
+    }
+}
+puts "cts: $gates clock gates set to sky130_fd_sc_hd__sdlclkp_4 and kept"
+detailed_placement
 
 # Build the tree from the clock port to the registers, the clock gates and the
 # macros' clk0 pins. Skew is held to half the limit, to leave room for routing
-# and for the spread between corners.
-set started [clock seconds]
-clock_tree_synthesis -max_skew 0.3
+# and for the spread between corners. The strong inverters are named, since
+# without them the builder kept to one buffer family and the insertion delay
+# rose by a third. Only the root's nets get wider spacing, because the
+# channels have no tracks to spare.
+set clock_cells {}
+foreach family {inv clkinv buf clkbuf} {
+    foreach size {4 8 16} {
+        lappend clock_cells sky130_fd_sc_hd__${family}_$size
+    }
+}
+layout_clock_tree 0.3 -buf_list $clock_cells -apply_ndr root_only
 puts "cts: tree built in [expr {[clock seconds] - $started}] s"
 
 # Read the constraints again, so that the port budgets count from the mean
@@ -33,9 +89,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners before_repair
 
-# Repair slew and load, then setup at the slow corner and hold at the fast one
-repair_design
-set_opt_config -copy_registers off -keep_reset_gates 1
+# Repair slew and load with a tenth of each slew limit in hand, since
+# sign-off's extraction read the scan enable's nets 4% slower than the flow's;
+# the repair takes in the nets held by case analysis.
+# Then repair setup at the slow corner and hold at the fast one.
+layout_repair_design -slew_margin 10
+layout_keep_registers
 repair_timing -setup -setup_margin 0.5
 repair_timing -hold -hold_margin 0.1
 detailed_placement

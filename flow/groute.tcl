@@ -3,6 +3,7 @@
 source $::env(BLOCK_CONFIG)
 source flow/corners.tcl
 source flow/checks.tcl
+source $::env(LAYOUT_PROCS)
 source flow/report.tcl
 set out $::env(STAGE_OUT)
 read_db $::env(STAGE_IN)
@@ -14,32 +15,35 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-set_placement_padding -masters $tie_cell -left 1 -right 1
-set_signoff_parts -noise_cures 0
 
-# Keep a fifth of the tracks of met1 and met2 for the detailed router, which
-# reaches the cells' pins on them. met3 and met4 carry through routes and the
-# block's pins only, and the channels need all their horizontal tracks on met3.
-set_global_routing_layer_adjustment met1-met2 0.2
+# Keep a site free beside the tie cell and and2_0, whose npc shapes break
+# npc.2 against some neighbours
+set_placement_padding -masters [list $tie_cell sky130_fd_sc_hd__and2_0] -left 1 -right 1
+
+# Buffer no nets against crosstalk
+layout_no_noise_cures
+
+# Keep a tenth of the tracks of met1 and met2 for the detailed router, which
+# reaches the cells' pins on them. A fifth overflowed in H1 east of the column
+# gap, where the coder's cells stand at up to 85% density. met3 and met4 carry
+# through routes and the block's pins only, and the channels need all their
+# horizontal tracks on met3.
+set_global_routing_layer_adjustment met1-met2 0.1
 set_global_routing_layer_adjustment met3-met4 0.0
 
 # Route on the gcells; routes may not leave the tracks
 set started [clock seconds]
-tee -quiet -variable route_log [list global_route -keep_to_tracks -verbose \
-    -congestion_report_file $out/congestion.rpt -guide_file $out/$top.guide]
-set handle [open $out/route.log w]
-puts $handle $route_log
-close $handle
-report_congestion $route_log $out/congestion_summary.rpt
+layout_global_route -congestion_report_file $out/congestion_first.rpt
 puts "groute: routed in [expr {[clock seconds] - $started}] s"
 estimate_parasitics -global_routing
 report_corners routed
 
-# Repair slew, load, setup and hold on the routes, and update the routes of
-# what the repairs changed
+# Repair slew and load, with a tenth of each slew limit in hand and the scan
+# enable's nets included, then setup and hold on the routes; update the routes
+# of what the repairs changed
 global_route -start_incremental
-repair_design
-set_opt_config -copy_registers off -keep_reset_gates 1
+layout_repair_design -slew_margin 10
+layout_keep_registers
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
 detailed_placement
@@ -47,6 +51,15 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_corners repaired
 puts "groute: repaired at [expr {[clock seconds] - $started}] s"
+
+# Route the repaired netlist anew for the guides of the detailed router, and
+# keep the router's table
+tee -quiet -variable route_log [list layout_global_route -verbose \
+    -congestion_report_file $out/congestion.rpt -guide_file $out/$top.guide]
+set handle [open $out/route.log w]
+puts $handle $route_log
+close $handle
+report_congestion $route_log $out/congestion_summary.rpt
 
 # Diodes and bridges for the antenna rules, with a margin under each ratio
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30

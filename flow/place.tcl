@@ -3,6 +3,7 @@
 source $::env(BLOCK_CONFIG)
 source flow/libraries.tcl
 source flow/checks.tcl
+source $::env(LAYOUT_PROCS)
 source flow/report.tcl
 set out $::env(STAGE_OUT)
 read_db $::env(STAGE_IN)
@@ -41,8 +42,8 @@ foreach group [$block getGroups] {
 # Repair slew, load and fanout, the scan enable's tree included, then setup
 # with a margin for the routes to come; registers keep their names, one to one
 estimate_parasitics -placement
-repair_design -case_ports
-set_opt_config -copy_registers off -keep_reset_gates 1
+layout_repair_design
+layout_keep_registers
 repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement
@@ -65,7 +66,7 @@ report_stage placed
 # First global route, for congestion; routes may not leave the tracks. The
 # router writes its list of congested gcells only if there are any.
 close [open $out/congestion.rpt w]
-tee -quiet -variable route_log [list global_route -allow_congestion -keep_to_tracks -verbose \
+tee -quiet -variable route_log [list layout_global_route -allow_congestion -verbose \
     -congestion_report_file $out/congestion.rpt]
 set handle [open $out/route.log w]
 puts $handle $route_log

@@ -5,3 +5,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 04-utilization,place,0.697,0.000,0.147,0,,454289
 05-rice-block-10,place,0.427,0.000,0.149,0,,507773
 06-floorplan-rice-block-10,place,1.078,0.000,0.147,0,,506955
+07-clock-tree-and-routes,route,2.117,0.000,0.107,8,0,532427
+08-first-signoff,signoff,2.165,0.000,0.090,8,2,532427
+09-signoff-fixes,signoff,1.416,0.000,0.031,6,0,532157
