@@ -111,10 +111,15 @@ shift. It enters on the south edge below the strip, so the trunk reaches the
 middle of the strip within about 1 mm. The SRAM clock pins form two clusters of
 four, one where each horizontal channel meets the column gap.
 
-Channel state sits behind 48 clock gates (``sky130_fd_sc_hd__sdlclkp_1``):
-16 in the strip for the predictor and 16 in each channel for one lane's block
-buffers. A gate drives flops of one region only, so no gated branch spans the
-macro array.
+Channel state sits behind 48 clock gates: 16 in the strip for the predictor
+and 16 in each channel for one lane's block buffers. A gate drives flops of
+one region only, so no gated branch spans the macro array. The RTL
+instantiates ``sky130_fd_sc_hd__sdlclkp_1``, and the tree stage sets every
+gate to ``sky130_fd_sc_hd__sdlclkp_4`` and keeps it from resizing. Each coder
+gate drives about 200 registers across the whole width of its channel, since
+the block copy gathers one bit of all 16 channels, so its branch is three or
+four levels deep. The tree is balanced to its slowest gated branch, and a weak
+gate at the root of such a branch delays every register (runs/10).
 
 The insertion delay at every register and SRAM clock pin must be at most
 3.5 ns and the skew at most 0.6 ns at the slow corner, measured by the
