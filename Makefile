@@ -112,15 +112,15 @@ $(BUILD)/pictures/congestion.png: $(BUILD)/place/$(TOP).odb scripts/congestion_m
 	@mkdir -p $(BUILD)/pictures
 	scripts/congestion_map.py $(BUILD)/place/$(TOP).def $(MACRO_VIEWS)/$(MACRO).lef $(BUILD)/place/congestion.rpt $@
 
-# README picture, reduced from the placed layout's picture
-readme-picture: $(BUILD)/pictures/placed.png
-	convert $< -resize 400x -colors 64 doc/images/$(TOP)_placed.png
+# README picture, reduced from the routed layout's picture
+readme-picture: $(BUILD)/final/routed.png
+	convert $< -resize 400x -colors 64 doc/images/$(TOP)_routed.png
 
 # What CI runs: the flow through placement and its checks
 ci-flow: place equivalence early fpcheck
 
-# Bench, mutants and the lock on the RTL, in a report folder of their own
-SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+# Bench, coverage, mutants and the lock on the RTL, in a report folder of their own
+SIGNOFF_CI_CHECKS := lock,design,bench,mutants,coverage
 bench-checks:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
 
@@ -167,3 +167,4 @@ clean:
 
 # Clock tree, routing, GDS and the whole sign-off
 include flow/backend.mk
+include flow/handoff.mk

@@ -6,8 +6,7 @@ concrete cases through it. Each row gives the failing case, its severity, the
 fix that the plan or the specification took, and the test or run that covers
 it. Rows R1 to R13 come from the review of the plan. Rows S1 and S2 come from
 a second reading of the plan and requirements for cable faults and early ends.
-The README says which of these tests and runs have been run, and with what
-result.
+The results of these tests and runs are in the table at the end.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +158,76 @@ result.
        decoder takes every channel's length from it.
      - Testbench early-end run: a firing ended by a register write after 376
        samples per channel decodes exactly.
+
+Results
+-------
+
+Every test and run above was run on the layout of run 10. The bench runs
+are those of ``design.json``; the whole sign-off is the one recorded in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - ID
+     - Result
+     - Run
+   * - R1
+     - No overflow at the first global route after placement; the coder lanes
+       stay in H1 and H2 and the predictor in the strip.
+     - runs/06
+   * - R2
+     - H1 47.9%, H2 46.5%, strip 44.1% and north end 34.9% at the start. After
+       the tree and repairs the router overflows 5 gcell edges against the
+       tenth of met1 and met2 that it keeps back, none against the full
+       tracks, and detailed routing ends with no marker.
+     - runs/06, runs/10
+   * - R3
+     - Orientations and gaps pass the floorplan check; routing and DRC are
+       clean at the gap mouths.
+     - runs/06, runs/10
+   * - R4
+     - The ``resets`` runs pass with the credit accounting assertion and the
+       serializer model reset with ``rst_n``. The link model shows the
+       over-commit without the serializer reset.
+     - bench, ``make model``
+   * - R5
+     - The ``starvation`` run passes on one lane and on both.
+     - bench
+   * - R6
+     - The bench passes on the synthesized and the final netlist from three
+       random starts and from all ones. The four-state run finds no unknown
+       control output after cycle 3.
+     - sign-off gatesim, ``make fourstate``
+   * - R7
+     - The workload runs at the minimum gap; the short and early firings of
+       the ``lengths`` run pass.
+     - bench
+   * - R8
+     - Firings of 768, 500 and 2 samples and a status request right after a
+       firing pass.
+     - bench
+   * - R9
+     - The accumulator and FIFO assertions hold in every run.
+     - bench
+   * - R10
+     - 2.0 samples a cycle and no lost sample on random data at full rate.
+     - bench, sign-off goals
+   * - R11
+     - Insertion delay 3.349 ns and skew 0.398 ns at the slow corner on
+       extracted wires, once every clock gate is the strong cell.
+     - runs/10, ``make clock-skew``
+   * - R12
+     - Setup slack +2.241 ns at ss in the whole sign-off.
+     - runs/10
+   * - R13
+     - Starting utilization 43.3% over the open rows; the sign-off's own
+       figure, which counts the macros, is recorded beside it.
+     - runs/06
+   * - S1
+     - The ``history`` run passes.
+     - bench
+   * - S2
+     - The ``short`` run passes.
+     - bench

@@ -9,6 +9,29 @@ The project checks them with short scripts of its own, which are described
 below. Each script prints its progress, ends with a PASS or FAIL line, and
 exits with a non-zero status when it fails or cannot run.
 
+Mutant survivors
+----------------
+
+The sign-off mutant check leaves four survivors of its draw. Each is
+equivalent at the ports, so no test can catch it and none was written.
+Survivor 14 adds 4 to the lane 0 coder's k = 8 length sum. That sum only
+counts when every code of the block fits at k = 8, which holds only when every
+residual is below 512. Whenever k = 7 also fits, its sum is never above the
+k = 8 sum, so k = 8 already loses. When k = 7 does not fit, no smaller k fits
+either and k = 8 is the only choice. Survivor 95 shifts the lane 1 emit
+register in cycles when no residual is emitted, and the register is loaded
+again before the next code is read from it. Survivor 104 drops the write of
+the second queue entry's length for channel 0 of lane 0. That entry is read
+only while channel 0 has two blocks waiting, which never happens. The coder
+takes one block every B cycles in channel order and channel 0's full blocks
+end 16·B beats apart, so it reaches channel 0 within one cycle of each block.
+Its last partial block ends at least 16 beats after its last full block.
+Survivor 92 loads the trailer's beat count in every cycle instead of only at
+the end event. The count holds from the end event until the next start beat is
+accepted, at least ``GAP_MIN`` cycles later. The trailer is taken when the
+last payload word reaches the lane FIFOs, which the Schedule section of the
+specification places before that.
+
 Own checks
 ----------
 
