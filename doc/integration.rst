@@ -72,3 +72,139 @@ The sample bus pins lie on the west edge at the first horizontal channel, the
 lanes and credits on the east edge at the north end (A0) or on the east third
 of the north edge (B0), and the clock, reset and scan pins on the south edge
 below the east strip. Signals use met1 to met4 only.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views that you take into the probe's top level to
+``build/cmpr/handoff/``. It builds them from the final database in
+``build/cmpr/final/`` as it stands and never rebuilds that database, so run
+``make final`` and ``make gds`` first. A view is redone only when its inputs
+change. ``manifest.txt`` lists every view with its SHA-256, the commit that it
+was built from, whether the working tree differed from that commit, and the
+SHA-256 of the final database. The ``run/`` folder beside the views holds logs
+and run-time copies and is not part of the hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - How it is made
+   * - ``cmpr.lef``
+     - abstract of the block, with the 86 signal pins on met2 and met3, VDD
+       and VSS as the grid's met5 straps, and obstructions on met1 to met4
+     - OpenROAD's ``write_abstract_lef`` on the final database, with the
+       obstructions trimmed as described below
+   * - ``cmpr_ss_100C_1v60.lib``, ``cmpr_tt_025C_1v80.lib``,
+       ``cmpr_ff_n40C_1v95.lib``
+     - timing model at one corner, with setup and hold at the inputs,
+       clock-to-output arcs, clock tree delays, minimum period and pulse
+       width, pin loads and limits
+     - ``write_timing_model``, in a session of its own for each corner with
+       only that corner's libraries and SPEF loaded, from the func constraints
+       with the ``set_driving_cell`` lines taken out
+   * - ``cmpr.v``
+     - routed netlist without fillers and taps
+     - copied from the final stage
+   * - ``cmpr_ss_100C_1v60.spef``, ``cmpr_tt_025C_1v80.spef``,
+       ``cmpr_ff_n40C_1v95.spef``
+     - parasitics extracted with the maximum, nominal and minimum RC rules
+     - copied from the final stage
+   * - ``cmpr.sdc``
+     - the func constraints as the block's own, in one file that sources
+       nothing
+     - ``write_sdc`` after ``constraints/cmpr_func.sdc`` is read on the final
+       database with the ss_100C_1v60 SPEF
+   * - ``cmpr.gds``
+     - layout with the kit's cells and the line store macros merged, pin
+       shapes also on the drawing datatype
+     - copied from ``make gds``
+
+The abstract has the die's size, 1,646.8 x 2,219.52 um. Its obstructions are
+kept on met1 to met4 only. Those on the wells and li1 are left out, so you must
+not route li1 over the block. The one over met5 is left out as well, so that
+the top's met5 straps can cross the block and join its 162 strap shapes, which
+are the VDD and VSS pins. Every obstruction is cut back from the signal pins by
+the layer's minimum spacing (0.14 um on met2, 0.3 um on met3). The writer
+covers each pin's own wire up to the pin, and a top route that ends on the pin
+can otherwise break the spacing to that cover. The pins carry antenna areas
+from the routed block.
+
+``make handoff`` gave these figures from the models. The clock-to-lane range
+covers the late rise and fall arcs of the 36 lane outputs at the tables' first
+entry (no clock slew, least load), and the clock tree delay is the rising
+arrival at the registers for no clock slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock to lanes (ns)
+     - Clock tree, min to max (ns)
+     - Minimum period (ns)
+   * - ss_100C_1v60
+     - 3.899 to 4.616
+     - 2.612 to 2.991
+     - 10.324
+   * - tt_025C_1v80
+     - 2.093 to 2.439
+     - 1.437 to 1.639
+     - 5.336
+   * - ff_n40C_1v95
+     - 1.379 to 1.623
+     - 0.958 to 1.081
+     - 3.741
+
+Checks
+~~~~~~
+
+``make handoff`` stops on any of these:
+
+* The abstract is read back in a fresh session with the kit's technology and
+  cell LEFs only. Its size must equal the die in ``cmpr.def``, it may hold
+  obstructions on met1 to met4 only and none within a layer's spacing of a
+  signal pin, and its supply pins must equal the met5 straps of the layout.
+* A test top joins each of the 86 signal pins to a port of its own and is
+  routed on met1 to met4, which must leave no router marker.
+* The three models are read back, each at its own corner, and their ports
+  must equal the abstract's signal pins. Every clock-to-lane arc, early and
+  late, must be slower at ss than at tt and slower at tt than at ff. All 288
+  comparisons passed.
+* ``cmpr.sdc`` is read back on the final database and must give exactly the
+  slack of the committed constraints at ss_100C_1v60 (setup WNS 2.1759 ns,
+  hold WNS 0.4214 ns, and the worst setup and hold slack of each port
+  interface).
+* The manifest's sums are checked against the files.
+
+``make handoff-mutants`` runs these checks on copies with one fault each (a
+wrong size, the untrimmed abstract, the fast model in place of the slow one,
+and a lane output budget 1 ns longer) and fails unless every check catches its
+fault.
+
+Limits of the views
+~~~~~~~~~~~~~~~~~~~
+
+* The line store macro has a typical Liberty view only, which stands in at
+  every corner, so the ss and ff models rest on it wherever a macro is on a
+  path. No port path enters or leaves a macro (``make handoff`` counts none at
+  each corner), so the input checks and output arcs hold only the kit's cells
+  at their own corner. The minimum period also covers the paths through the
+  macros, and those are estimates at ss and ff.
+* The clock-to-output arcs hold no derate for on-chip variation, while the
+  input checks and the minimum period include the block's own derates from
+  ``constraints/cmpr_electrical.sdc``. This was seen when the ss model was
+  written once without the derates, outside ``make handoff``. Derate the
+  block's instance at the top like any other cell with ``-cell_delay``, which
+  leaves the checks alone.
+* The models are written without driving cells, so the top's own drivers set
+  the input slews. The models hold NLDM timing only, with no power or noise
+  data.
+* The models time functional mode only. ``scan_en`` is held at 0 and has no
+  arcs, and scan shift (``constraints/cmpr_shift.sdc``) has no model.
+* ``cmpr.sdc`` fixes the reference register that ``at_mean_arrival`` chose at
+  ss_100C_1v60 on the final parasitics. The sign-off sources that helper at
+  each corner and can choose another register at tt and ff, so the block's
+  own sign-off keeps ``constraints/cmpr_func.sdc``. The written file names
+  that register's clock pin inside the block, and its ``set_driving_cell``
+  lines name the slow library.
