@@ -74,7 +74,9 @@ signoff-full: $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	@if pgrep -f "[s]ignoff run .*--out $(SIGNOFF_OUT)" > /dev/null; then echo "signoff-full: a run into $(SIGNOFF_OUT) is active"; exit 1; fi
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) --record 2>&1 | tee $(BUILD)/final/signoff.log
 
-# From a clean checkout to GDS, the whole sign-off and the own checks; the
-# own checks run even where the sign-off fails
+# From a clean checkout to GDS, the whole sign-off, the own checks and the
+# hand-off views; the own checks and views are made even where the sign-off
+# fails
 signoff:
-	status=0; $(MAKE) signoff-full || status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	status=0; $(MAKE) signoff-full || status=$$?; $(MAKE) own-checks || status=1; \
+	    $(MAKE) handoff || status=1; exit $$status
