@@ -48,7 +48,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=43"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,6 +77,10 @@ Ports
      - south
      - scan chain outputs
 
+While ``laneN_valid`` is low, ``laneN_ctrl`` and ``laneN_data`` are 0, except
+that ``laneN_data`` may still hold a word in the first idle cycle of a reset
+(cycle t + 3 when ``rst_n`` is first low in cycle t).
+
 In B0 the lane and credit ports move to the east third of the north edge.
 
 Port timing

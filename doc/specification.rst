@@ -414,7 +414,12 @@ then the abort control word in place of the trailer, CRC and end. Every
 dropped payload word counts in ``words_dropped``, and the firing counts once in
 ``firings_aborted``. Every v_c is set to 0, so the next accepted firing is
 coded without this one and its header has ``history`` = 0. The receiver
-resynchronizes at that firing.
+resynchronizes at that firing. The clear takes effect at the discard, so the
+beats of the discarded firing that the slice takes after it are coded
+without the previous firing, and ``words_dropped`` counts the payload words
+of that coding. Each such beat reads y[d] as 0, and only the lane 0 sample
+of a channel's first such beat still takes y[d-1] as the channel's previous
+beat read it.
 
 Each lane keeps the frames that it still has to send (header, trailer, CRC,
 the count of payload words admitted, and whether the frame was discarded) in

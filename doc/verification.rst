@@ -9,6 +9,80 @@ The project checks them with short scripts of its own, which are described
 below. Each script prints its progress, ends with a PASS or FAIL line, and
 exits with a non-zero status when it fails or cannot run.
 
+Testbench runs
+--------------
+
+The sign-off command runs the twelve testbench runs of ``design.json``. The
+fourth random run uses seed 43 in place of 4, because it discards a firing in
+mid-frame early enough that the rest of the firing is coded without the
+previous one (Discard in the specification). At seed 43 the slice reports 69
+dropped words, and coding the whole firing with the history that it started
+with would give 67. Seeds 1 to 4 do not tell the two apart.
+
+The moment of a discard is not visible at the ports, so the model codes a
+discarded firing once for every beat from which the clear can take effect,
+and the status check accepts any ``words_dropped`` in the range that this
+gives. The first such beat follows the last beat of the block pair that holds
+the last bit of the refused word. The last such beat is the earlier of two
+bounds. The Schedule section codes that pair before its channel starts block
+r + 2, and the word then reaches the FIFOs within the 64 cycles of pipeline
+in ``GAP_MIN``. The first abort word on either lane follows the discard. In
+random seeds 1 to 120 and the eight other runs, 274 of 306 mid-frame discards
+left a single count, and the widest range was 39 words. A firing discarded
+whole is coded without history throughout.
+
+Every run also checks the following:
+
+* While a lane's valid is low, its ctrl and data are 0, except the data in
+  the first idle cycle of a reset (Ports in *Iolaus-CMPR interface*).
+* At least one END word is timed against ``DRAIN_MAX``. A run without one
+  fails.
+* The model's self-check codes a firing offset by 5 from the one before and
+  takes the expected predictor of every block from the four sums of the block
+  before, with the lowest code on a tie. One channel is held at 0 in the
+  firing before, so that the previous sample and planar tie in every block.
+
+Random seeds 5 to 120 are run outside sign-off, in Verilator with the options
+of the sign-off bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Before
+     - After
+   * - the twelve runs of ``design.json``
+     - 12 passed
+     - 12 passed
+   * - random, seeds 1 to 120
+     - 113 passed, 7 failed (seeds 10, 43, 49, 89, 91 and 111 on
+       ``words_dropped``, 42 on the self-check)
+     - 120 passed
+
+Each new check was seen to fail on a bad input outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - idle lane word
+     - RTL copy whose lane data register loads the next word while the lane
+       waits for credit
+     - ``starvation`` fails at cycle 3061 on lane 1, and the old testbench
+       passes it
+   * - discard coding
+     - RTL copy that codes a discarded firing with the valid depths of its
+       start
+     - random seeds 10, 43, 89, 91 and 111 fail on ``words_dropped``
+   * - self-check tie order
+     - model copy that breaks a tie towards the higher code
+     - the self-check fails at cycle 0 at seeds 1, 2 and 42
+   * - END word timed
+     - testbench copy that counts every lane as throttled
+     - each of the twelve runs fails
+
 Mutant survivors
 ----------------
 
@@ -30,7 +104,14 @@ Survivor 92 loads the trailer's beat count in every cycle instead of only at
 the end event. The count holds from the end event until the next start beat is
 accepted, at least ``GAP_MIN`` cycles later. The trailer is taken when the
 last payload word reaches the lane FIFOs, which the Schedule section of the
-specification places before that.
+specification places before that. The design's own assertion ``a_first_idle``
+checks this in every run. It requires the framer to have closed the last
+frame's input side, and so taken its trailer, when the next firing's first
+beat arrives there, which is before the new count can reach the trailer
+register. The END word timing
+cannot show it, since ``DRAIN_MAX`` (432 cycles) is above ``GAP_MIN`` (384
+cycles). The latest END word at line-rate credits came 220 cycles after its
+end event.
 
 Own checks
 ----------

@@ -24,6 +24,9 @@ package cmpr_model_pkg;
   parameter int TAIL_READY = GAP_MIN + 8;
   parameter int STATUS_SLACK = 16;
 
+  // Pipeline from the port to the packer's last word, the part of GAP_MIN that is not coder time (Schedule)
+  parameter int PIPELINE = GAP_MIN - 32 * RICE_BLOCK;
+
   // Packet kinds
   localparam int KIND_SAMPLE = 0;
   localparam int KIND_WRITE = 1;
@@ -172,6 +175,10 @@ package cmpr_model_pkg;
     return best;
   endfunction
 
+  function automatic int code_length(int z, int k);
+    return (k == RAW_CODE) ? 10 : (z >> k) + 1 + k;
+  endfunction
+
   // Bit stream packer, most significant bit first
   class bit_packer;
     bit [63:0] accumulator;
@@ -220,6 +227,7 @@ package cmpr_model_pkg;
     int last_beat_cycle;
     int length;
     int beats;
+    int beat_cycles[$];
     bit ended;
     bit [9:0] samples[CHANNELS][MAX_LENGTH];
     cmpr_firing previous;
@@ -236,6 +244,11 @@ package cmpr_model_pkg;
     // Descriptor rule
     int rule;
     int decision;
+    bit dropped_known;
+    int dropped_low;
+    int dropped_high;
+    int dropped_first;
+    int dropped_last;
 
     // Coded frame
     bit encoded;
@@ -246,6 +259,10 @@ package cmpr_model_pkg;
     bit [31:0] payload[$];
     int predictor_blocks[4];
     int parameter_blocks[16];
+    int block_end_bits[$];
+    int block_last_beat[$];
+    int block_channel[$];
+    int block_index[$];
 
     function new(int number, int cycle, int length, int block_size);
       this.number = number;
@@ -266,6 +283,7 @@ package cmpr_model_pkg;
       this.whole = 0;
       this.rule = RULE_PENDING;
       this.decision = DECISION_OPEN;
+      this.dropped_known = 0;
       this.encoded = 0;
       for (int c = 0; c < CHANNELS; c++)
         for (int d = 0; d < MAX_LENGTH; d++)
@@ -291,33 +309,36 @@ package cmpr_model_pkg;
       return 2 * previous.channel_beats(channel);
     endfunction
 
-    function void encode();
+    // Stream of the firing. Beats from cleared_from on (in bus order) are taken after a discard has set every v_c to
+    // 0, and each sample of y reads as 0 unless the beat that holds its depth was taken with the depth valid. With
+    // keep set, the words, the block counts and the end of each block pair are kept.
+    function int code_stream(int cleared_from, bit keep);
       int valid[CHANNELS];
       int choice[CHANNELS];
       int most_beats;
       int blocks;
+      int bits;
       bit_packer packer;
-      words_t covered;
 
-      if (encoded)
-        return;
-      if (!ended)
-        model_error($sformatf("firing %0d is coded before its end event", number));
       packer = new();
-      history = 0;
+      bits = 0;
       most_beats = 0;
       for (int c = 0; c < CHANNELS; c++) begin
-        valid[c] = valid_depth(c);
+        valid[c] = (cleared_from > 0) ? valid_depth(c) : 0;
         choice[c] = 0;
-        if (valid[c] > 0)
-          history = 1;
         if (channel_beats(c) > most_beats)
           most_beats = channel_beats(c);
       end
-      foreach (predictor_blocks[i])
-        predictor_blocks[i] = 0;
-      foreach (parameter_blocks[i])
-        parameter_blocks[i] = 0;
+      if (keep) begin
+        foreach (predictor_blocks[i])
+          predictor_blocks[i] = 0;
+        foreach (parameter_blocks[i])
+          parameter_blocks[i] = 0;
+        block_end_bits = {};
+        block_last_beat = {};
+        block_channel = {};
+        block_index = {};
+      end
 
       // Blocks by index, then by channel
       blocks = (most_beats + block_size - 1) / block_size;
@@ -355,13 +376,13 @@ package cmpr_model_pkg;
               x_previous = (depth > 0) ? signed10(samples[c][depth - 1]) : 0;
               y_current = 0;
               y_previous = 0;
-              if (depth < valid[c])
+              if (depth_known(c, depth, valid[c], cleared_from))
                 y_current = signed10(previous.samples[c][depth]);
               else
                 unwritten = 1;
               if (depth == 0 && first_depth_unwritten)
                 unwritten = 1;
-              if (depth > 0 && depth - 1 < valid[c])
+              if (depth > 0 && depth_known(c, depth - 1, valid[c], cleared_from))
                 y_previous = signed10(previous.samples[c][depth - 1]);
               for (int q = 0; q < 4; q++)
                 sums[q] += magnitude(signed10(x - prediction(q, x_previous, y_current, y_previous)));
@@ -383,6 +404,13 @@ package cmpr_model_pkg;
           // Block pair
           parameters[0] = rice_parameter(codes[0]);
           parameters[1] = rice_parameter(codes[1]);
+          for (int lane = 0; lane < 2; lane++) begin
+            bits += 6;
+            for (int i = 0; i < count; i++)
+              bits += code_length(codes[lane][i], parameters[lane]);
+          end
+          if (!keep)
+            continue;
           predictor_blocks[code]++;
           parameter_blocks[parameters[0]]++;
           parameter_blocks[parameters[1]]++;
@@ -395,10 +423,36 @@ package cmpr_model_pkg;
               packer.put_code(codes[lane][i], parameters[lane]);
             end
           end
+          block_end_bits.push_back(bits);
+          block_last_beat.push_back(CHANNELS * (r * block_size + count - 1) + c);
+          block_channel.push_back(c);
+          block_index.push_back(r);
         end
       end
-      packer.pad();
-      payload = packer.words;
+      if (keep) begin
+        packer.pad();
+        payload = packer.words;
+      end
+      return bits;
+    endfunction
+
+    // Whether y at a depth of a channel was read while valid
+    function bit depth_known(int channel, int depth, int valid, int cleared_from);
+      return depth < valid && CHANNELS * (depth / 2) + channel < cleared_from;
+    endfunction
+
+    function void encode();
+      words_t covered;
+
+      if (encoded)
+        return;
+      if (!ended)
+        model_error($sformatf("firing %0d is coded before its end event", number));
+      history = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        if (valid_depth(c) > 0)
+          history = 1;
+      void'(code_stream(NEVER, 1));
 
       header = {HEADER_FORMAT, 8'(sequence_number()), 4'(block_size), history, 1'b0, 10'(length)};
       trailer = {TRAILER_FORMAT, 11'd0, 13'(beats)};
@@ -440,6 +494,68 @@ package cmpr_model_pkg;
     function int payload_words();
       encode();
       return payload.size();
+    endfunction
+
+    // Payload words that a discard drops, lowest and highest over the beats from which it can take effect. The word
+    // that found a FIFO full is made once the block pair that holds its last bit is coded. That pair's last beat is
+    // taken before the discard, and the Schedule codes the pair before its channel starts block r + 2, so the
+    // discard takes effect within the pipeline after that. The first abort word follows the discard, so the beats
+    // from its cycle on are taken after it.
+    function void dropped_words(output int low, output int high);
+      if (!dropped_known)
+        count_dropped();
+      low = dropped_low;
+      high = dropped_high;
+    endfunction
+
+    function void count_dropped();
+      int needed;
+      int block;
+      int first;
+      int last;
+      dropped_known = 1;
+      if (whole) begin
+        dropped_low = (code_stream(0, 0) + 31) / 32;
+        dropped_high = dropped_low;
+        dropped_first = 0;
+        dropped_last = 0;
+        return;
+      end
+      encode();
+      needed = 32 * (admitted + 1);
+      block = block_end_bits.size() - 1;
+      for (int i = 0; i < block_end_bits.size(); i++) begin
+        if (block_end_bits[i] >= needed) begin
+          block = i;
+          break;
+        end
+      end
+      first = block_last_beat[block] + 1;
+      last = CHANNELS * (block_index[block] + 2) * block_size + block_channel[block] + PIPELINE;
+      if (last > beats)
+        last = beats;
+      for (int beat = first; beat < last; beat++) begin
+        if (beat_cycles[beat] >= abort_cycle) begin
+          last = beat;
+          break;
+        end
+      end
+      if (first > last)
+        first = last;
+      dropped_low = NEVER;
+      dropped_high = 0;
+      for (int cleared_from = first; cleared_from <= last; cleared_from++) begin
+        int words;
+        words = (code_stream(cleared_from, 0) + 31) / 32;
+        if (words < dropped_low)
+          dropped_low = words;
+        if (words > dropped_high)
+          dropped_high = words;
+      end
+      dropped_low -= admitted;
+      dropped_high -= admitted;
+      dropped_first = first;
+      dropped_last = last;
     endfunction
   endclass
 
@@ -578,6 +694,7 @@ package cmpr_model_pkg;
       current.samples[channel][2 * beat] = data[9:0];
       current.samples[channel][2 * beat + 1] = data[19:10];
       current.beats++;
+      current.beat_cycles.push_back(cycle);
       current.last_beat_cycle = cycle;
       if (current.beats == 8 * current.length)
         end_firing(cycle);
@@ -852,10 +969,8 @@ package cmpr_model_pkg;
             abort_high = 1;
             dropped_low = 0;
             dropped_high = 8 * MAX_LENGTH;
-            if (firing.ended) begin
-              dropped_low = firing.payload_words() - firing.admitted;
-              dropped_high = dropped_low;
-            end
+            if (firing.ended)
+              firing.dropped_words(dropped_low, dropped_high);
           end
           default: begin
             abort_low = 0;

@@ -715,9 +715,16 @@ module cmpr_tb;
     lane_word_t closing;
     firing = frame.firing;
     closing = frame.words[frame.words.size() - 1];
-    if (closing[16] && closing[15:8] == CONTROL_ABORT)
+    if (closing[16] && closing[15:8] == CONTROL_ABORT) begin
       expected = firing.abort_words(frame.lane, firing.admitted);
-    else
+      if (frame.lane == 0) begin
+        int low;
+        int high;
+        firing.dropped_words(low, high);
+        note($sformatf("firing %0d: discard takes effect from beat %0d to %0d of %0d, %0d to %0d payload words dropped",
+                       firing.number, firing.dropped_first, firing.dropped_last, firing.beats, low, high));
+      end
+    end else
       expected = firing.frame_words(frame.lane);
     for (int i = 0; i < frame.words.size() || i < expected.size(); i++) begin
       if (i >= frame.words.size()) begin
@@ -1086,6 +1093,11 @@ module cmpr_tb;
         credit_since[lane] = NEVER;
       else if (credit_since[lane] == NEVER)
         credit_since[lane] = cycle;
+
+      // Idle lane word. In the first idle cycle of a reset the data may still hold the word that the lane was
+      // about to send.
+      if (valid[lane] === 1'b0 && (control[lane] !== 1'b0 || (data[lane] !== 16'd0 && cycle != reset_fall + 3)))
+        fail($sformatf("lane %0d: idle, but ctrl %b and data 0x%04h", lane, control[lane], data[lane]));
       if (!rst_n) begin
         if (valid[lane] !== 1'b0 || control[lane] !== 1'b0)
           fail($sformatf("lane %0d: valid %b, ctrl %b during reset", lane, valid[lane], control[lane]));
@@ -1334,11 +1346,12 @@ module cmpr_tb;
     bit [31:0] words[$];
     cmpr_firing firing;
     cmpr_firing previous;
+    cmpr_firing base;
     frame_decoder local_decoder;
     bit [31:0] frame[$];
     int lengths[5];
     int patterns[5];
-    int blocks;
+    int expected[4];
 
     // CRC-32 values computed with zlib.crc32 of the words written little-endian
     words = {32'h0000_0000};
@@ -1404,7 +1417,18 @@ module cmpr_tb;
       previous = firing;
     end
 
-    // x[-1] and y[-1] are 0 and valid, so a channel offset from the last firing turns planar from block 1 on
+    // x[-1] and y[-1] are 0 and valid, so in a channel offset from the last firing the planar sum is 5 in block 0
+    // and 0 after it. Planar then wins every later block, unless the previous sample ties with it, as in a
+    // constant channel, and takes the lower code. Channel 0 is held at 0 in the firing before, so that it ties in
+    // every block.
+    base = new(4, 0, previous.length, RICE_BLOCK);
+    base.beats = previous.beats;
+    base.samples = previous.samples;
+    for (int d = 0; d < MAX_LENGTH; d++)
+      base.samples[0][d] = 0;
+    base.ended = 1;
+    base.outcome = OUTCOME_COMPLETE;
+    previous = base;
     firing = new(5, 0, previous.length, RICE_BLOCK);
     firing.previous = previous;
     firing.beats = previous.beats;
@@ -1413,13 +1437,48 @@ module cmpr_tb;
         firing.samples[c][d] = previous.samples[c][d] + 10'd5;
     firing.ended = 1;
     firing.encode();
-    blocks = 0;
-    for (int c = 0; c < CHANNELS; c++)
-      blocks += (firing.channel_beats(c) + RICE_BLOCK - 1) / RICE_BLOCK;
-    if (firing.predictor_blocks[0] != CHANNELS || firing.predictor_blocks[2] != blocks - CHANNELS)
-      fail($sformatf("model: offset firing uses predictors %0d %0d %0d %0d, expected %0d on planar",
+
+    // Predictor of each block from the last block's four sums, lowest code on a tie
+    foreach (expected[q])
+      expected[q] = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      int choice;
+      int depths;
+      choice = 0;
+      depths = 2 * firing.channel_beats(c);
+      for (int first = 0; first < depths; first += 2 * RICE_BLOCK) begin
+        int sums[4];
+        expected[choice]++;
+        foreach (sums[q])
+          sums[q] = 0;
+        for (int d = first; d < first + 2 * RICE_BLOCK && d < depths; d++) begin
+          int x;
+          int x_previous;
+          int y;
+          int y_previous;
+          x = signed10(firing.samples[c][d]);
+          x_previous = (d > 0) ? signed10(firing.samples[c][d - 1]) : 0;
+          y = signed10(previous.samples[c][d]);
+          y_previous = (d > 0) ? signed10(previous.samples[c][d - 1]) : 0;
+          sums[0] += magnitude(signed10(x - x_previous));
+          sums[1] += magnitude(signed10(x - y));
+          sums[2] += magnitude(signed10(x - x_previous - y + y_previous));
+          sums[3] += magnitude(signed10(x - ((x_previous + y) >>> 1)));
+        end
+        choice = 0;
+        for (int q = 1; q < 4; q++)
+          if (sums[q] < sums[choice])
+            choice = q;
+      end
+    end
+    note($sformatf("model self-check: offset firing, predictors %0d %0d %0d %0d", firing.predictor_blocks[0],
+                   firing.predictor_blocks[1], firing.predictor_blocks[2], firing.predictor_blocks[3]));
+    if (expected[2] == 0)
+      fail("bench: no block of the offset firing is planar, so the self-check shows nothing");
+    if (firing.predictor_blocks != expected)
+      fail($sformatf("model: offset firing uses predictors %0d %0d %0d %0d, expected %0d %0d %0d %0d",
                      firing.predictor_blocks[0], firing.predictor_blocks[1], firing.predictor_blocks[2],
-                     firing.predictor_blocks[3], blocks - CHANNELS));
+                     firing.predictor_blocks[3], expected[0], expected[1], expected[2], expected[3]));
     source.clear();
   endfunction
 
@@ -2241,6 +2300,8 @@ module cmpr_tb;
         fail($sformatf("lane %0d: frame of firing %0d never compared", waiting_compare[i].lane,
                        waiting_compare[i].firing.number));
     end
+    if (drain_checked == 0)
+      fail("bench: no END word was timed against DRAIN_MAX");
     if (model_errors > 0)
       fail($sformatf("%0d model errors", model_errors));
     $display("%s: %0d cycles, %0d data frames decoded, %0d aborted in mid-frame, %0d discarded whole, %0d accepted inside the descriptor window, %0d status frames, %0d drain checks (worst %0d), %0d credit-rule checks",
