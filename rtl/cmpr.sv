@@ -229,12 +229,12 @@ module cmpr #(
   );
 
   // Lane 1 repeats lane 0's item controls
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (item_valid1 == item_valid0);
-      assert (!item_valid0 || (item_last1 == item_last0));
-    end
-  end
+  // Each check is off while its signals are unknown, as they are before the
+  // first reset of a four-state run that starts with traffic.
+  a_items_together: assert property (@(posedge clk) disable iff ((reset_n !== 1'b1) || $isunknown({item_valid0, item_valid1}))
+    item_valid1 == item_valid0);
+  a_lasts_together: assert property (@(posedge clk) disable iff ((reset_n !== 1'b1) || $isunknown({item_valid0, item_last0, item_last1}))
+    !item_valid0 || (item_last1 == item_last0));
 
   // Packer
   logic        word_valid;

@@ -64,11 +64,9 @@ module cmpr_linestore (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset_n && beat_valid) begin
-      assert (beat_index == 9'(3 * beat_pair + 9'(beat_phase)));
-    end
-  end
+  // Check the beat count; off while its signals are unknown
+  a_beat_index: assert property (@(posedge clk) disable iff ((reset_n !== 1'b1) || $isunknown({beat_valid, beat_index, beat_pair, beat_phase}))
+    beat_valid |-> (beat_index == 9'(3 * beat_pair + 9'(beat_phase))));
 
   // Valid depths, held as beats (v_c / 2) because v_c is always even
   logic [8:0] depth_beats [CHANNELS];
@@ -133,11 +131,8 @@ module cmpr_linestore (
   end
 
   // The next firing must not start before the flush is done
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (!(flush_busy && beat_valid));
-    end
-  end
+  a_flush_first: assert property (@(posedge clk) disable iff ((reset_n !== 1'b1) || $isunknown({flush_busy, beat_valid}))
+    !(flush_busy && beat_valid));
 
   assign flush_current = flush_channel < flush_beats[3:0];
   assign flush_any = flush_current || (flush_beats[12:4] != 9'd0);
@@ -237,11 +232,8 @@ module cmpr_linestore (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (reset_n) begin
-        assert (!(read_now[k] && write_now[k]));
-      end
-    end
+    a_one_access: assert property (@(posedge clk) disable iff ((reset_n !== 1'b1) || $isunknown({read_now[k], write_now[k]}))
+      !(read_now[k] && write_now[k]));
 
     cmpr_sram u_wrapper (
       .clk        (clk),

@@ -224,14 +224,14 @@ module cmpr_predictor #(
 
   // A channel's state is read at stage A and written after stage D, so its
   // next beat must not arrive while an older one is in flight
-  always_ff @(posedge clk) begin
-    if (reset_n && line_valid) begin
-      assert (!(a_valid && (a_channel == line_channel)));
-      assert (!(b_valid && (b_channel == line_channel)));
-      assert (!(res_valid && (res_channel == line_channel)));
-      assert (!(d_valid && (d_channel == line_channel)));
-    end
-  end
+  a_free_at_a: assert property (@(posedge clk) disable iff ((reset_n !== 1'b1) || $isunknown({line_valid, line_channel, a_valid, a_channel}))
+    line_valid |-> !(a_valid && (a_channel == line_channel)));
+  a_free_at_b: assert property (@(posedge clk) disable iff ((reset_n !== 1'b1) || $isunknown({line_valid, line_channel, b_valid, b_channel}))
+    line_valid |-> !(b_valid && (b_channel == line_channel)));
+  a_free_at_residual: assert property (@(posedge clk) disable iff ((reset_n !== 1'b1) || $isunknown({line_valid, line_channel, res_valid, res_channel}))
+    line_valid |-> !(res_valid && (res_channel == line_channel)));
+  a_free_at_d: assert property (@(posedge clk) disable iff ((reset_n !== 1'b1) || $isunknown({line_valid, line_channel, d_valid, d_channel}))
+    line_valid |-> !(d_valid && (d_channel == line_channel)));
 
   // Stage E: choose the predictor of the next block, lowest code on a tie
   logic       not_above01;
