@@ -35,7 +35,7 @@ define layout_stage
 	$(LAYOUT_ENV) STAGE_IN=$(2) STAGE_OUT=$(BUILD)/$(1) $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/log.txt
 endef
 
-.PHONY: own-checks own-mutants fourstate scan-shift scan-shift-final clock-skew readme-picture all synth floorplan scan pdn place equivalence early fpcheck pictures ci-flow clean FORCE
+.PHONY: bench-sim own-checks own-mutants fourstate scan-shift scan-shift-final clock-skew readme-picture all synth floorplan scan pdn place equivalence early fpcheck pictures ci-flow clean FORCE
 
 all: place equivalence pictures
 
@@ -124,8 +124,12 @@ SIGNOFF_CI_CHECKS := lock,design,bench,mutants,coverage
 bench-checks:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
 
+# The testbench runs in the simulator, four states
+bench-sim:
+	tools/bench_sim.sh
+
 # The README's test command
-ci: bench-checks ci-flow
+ci: bench-checks bench-sim ci-flow
 
 # Own checks: four-state reset run, scan shift through every chain of the
 # final netlist, clock insertion and skew on the final layout

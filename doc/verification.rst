@@ -83,6 +83,11 @@ Each new check was seen to fail on a bad input outside the repository.
      - testbench copy that counts every lane as throttled
      - each of the twelve runs fails
 
+The same twelve runs also run in the simulator, in four states
+(``make bench-sim``, part of ``make ci``). Each must exit 0 and print
+``BENCH PASS``. The ``resets`` runs start with traffic before the first reset,
+so the design's own assertions are off while their signals are unknown.
+
 Mutant survivors
 ----------------
 
