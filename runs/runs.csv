@@ -9,3 +9,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 08-first-signoff,signoff,2.165,0.000,0.090,8,2,532427
 09-signoff-fixes,signoff,1.416,0.000,0.031,6,0,532157
 10-clock-gate-strength,final,2.176,0.000,0.103,5,0,532956
+11-whole-signoff,signoff,2.241,0.000,0.093,5,0,532956
