@@ -60,3 +60,15 @@ proc layout_check_wiring {} {
 proc layout_extract {rules} {
     extract_parasitics -ext_model_file $rules -for_timing
 }
+
+# Routing layers of single nets, which the routers and the repairs keep to and
+# hand on to the nets behind new buffers (set_net_routing -layers)
+proc layout_net_layers {nets layers} {
+    set_net_routing -layers $layers {*}$nets
+}
+
+# Setup repair that moves no placed cell, for a change order that keeps
+# every other cell where it stands (repair_timing -skip_cell_moves)
+proc layout_repair_setup_in_place {args} {
+    repair_timing -setup -skip_cell_moves {*}$args
+}
