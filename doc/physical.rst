@@ -16,10 +16,11 @@ and H2) that face the macros' south-edge pins and a blocked column gap that
 faces their west-edge pins. The plan's first cut (190 um channels and a
 150 um strip, about 1,591 by 2,076 um) was sized for about 0.40 mm2 of cells.
 With ``RICE_BLOCK`` = 10 the synthesized cells, scan flops included, cover
-0.487 mm2, and the two coders, which sit in the channels, grew by a fifth. The
-channel length is fixed by the macros, so the channels were made taller to
-hold each region at 50% or less, and the outline was derived again
-(run 06 in ``runs/``).
+0.487 mm2, and the two coders, which sit in the channels, grew by a fifth.
+The channel length is fixed by the macros, so the channels were made taller
+to hold each region at 50% or less (run 06 in ``runs/``). That outline
+(1,646.8 by 2,219.5 um) started at 43.3%, and the outline was derived again
+for 45% (run 12).
 
 .. list-table::
    :header-rows: 1
@@ -28,42 +29,62 @@ hold each region at 50% or less, and the outline was derived again
      - Size
      - Derivation
    * - die
-     - 1,646.8 x 2,219.5 um
-     - core plus a 4.6 um margin on the west and south and 5.5 um on the
-       east and north
-   * - channels H1, H2
-     - 252.8 um high
-     - H1 at about 48% needs 251 um of 1,322 um rows, rounded to the routing
-       grid at the macro edges
+     - 1,640.8 x 2,197.8 um, 3,606,250 um2
+     - core plus a 4.6 um margin on the west and east and 5.44 um on the
+       south and north
+   * - channel H1
+     - 245.9 um high
+     - the lane 0 coder and the sample bus registers at 49.5% of its rows
+   * - channel H2
+     - 239.0 um high
+     - the lane 1 coder at 49.3% of its rows
    * - column gap, west gap
      - 62.1 um, 16.9 um
      - the macros' side edges on the 6.9 um routing grid
    * - strip
-     - 192.4 um wide
-     - 44% density at the start, and an outline ratio of at most 1.35
+     - 186.4 um wide
+     - its units at 46.7% and the north end at 36.1%
    * - aspect
-     - 1.348
+     - 1.339
      - height over width, as OpenROAD states the aspect ratio
    * - rows open to placement
-     - 1,124,780 um2
-     - core less macros, column gap and blocked gaps
+     - 1,077,430 um2
+     - core less macros, halos, column gap and blocked gaps
    * - standard-cell area with scan flops
      - 486,991 um2
      - synthesis at ``RICE_BLOCK`` = 10
    * - starting utilization
-     - 43.3%
-     - the specification's formula; the sign-off figure reads 77.5%
+     - 45.2%
+     - the specification's formula, within the bounds of 44.5% and 46%
 
-The requirements ask for about 1.3:1 at 45%. A 178 um strip gives 44.5% at
-1.360:1, and the 192 um strip 43.3% at 1.348:1; the second was taken because
-it keeps the outline nearer 1.3:1 and gives the strip more room for the B0
-change. Both miss one of the two figures by a little, because the coders'
-area grew faster than the macros' rows.
+The channel heights move in steps of 6.9 um, because the macros' top edges
+stay 0.8 um above a multiple of the router's gcell. A step in one channel
+changes the die by about 11,300 um2 and the open rows by about 10,900 um2,
+and a step of 0.46 um in the strip width changes both by about 1,000 um2.
+At 43.3% every region had room below 50% (H1 47.9%, H2 46.5%, strip 44.1%),
+so the 42,600 um2 of rows that 45% removes came from all three. Each channel
+gave the steps that keep it below 50%: one for H1 (49.5%), two for H2
+(49.3%). H1 keeps the extra step because its rows also hold the sample bus
+registers and because run 10's only overflowing gcell edges lay in it, at the
+east column's south-edge pins. The strip gave the remaining 6 um, which
+leaves it at 46.7% and its north end at 36.1%, below the 40% that the B0
+buffers need. The worst setup paths run inside the predictor in the strip.
+They had 2.18 ns to spare in run 10 and have 1.47 ns on the narrower strip
+(run 12), which is still the largest cost of the change.
+
+The outline cannot reach 1.3:1 at 45% with every region at 50% or less. For
+1.3:1 at 3.61 mm2 the die would be about 1,666 by 2,166 um, which leaves
+about 226 um for each channel, and the lane 0 coder would then start at
+about 53% of H1. The lowest ratio that keeps both channels below 50% is
+1.335, with the strip left at 192 um and the utilization at 44.6%, near the
+lower bound. The outline taken, 1.339 at 45.2%, is inside the floorplan
+check's range of 1.25 to 1.35.
 
 The wide orientation would need three macros side by side in about 2,060 um,
-which leaves no channels. At 1,322 um a channel's coder fills the whole channel rather than its east
-half. The placement regions are released after global placement, because
-the placer bars unassigned cells such as buffers from rows inside a region.
+which leaves no channels. At 1,322 um a channel's coder fills the whole
+channel rather than its east half. The placement regions are released after
+global placement, because the placer bars unassigned cells such as buffers
+from rows inside a region.
 
 The macros stay in R0, MX, MY or R180, because their
 power rings join the met5 straps only where the rings' vertical met4 segments
@@ -84,20 +105,20 @@ Regions
 
    * - Region
      - Contents
-     - Density at the start (run 06)
+     - Density at the start (run 12)
    * - H1
      - SRAM wrappers 0 to 3, read group 0, the lane 0 coder, the sample bus
        port flops at the west end
-     - 47.9% (51.2% placed)
+     - 49.5% (53.0% placed)
    * - H2
      - SRAM wrappers 4 to 7, read group 1, the lane 1 coder
-     - 46.5% (49.5% placed)
+     - 49.3% (52.4% placed)
    * - strip
      - ingress decode, registers, line store control, predictor, packer
-     - 44.1% (47.6% placed)
+     - 46.7% (49.7% placed)
    * - strip, north end
      - framer, lane and credit port flops
-     - 34.9% (37.5% placed), below 40% so that the B0 change has room for
+     - 36.1% (38.9% placed), below 40% so that the B0 change has room for
        its buffers
    * - column gap, south, middle and north gaps
      - no cells; side pins, clock branches to the SRAMs and tie-off routes

@@ -2,7 +2,7 @@
 
 BACKEND_THREADS := 6
 BACKEND_WORDS = =$(TOOL_VERSIONS) =threads_$(BACKEND_THREADS) =$(PLATFORM)
-BACKEND_SETTINGS := flow/corners.tcl $(LAYOUT_STEPS) $(FLOW_SETTINGS) $(SDC_FILES) /opt/signoff/sdc.tcl
+BACKEND_SETTINGS := flow/corners.tcl flow/macro_nets.tcl $(LAYOUT_STEPS) $(FLOW_SETTINGS) $(SDC_FILES) /opt/signoff/sdc.tcl
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_THREADS := 8
 

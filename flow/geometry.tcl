@@ -41,9 +41,9 @@ proc macro_row_bottom {lowest} {
 }
 set core_y0 $die_margin_y
 set row_y(1) [macro_row_bottom [expr {$core_y0 + $south_gap}]]
-set row_y(2) [macro_row_bottom [expr {$row_y(1) + $macro_height + $channel_height}]]
+set row_y(2) [macro_row_bottom [expr {$row_y(1) + $macro_height + $channel_height_h1}]]
 set row_y(3) [macro_row_bottom [expr {$row_y(2) + $macro_height + $middle_gap}]]
-set row_y(4) [macro_row_bottom [expr {$row_y(3) + $macro_height + $channel_height}]]
+set row_y(4) [macro_row_bottom [expr {$row_y(3) + $macro_height + $channel_height_h2}]]
 set core_y1 [snap_up [expr {$row_y(4) + $macro_height + $north_gap}] $row_height $core_y0]
 set die_y1 [on_grid [expr {$core_y1 + $die_margin_y}]]
 set column_x(west) $west_x
@@ -56,6 +56,8 @@ for {set row 1} {$row <= 4} {incr row} {
 set h1_west_x1 [snap_up [expr {$core_x0 + $h1_west_length}] $site_width $core_x0]
 set region_box(h1_west) [list $core_x0 $row_top(1) $h1_west_x1 $row_y(2)]
 set region_box(h1) [list $h1_west_x1 $row_top(1) $strip_x0 $row_y(2)]
+set pin_end_x1 [snap_up [expr {$east_x + $h1_pin_end_length}] $site_width $core_x0]
+set partial_box(h1_pin_end) [list $east_x $row_top(1) $pin_end_x1 $row_y(2)]
 set region_box(h2) [list $core_x0 $row_top(3) $strip_x0 $row_y(4)]
 set strip_north_y0 [snap_up [expr {$core_y1 - $strip_north_length}] $row_height $core_y0]
 set region_box(strip) [list $strip_x0 $core_y0 $core_x1 $strip_north_y0]

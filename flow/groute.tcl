@@ -31,6 +31,13 @@ layout_no_noise_cures
 set_global_routing_layer_adjustment met1-met2 0.1
 set_global_routing_layer_adjustment met3-met4 0.0
 
+# Give each macro input its own buffer, and keep the nets from these buffers
+# off the layers of the pins
+source flow/macro_nets.tcl
+puts "macro nets: [buffer_macro_inputs sky130_fd_sc_hd__buf_2] buffers at the macros' inputs"
+detailed_placement
+limit_macro_input_layers
+
 # Route on the gcells; routes may not leave the tracks
 set started [clock seconds]
 layout_global_route -congestion_report_file $out/congestion_first.rpt

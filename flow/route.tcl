@@ -23,6 +23,10 @@ set_placement_padding -masters [list $tie_cell sky130_fd_sc_hd__and2_0] -left 1 
 # Buffer no nets against crosstalk
 layout_no_noise_cures
 
+# Keep the nets into the macros' inputs off the layers of their pins
+source flow/macro_nets.tcl
+limit_macro_input_layers
+
 # Route on the tracks, met1 to met4, on the guides of the global route
 set started [clock seconds]
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \

@@ -62,10 +62,10 @@ set handle [open $::env(CHECK_CELLS)]
 regexp -line {^total\s+\d+\s+\d+\s+([\d.]+)$} [read $handle] -> synthesized_area
 close $handle
 set utilization [expr {$synthesized_area / $row_area}]
-verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "starting utilization %.1f%% (%.0f um2 of cells over %.0f um2 of open rows), target %.0f%% +- %.0f" \
+verdict [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
+    [format "starting utilization %.1f%% (%.0f um2 of cells over %.0f um2 of open rows), target %.0f%%, bounds %.1f%% to %.1f%%" \
         [expr {100 * $utilization}] $synthesized_area $row_area [expr {100 * $utilization_target}] \
-        [expr {100 * $utilization_tolerance}]]
+        [expr {100 * $utilization_min}] [expr {100 * $utilization_max}]]
 puts [format "fpcheck: note  placed utilization %.1f%% (cells and taps over open rows)" \
     [expr {100 * ($cell_area + $tap_area) / $row_area}]]
 puts [format "fpcheck: note  sign-off utilization %.1f%% (cells, taps and macros over the core of %.0f um2)" \
@@ -179,9 +179,9 @@ measure_gap strip [expr {[microns [$core xMax]] - $east_right}] $strip_width $si
 if {[llength $rows_y] == 4} {
     lassign $rows_y row1 row2 row3 row4
     measure_gap south [expr {[lindex $row1 0] - [microns [$core yMin]]}] $south_gap $macro_grid_pitch
-    measure_gap H1 [expr {[lindex $row2 0] - [lindex $row1 1]}] $channel_height $macro_grid_pitch
+    measure_gap H1 [expr {[lindex $row2 0] - [lindex $row1 1]}] $channel_height_h1 $macro_grid_pitch
     measure_gap middle [expr {[lindex $row3 0] - [lindex $row2 1]}] $middle_gap $macro_grid_pitch
-    measure_gap H2 [expr {[lindex $row4 0] - [lindex $row3 1]}] $channel_height $macro_grid_pitch
+    measure_gap H2 [expr {[lindex $row4 0] - [lindex $row3 1]}] $channel_height_h2 $macro_grid_pitch
     measure_gap north [expr {[microns [$core yMax]] - [lindex $row4 1]}] $north_gap [expr {$macro_grid_pitch + $row_height}]
 }
 

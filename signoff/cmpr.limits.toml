@@ -89,3 +89,12 @@ sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 2.0
+
+# Outline at 45% starting utilization: 486,991 um2 of synthesized cells with
+# scan flops over the open rows, with the macros, halos, gaps and die margins
+# of the first routed outline (2,530,330 um2 outside the rows). The bounds are
+# 44.5% and 46%.
+[[goal]]
+figure = "die_area_um2"
+min = 3590000
+max = 3625000

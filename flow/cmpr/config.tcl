@@ -21,15 +21,17 @@ set macro_lef $::env(MACRO_VIEWS)/$macro_master.lef
 set macro_lib $::env(MACRO_VIEWS)/$macro_master.lib
 
 # Floorplan: widths and heights of the gaps, channels and strip in um. Each
-# channel holds one lane's coder at 48% of its rows, the strip its units at
-# 44% and the north end the framer at 35%, from the synthesized area with
-# scan flops at RICE_BLOCK = 10.
+# channel holds one lane's coder at 49% of its rows, the strip its units at
+# 46% and the north end the framer at 36%, from the synthesized area with
+# scan flops at RICE_BLOCK = 10. H1 also holds the sample bus registers, so
+# it is one routing step taller than H2.
 set die_margin_x 4.6
 set die_margin_y 5.44
 set west_gap 16.1
 set column_gap 60.0
-set strip_width 192.0
-set channel_height 247.0
+set strip_width 186.0
+set channel_height_h1 240.0
+set channel_height_h2 233.0
 set south_gap 10.0
 set middle_gap 10.0
 set north_gap 10.0
@@ -63,6 +65,12 @@ set macro_orientations {
 # wrappers, address and write data registers, its read group and one lane's
 # coder; the framer holds the north end of the strip, the rest the strip.
 set h1_west_length 30.0
+
+# Hold the cells thinner where the address, mask and first data pins of the
+# east macros meet H1, because the four macros' shared nets and the lane 0
+# coder overflowed the global router's tracks there (run 12)
+set h1_pin_end_length 140.0
+set h1_pin_end_density 35
 set strip_north_length 750.0
 set region_units {
     {u_ingress.port_*} h1_west
@@ -128,4 +136,5 @@ set place_density 0.55
 set place_setup_margin 1.0
 set tap_distance 14
 set utilization_target 0.45
-set utilization_tolerance 0.03
+set utilization_min 0.445
+set utilization_max 0.46

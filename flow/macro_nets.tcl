@@ -1,0 +1,81 @@
+# Nets into the line store macros
+
+# The macros' LEF gives their input pins no diffusion, and the antenna rules
+# then count every met3 or met4 wire of such a net against the pin's gate
+# area alone (0.06 um2): about 14 um of met3 or 9 um of met4 breaks the side
+# area rule. Each input pin therefore gets a buffer of its own beside the
+# macro, so that long routes end on a cell's input, and the short net from
+# that buffer is kept below the pin's layer up to the way into the pin.
+proc macro_input_pins {} {
+    set pins {}
+    foreach instance [[ord::get_db_block] getInsts] {
+        if {![[$instance getMaster] isBlock]} continue
+        foreach iterm [$instance getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set mterm [$iterm getMTerm]
+            if {[$mterm getIoType] ne "INPUT" || [string match clk* [$mterm getName]]} continue
+            set layer ""
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] { set layer [[$box getTechLayer] getName] }
+            }
+            if {$layer in {met3 met4}} { lappend pins $iterm $layer }
+        }
+    }
+    return $pins
+}
+
+# Put a buffer beside each macro input pin whose net has a real driver;
+# tie cells already sit at their pins
+proc buffer_macro_inputs {buffer_cell} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set count 0
+    foreach {iterm layer} [macro_input_pins] {
+        set net [$iterm getNet]
+        set tied 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match *conb* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+        }
+        if {$tied} continue
+
+        # Aim at the rows beside the pin: outward from a top or bottom edge,
+        # and into the channel next to the macro for a side pin, since the
+        # column gap has no rows
+        set macro [[$iterm getInst] getBBox]
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+        set x0 [expr {[$macro xMin] / double($dbu)}]
+        set x1 [expr {[$macro xMax] / double($dbu)}]
+        set y0 [expr {[$macro yMin] / double($dbu)}]
+        set y1 [expr {[$macro yMax] / double($dbu)}]
+        if {abs($x - $x0) < 1.0 || abs($x - $x1) < 1.0} {
+            set x [expr {abs($x - $x0) < 1.0 ? $x0 + 6.0 : $x1 - 6.0}]
+            set y [expr {$y - $y0 < $y1 - $y ? $y0 - 6.0 : $y1 + 6.0}]
+        } else {
+            set y [expr {abs($y - $y0) < 1.0 ? $y0 - 6.0 : $y1 + 6.0}]
+        }
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list [sta::find_pin $name]] \
+            -location [list $x $y] -buffer_name macro_input -net_name macro_input]
+        set_dont_touch $buffer
+        incr count
+    }
+    return $count
+}
+
+# Keep the nets into the macros' inputs below the layers of their pins
+proc limit_macro_input_layers {} {
+    set held [dict create]
+    foreach {iterm layer} [macro_input_pins] {
+        set top [expr {$layer eq "met4" ? "met3" : "met2"}]
+        set name [[$iterm getNet] getName]
+        if {![dict exists $held $name] || [dict get $held $name] eq "met3"} {
+            dict set held $name $top
+        }
+    }
+    dict for {name top} $held {
+        layout_net_layers [list $name] met1-$top
+    }
+    puts "macro nets: [dict size $held] nets into the macros' inputs held below their pins"
+}
