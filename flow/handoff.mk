@@ -23,10 +23,14 @@ HANDOFF_MUTANTS := $(HANDOFF_RUN)/mutants
 HANDOFF_COMMIT = $(shell git rev-parse HEAD)
 HANDOFF_TREE = $(if $(shell git --no-optional-locks status --porcelain),changed,clean)
 
-.PHONY: handoff handoff-inputs handoff-mutants
+.PHONY: handoff handoff-inputs handoff-mutants handoff-b0
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUN)/model_$(corner)/inputs.sha)
 
 handoff: $(HANDOFF)/manifest.txt
+
+# The same views of the B0 layout, timed by its own constraints
+handoff-b0:
+	$(MAKE) handoff HANDOFF=$(B0)/handoff HANDOFF_FROM=$(B0) FLOW_SDC=$(B0_SDC)
 
 # Run one session on the final database: $(call handoff_session,LOG,SCRIPT,VARIABLES)
 define handoff_session

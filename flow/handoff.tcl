@@ -40,6 +40,41 @@ proc subtract_rect {rect cut} {
 }
 
 # Read a whole file
+# Shapes of a net's routes on any layer that overlap a window, as
+# {layer x0 y0 x1 y1} in database units, via pads included
+proc net_shapes_in {net window} {
+    lassign $window wx0 wy0 wx1 wy1
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set found {}
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        set pieces {}
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} continue
+            set origin [$via getBBox]
+            set dx [expr {[$shape xMin] - [$origin xMin]}]
+            set dy [expr {[$shape yMin] - [$origin yMin]}]
+            foreach box [$via getBoxes] {
+                lappend pieces [list [$box getTechLayer] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                    [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+            }
+        } else {
+            lappend pieces [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        foreach piece $pieces {
+            lassign $piece layer x0 y0 x1 y1
+            if {$x1 <= $wx0 || $x0 >= $wx1 || $y1 <= $wy0 || $y0 >= $wy1} continue
+            lappend found [list [$layer getName] [expr {max($x0, $wx0)}] [expr {max($y0, $wy0)}] \
+                [expr {min($x1, $wx1)}] [expr {min($y1, $wy1)}]]
+        }
+    }
+    return $found
+}
+
 proc read_text {file} {
     set handle [open $file]
     set text [read $handle]
@@ -134,6 +169,133 @@ if {$::env(HANDOFF_STEP) eq "views"} {
         }
     }
     puts "handoff: obstructions cleared around $cuts pin shapes"
+
+    # Describe the metal near each pin exactly. The writer's obstructions
+    # cover whole areas, and a top route that drops a via into a pin met them
+    # on the layers below and above it. Within a micron of each pin, the
+    # obstructions become the routes of the other nets and the grid, and the
+    # pin's port takes in the routes of its own net.
+    set window_margin [expr {round(1.0 * $dbu)}]
+    set die_box [$block getDieArea]
+    set windows {}
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND} || [$term getNet] eq "NULL"} continue
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend windows [$term getName] [$term getNet] [list \
+                    [expr {max([$box xMin] - $window_margin, [$die_box xMin])}] \
+                    [expr {max([$box yMin] - $window_margin, [$die_box yMin])}] \
+                    [expr {min([$box xMax] + $window_margin, [$die_box xMax])}] \
+                    [expr {min([$box yMax] + $window_margin, [$die_box yMax])}]]
+            }
+        }
+    }
+    # Gather the routes within a few microns of the die's edges once
+    set band [expr {round(3.0 * $dbu)}]
+    set whole [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
+    set edge_metal {}
+    foreach net [$block getNets] {
+        set pieces {}
+        if {[$net getSigType] in {POWER GROUND}} {
+            foreach wire [$net getSWires] {
+                foreach box [$wire getWires] {
+                    if {[$box isVia]} continue
+                    lappend pieces [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        } else {
+            set pieces [net_shapes_in $net $whole]
+        }
+        foreach piece $pieces {
+            lassign $piece name x0 y0 x1 y1
+            if {$x0 < [$die_box xMin] + $band || $x1 > [$die_box xMax] - $band
+                || $y0 < [$die_box yMin] + $band || $y1 > [$die_box yMax] - $band} {
+                lappend edge_metal $net $piece
+            }
+        }
+    }
+
+    # A route of a pin's net inside any window belongs to that pin's port
+    set net_pins [dict create]
+    foreach {pin_name pin_net window} $windows {
+        dict set net_pins $pin_net $pin_name
+    }
+
+    set extra_ports [dict create]
+    set kept_metal [dict create]
+    foreach {pin_name pin_net window} $windows {
+        foreach layer [dict keys $obstructions] {
+            set rects {}
+            foreach rect [dict get $obstructions $layer] {
+                lappend rects {*}[subtract_rect $rect $window]
+            }
+            dict set obstructions $layer $rects
+        }
+        lassign $window wx0 wy0 wx1 wy1
+        foreach {net piece} $edge_metal {
+            lassign $piece name x0 y0 x1 y1
+            if {$x1 <= $wx0 || $x0 >= $wx1 || $y1 <= $wy0 || $y0 >= $wy1} continue
+            set clipped [list [expr {max($x0, $wx0)}] [expr {max($y0, $wy0)}] [expr {min($x1, $wx1)}] [expr {min($y1, $wy1)}]]
+            if {[dict exists $net_pins $net]} {
+                dict lappend extra_ports [dict get $net_pins $net] [list $name {*}$clipped]
+            } else {
+                dict lappend kept_metal $name $clipped
+            }
+        }
+    }
+
+    # Clear the covers outside the windows from the ports' new shapes by each
+    # layer's spacing; where a route leaves a window, the cover beyond it is
+    # that same route
+    dict for {pin_name pieces} $extra_ports {
+        foreach piece $pieces {
+            lassign $piece name x0 y0 x1 y1
+            if {![dict exists $obstructions $name]} continue
+            set space [[$tech findLayer $name] getSpacing]
+            set cut [list [expr {$x0 - $space}] [expr {$y0 - $space}] [expr {$x1 + $space}] [expr {$y1 + $space}]]
+            set rects {}
+            foreach rect [dict get $obstructions $name] {
+                lappend rects {*}[subtract_rect $rect $cut]
+            }
+            dict set obstructions $name $rects
+        }
+    }
+    dict for {name rects} $kept_metal {
+        if {[dict exists $obstructions $name]} {
+            dict set obstructions $name [concat [dict get $obstructions $name] $rects]
+        }
+    }
+    puts "handoff: metal near [expr {[llength $windows] / 3}] pin shapes described exactly,\
+        [dict size $extra_ports] pins given their own routes, [llength [concat {*}[dict values $kept_metal]]] shapes of other nets kept"
+
+    # Add those shapes to the ports of the pins
+    set pin_name ""
+    set in_port 0
+    set with_ports {}
+    foreach line [lrange $lines 0 $begin-1] {
+        if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin_name]} {
+            set in_port 0
+        } elseif {[regexp {^\s*PORT\s*$} $line]} {
+            set in_port 1
+        } elseif {$in_port && [regexp {^\s*END\s*$} $line]} {
+            set in_port 0
+            if {[dict exists $extra_ports $pin_name]} {
+                foreach piece [dict get $extra_ports $pin_name] {
+                    lassign $piece name x0 y0 x1 y1
+                    lappend with_ports "      LAYER $name ;"
+                    lappend with_ports "        RECT  [join [lmap value [list $x0 $y0 $x1 $y1] { format %.3f [expr {$value / double($dbu)}] }]] ;"
+                }
+                dict unset extra_ports $pin_name
+            }
+        }
+        lappend with_ports $line
+    }
+    if {[dict size $extra_ports]} {
+        error "handoff: no port found in $run/abstract.lef for [dict keys $extra_ports]"
+    }
+    set lines [concat $with_ports [lrange $lines $begin end]]
+    set end [expr {$end + [llength $with_ports] - $begin}]
+    set begin [llength $with_ports]
 
     # Write the abstract with the new obstructions
     set obstruction_lines {}
