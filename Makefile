@@ -172,3 +172,4 @@ clean:
 # Clock tree, routing, GDS and the whole sign-off
 include flow/backend.mk
 include flow/handoff.mk
+include eco/b0.mk

@@ -208,3 +208,68 @@ Limits of the views
   own sign-off keeps ``constraints/cmpr_func.sdc``. The written file names
   that register's clock pin inside the block, and its ``set_driving_cell``
   lines name the slow library.
+
+B0 stepping
+-----------
+
+In B0 the serializer sits beside the cable bond pads, so the lane and credit
+pins move to the north edge and their budgets tighten. The logic, the clock
+tree, the SRAMs and the west and south pins are those of A0. ``make b0``
+builds the B0 layout from A0's final database in ``build/cmpr_b0/``, and
+``make b0-gds`` its GDS. The B0 views are not part of ``make handoff``, so
+take the B0 DEF, netlist and SPEF from ``build/cmpr_b0/`` and its budgets from
+``constraints/b0/cmpr_func_b0.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - A0 pins
+     - B0 pins
+     - A0 budget
+     - B0 budget
+   * - ``smp_valid``, ``smp_data``
+     - west, at the first horizontal channel, met3
+     - as A0
+     - input delay 5.0 ns
+     - input delay 6.25 ns
+   * - ``credit0``, ``credit1``
+     - east, north end, met3
+     - north edge over the east strip, met2
+     - input delay 5.6 ns
+     - input delay 6.8 ns
+   * - ``lane0_*``, ``lane1_*``
+     - east, north end, met3
+     - north edge over the east strip, met2
+     - output delay 5.0 ns
+     - output delay 6.25 ns
+   * - ``clk``, ``rst_n``, ``scan_*``
+     - south, below the east strip, met2
+     - as A0
+     - 5.0 ns in functional mode
+     - as A0
+
+The 38 moved pins are 0.14 by 0.485 um, like the south pins. They lie on met2
+tracks over the east strip, at least 10 um inside its ends, in the west to
+east order of their port registers, and about 4.6 um apart. On the outline of
+run 10 their centres run from x 1,462.11 to 1,630.01 um, well inside the east
+third of the edge (from x 1,097.87 um). Take the exact places from the B0 DEF,
+because they follow A0's final outline.
+
+The budgets count from the mean clock arrival at the port registers, as in
+A0. What the top must supply at each interface in B0:
+
+* Sample bus: every bit settled at the west pins within 6.25 ns of that
+  arrival, and held until it (input delay -min 0).
+* Credits: each pulse settled at its north pin within 6.8 ns of that arrival,
+  and held until it.
+* Lanes: a path of at most 6.25 ns, the serializer's setup included, from the
+  north pins to the serializer's port flops, and a hold requirement at those
+  flops of at most that arrival (output delay -min 0).
+* Every input driven no weaker than ``sky130_fd_sc_hd__buf_2``, and at most
+  10 fF on each output.
+
+The block's share of the lane and credit paths shrinks by 1.25 ns and 1.2 ns,
+which its slack covers (see the run record of the B0 change order). The clock,
+the insertion delay and the skew are those of A0, so the serializer's port
+flops are balanced to the same arrival.

@@ -68,15 +68,15 @@ $(BUILD)/final/routed.png: $(BUILD)/final/$(TOP).def flow/picture.tcl
 	    MACRO_LEF=$(MACRO_VIEWS)/$(MACRO).lef LAYOUT_DEF=$(BUILD)/final/$(TOP).def OUT=$@ \
 	    openroad -gui -exit flow/picture.tcl 2>&1 | grep "picture:\|ERROR"
 
-# The whole sign-off on the final DEF and GDS, with its figures written to
-# runs/signoff.csv; one such run at a time
+# The whole sign-off on the final DEF and GDS under the release bars, with
+# its figures written to runs/signoff.csv; one such run at a time
 signoff-full: $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	@if pgrep -f "[s]ignoff run .*--out $(SIGNOFF_OUT)" > /dev/null; then echo "signoff-full: a run into $(SIGNOFF_OUT) is active"; exit 1; fi
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) --record 2>&1 | tee $(BUILD)/final/signoff.log
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) --record --release 2>&1 | tee $(BUILD)/final/signoff.log
 
 # From a clean checkout to GDS, the whole sign-off, the own checks and the
-# hand-off views; the own checks and views are made even where the sign-off
-# fails
+# hand-off views of A0, then the B0 change order and the same for it; each
+# step is made even where an earlier one fails
 signoff:
 	status=0; $(MAKE) signoff-full || status=$$?; $(MAKE) own-checks || status=1; \
-	    $(MAKE) handoff || status=1; exit $$status
+	    $(MAKE) handoff || status=1; $(MAKE) b0-signoff || status=1; exit $$status

@@ -1,0 +1,112 @@
+# B0 change order: the ECO on A0's final database, its GDS, checks and sign-off
+#
+# ECO_FROM names A0's final stage (odb, DEF and SPEF of each corner); its
+# macro views are read from the kit folder beside it. The A0 files are taken
+# as they stand and are never named as prerequisites, so that no B0 target
+# rebuilds A0. To run on another copy of A0's final stage:
+#   make b0 ECO_FROM=/path/to/final
+
+ECO_FROM := $(BUILD)/final
+A0_FOLDER = $(patsubst %/final,%,$(ECO_FROM))
+ECO_KIT = $(A0_FOLDER)/kit
+B0 := build/$(TOP)_b0
+B0_CHECKS := $(B0)/checks
+B0_THREADS := 4
+B0_SDC := constraints/b0/$(TOP)_func_b0.sdc
+B0_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+B0_SIGNOFF_OUT := build/signoff/b0
+B0_SIGNOFF_THREADS := 8
+B0_SIGNOFF_FLAGS := --record --release
+B0_WORDS = =$(TOOL_VERSIONS) =threads_$(B0_THREADS) =$(PLATFORM)
+B0_START = $(ECO_FROM)/$(TOP).odb $(ECO_FROM)/$(TOP).def $(foreach corner,$(B0_CORNERS),$(ECO_FROM)/$(TOP).$(corner).spef)
+B0_SETTINGS = eco/cmpr_b0.tcl flow/corners.tcl flow/checks.tcl flow/report.tcl flow/$(TOP)/config.tcl \
+    $(LAYOUT_STEPS) $(B0_SDC) constraints/cmpr_electrical.sdc /opt/signoff/sdc.tcl \
+    $(ECO_KIT)/$(MACRO).lib $(ECO_KIT)/$(MACRO).lef
+
+.PHONY: b0 b0-inputs b0-gds b0-picture b0-signoff-full b0-signoff b0-checks b0-eco-check b0-clock-skew b0-mutants
+
+b0: $(B0)/$(TOP).def
+b0-gds: $(B0)/$(TOP).gds
+b0-picture: $(B0)/routed.png
+
+# A0's final files, checked but never made here
+b0-inputs:
+	@for file in $(B0_START) $(ECO_KIT)/$(MACRO).lib $(ECO_KIT)/$(MACRO).lef; do \
+	    test -f $$file || { echo "b0: $$file is missing; A0's final stage and kit must be built first"; exit 1; }; \
+	done
+
+# The ECO: moved pins, their repair, incremental routes, fillers and views
+$(B0)/inputs.sha: FORCE | b0-inputs
+	@scripts/stamp.sh $@ $(B0_START) $(B0_SETTINGS) $(B0_WORDS)
+$(B0)/$(TOP).def: $(B0)/inputs.sha
+	@echo "== b0"
+	@mkdir -p $(B0)
+	BLOCK_CONFIG=flow/$(TOP)/config.tcl MACRO_VIEWS=$(ECO_KIT) FLOW_SDC=$(B0_SDC) THREADS=$(B0_THREADS) \
+	    ECO_FROM=$(ECO_FROM) STAGE_OUT=$(B0) $(LAYOUT) eco/cmpr_b0.tcl 2>&1 | tee $(B0)/log.txt
+
+# GDS with the kit's cells and the line store macro, merged as A0's
+$(B0)/gds.sha: FORCE | $(B0)/$(TOP).def
+	@scripts/stamp.sh $@ $(B0)/$(TOP).def scripts/gds_merge.py $(KLAYOUT_TECH) $(TECH_LEF) \
+	    $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(ECO_KIT)/$(MACRO).lef $(CELL_GDS) $(MACRO_GDS)
+$(B0)/$(TOP).gds: $(B0)/gds.sha
+	@echo "== b0 gds"
+	klayout -b -r scripts/gds_merge.py -rd def=$(B0)/$(TOP).def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
+	    -rd lefs="$(TECH_LEF) $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(abspath $(ECO_KIT)/$(MACRO).lef)" \
+	    -rd gds="$(CELL_GDS) $(MACRO_GDS)" 2>&1 | tee $(B0)/gds.log
+
+# Picture of the routed B0 layout
+$(B0)/routed.png: $(B0)/$(TOP).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	    MACRO_LEF=$(ECO_KIT)/$(MACRO).lef LAYOUT_DEF=$(B0)/$(TOP).def OUT=$@ \
+	    openroad -gui -exit flow/picture.tcl 2>&1 | grep "picture:\|ERROR"
+
+# The whole B0 sign-off, on A0's folder as ECO_FROM gives it; it refuses to
+# start beside another whole run. B0_SIGNOFF_FLAGS=--record writes its
+# figures to runs/signoff.csv, which the record check needs once.
+b0-signoff-full: $(B0)/$(TOP).def $(B0)/$(TOP).gds
+	@if pgrep -af "[s]ignoff run" | grep -v -- "--only\|--early" > /dev/null; then \
+	    echo "b0-signoff-full: another whole sign-off is running"; exit 1; fi
+	signoff run signoff/$(TOP)_b0.toml --out $(B0_SIGNOFF_OUT) -j $(B0_SIGNOFF_THREADS) \
+	    -D a0=$(A0_FOLDER) $(B0_SIGNOFF_FLAGS) 2>&1 | tee $(B0)/signoff.log
+
+# Own checks: changed instances, clock network, macros and pins against A0,
+# and the clock insertion delay and skew of B0
+b0-checks: b0-eco-check b0-clock-skew
+
+$(B0_CHECKS)/inventory.sha: FORCE | b0-inputs
+	@scripts/stamp.sh $@ $(ECO_FROM)/$(TOP).odb scripts/eco_check.tcl $(B0_WORDS)
+$(B0_CHECKS)/a0.inventory: $(B0_CHECKS)/inventory.sha
+	CHECK_DB=$(ECO_FROM)/$(TOP).odb CHECK_INVENTORY=$@ $(LAYOUT) scripts/eco_check.tcl 2>&1 | tee $(B0_CHECKS)/inventory.log
+
+b0-eco-check: $(B0)/$(TOP).def $(B0_CHECKS)/a0.inventory
+	CHECK_DB=$(B0)/$(TOP).odb CHECK_START=$(B0_CHECKS)/a0.inventory CHECK_REPORT=$(B0_CHECKS)/eco_check.rpt \
+	    $(LAYOUT) scripts/eco_check.tcl 2>&1 | tee $(B0_CHECKS)/eco_check.log
+
+b0-clock-skew: $(B0)/$(TOP).def
+	@mkdir -p $(B0_CHECKS)
+	CLOCK_DEF=$(B0)/$(TOP).def CLOCK_SPEF=$(B0)/$(TOP).ss_100C_1v60.spef CLOCK_SDC=$(B0_SDC) \
+	    CLOCK_REPORT=$(B0_CHECKS)/insertion.rpt \
+	    openroad -no_splash -no_init -exit -threads $(B0_THREADS) scripts/clock_skew.tcl 2>&1 | tee $(B0_CHECKS)/clock_skew.log
+
+# The change check seen to fail on B0 with one fault planted: a clock buffer
+# resized, and a moved pin put in the middle of the north edge
+# $(call b0_mutant,NAME,MESSAGE)
+define b0_mutant
+	@echo "== b0 mutant $(1)"
+	@status=0; CHECK_MUTANT=$(1) CHECK_DB=$(B0)/$(TOP).odb CHECK_START=$(B0_CHECKS)/a0.inventory \
+	    CHECK_REPORT=$(B0_CHECKS)/mutant_$(1).rpt $(LAYOUT) scripts/eco_check.tcl \
+	    > $(B0_CHECKS)/mutant_$(1).log 2>&1 || status=$$?; \
+	    grep 'eco_check: \(mutant\|ERROR\|FAIL\|PASS\)' $(B0_CHECKS)/mutant_$(1).log; \
+	    test $$status -eq 1 && grep -q 'eco_check: ERROR $(2)' $(B0_CHECKS)/mutant_$(1).log
+	@echo "b0 mutant $(1): caught"
+endef
+
+b0-mutants: $(B0)/$(TOP).def $(B0_CHECKS)/a0.inventory
+	$(call b0_mutant,clock_size,clock cell .* resized)
+	$(call b0_mutant,pin_place,pin .* outside the east third)
+
+# B0 after A0 in make signoff: its whole sign-off, own checks, the checks
+# seen to fail, and its hand-off views, all made even where one fails
+b0-signoff:
+	status=0; $(MAKE) b0-signoff-full || status=$$?; $(MAKE) b0-checks || status=1; \
+	    $(MAKE) b0-mutants || status=1; $(MAKE) handoff-b0 || status=1; exit $$status

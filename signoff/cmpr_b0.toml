@@ -1,0 +1,56 @@
+include = "signoff/cmpr.limits.toml"
+name = "cmpr_b0"
+design = "design.json"
+
+# Folder of A0's final stage and kit, which the change order starts from;
+# -D a0=FOLDER points at another copy of them
+[vars]
+a0 = "build/cmpr"
+
+[files]
+synth = "build/cmpr/synth/cmpr.v"
+def = "build/cmpr_b0/cmpr.def"
+gds = "build/cmpr_b0/cmpr.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$a0/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# The macro's 0.04 ns limit on its address and mask pins is met by no cell of
+# the library; these pins are held to the SDC's max transition instead
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
+reason = "the line store macro's 0.04 ns address and mask transition limit is below what any sky130_fd_sc_hd cell drives; held to the SDC's 1.5 ns"
+
+# Scan flops and chains are put in by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement; the RTL ties scan_out low"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/b0/cmpr_func_b0.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cmpr_shift.sdc"]
+
+# The B0 port budgets stand in constraints/b0/cmpr_func_b0.sdc alone. Entries
+# of [[timing.port]] here bind nothing, because the included limits' entries
+# for the same ports match first (runs/14).
+
+# The change order moves pins and adds buffers on A0's signed-off layout
+[frozen]
+start = "$a0/final/cmpr.def"
+keep = ["logic", "clock_tree", "outline", "ports", "placement"]
+reason = "B0 moves the lane and credit pins and buffers their nets on the A0 database; the logic, the clock tree, the outline, the port list and every A0 cell's place stay as A0 has them"
+
+# At most 3% of A0's instances added, resized or moved. A0's instances,
+# fillers and taps aside, are B0's placed cells less those added, plus those
+# removed and the eight macros.
+[[goal]]
+figure = "changed_instances_pct"
+value = "(cells_added + cells_resized + cells_moved) * 100.0 / (placed_cells - cells_added + cells_removed + 8)"
+max = 3.0
