@@ -173,3 +173,4 @@ clean:
 include flow/backend.mk
 include flow/handoff.mk
 include eco/b0.mk
+include flow/sram_estimate.mk

@@ -43,7 +43,7 @@ for 45% (run 12).
      - the macros' side edges on the 6.9 um routing grid
    * - strip
      - 186.4 um wide
-     - its units at 46.7% and the north end at 36.1%
+     - its units at 46.5% and the north end at 36.1%
    * - aspect
      - 1.339
      - height over width, as OpenROAD states the aspect ratio
@@ -67,10 +67,10 @@ gave the steps that keep it below 50%: one for H1 (49.5%), two for H2
 (49.3%). H1 keeps the extra step because its rows also hold the sample bus
 registers and because run 10's only overflowing gcell edges lay in it, at the
 east column's south-edge pins. The strip gave the remaining 6 um, which
-leaves it at 46.7% and its north end at 36.1%, below the 40% that the B0
+leaves it at 46.5% and its north end at 36.1%, below the 40% that the B0
 buffers need. The worst setup paths run inside the predictor in the strip.
-They had 2.18 ns to spare in run 10 and have 1.47 ns on the narrower strip
-(run 12), which is still the largest cost of the change.
+They had 2.18 ns to spare in run 10 and have 1.75 ns on the narrower strip
+(run 12).
 
 The outline cannot reach 1.3:1 at 45% with every region at 50% or less. For
 1.3:1 at 3.61 mm2 the die would be about 1,666 by 2,166 um, which leaves
@@ -109,13 +109,13 @@ Regions
    * - H1
      - SRAM wrappers 0 to 3, read group 0, the lane 0 coder, the sample bus
        port flops at the west end
-     - 49.5% (53.0% placed)
+     - 49.5% (53.1% placed)
    * - H2
      - SRAM wrappers 4 to 7, read group 1, the lane 1 coder
-     - 49.3% (52.4% placed)
+     - 49.3% (52.3% placed)
    * - strip
      - ingress decode, registers, line store control, predictor, packer
-     - 46.7% (49.7% placed)
+     - 46.5% (50.2% placed)
    * - strip, north end
      - framer, lane and credit port flops
      - 36.1% (38.9% placed), below 40% so that the B0 change has room for
@@ -156,6 +156,28 @@ leaves about 10.9 ns of the 12.5 ns period, and the 5% derates on cells and
 nets bring the logic to about 10.2 ns a stage. The SRAMs have a typical view
 only and are derated by 10%. Their read data lands about 6.8 ns after the
 rising edge, which leaves about 5 ns to the capture flops beside their pins.
+At the slow corner's own delays the read path keeps about 3.5 ns
+(``make sram-ss-estimate``, runs/13).
+
+Routing
+-------
+
+Signals use met1 to met4. The macros' LEF gives their input pins no
+diffusion, and the run-time view gives each a gate area of 0.06 um2. The
+antenna rules then count every met3 or met4 wire of a net into a macro input
+against that gate alone, so about 14 um of met3 or 9 um of met4 breaks the
+side-area rule. The global route stage therefore gives every macro input that
+has a real driver a buffer of its own (``sky130_fd_sc_hd__buf_2``, kept from
+the repairs), placed in the rows beside the pin, and keeps the short net from
+that buffer below the pin's layer. The long routes end on the buffers' inputs,
+which the drivers' diffusion protects. Inputs tied by ``conb_1`` cells are
+left as they are.
+
+The address, mask and first data pins of the east macros begin about 80 um
+east of the column gap, where the shared nets of four macros meet the lane 0
+coder. The global placements hold the cells to 35% over the first 140 um of
+H1's east pin row, which keeps the global route to a few gcell edges over the
+router's reserve (runs/12).
 
 Power
 -----
