@@ -92,8 +92,9 @@ and run-time copies and is not part of the hand-off.
      - Contents
      - How it is made
    * - ``cmpr.lef``
-     - abstract of the block, with the 86 signal pins on met2 and met3, VDD
-       and VSS as the grid's met5 straps, and obstructions on met1 to met4
+     - abstract of the block, with the 86 signal pins on met2 and met3 (and
+       their own routes near the edge on met1 to met4), VDD and VSS as the
+       grid's met5 straps, and obstructions on met1 to met4
      - OpenROAD's ``write_abstract_lef`` on the final database, with the
        obstructions trimmed as described below
    * - ``cmpr_ss_100C_1v60.lib``, ``cmpr_tt_025C_1v80.lib``,
@@ -121,15 +122,19 @@ and run-time copies and is not part of the hand-off.
        shapes also on the drawing datatype
      - copied from ``make gds``
 
-The abstract has the die's size, 1,646.8 x 2,219.52 um. Its obstructions are
+The abstract has the die's size, 1,640.82 x 2,197.76 um. Its obstructions are
 kept on met1 to met4 only. Those on the wells and li1 are left out, so you must
 not route li1 over the block. The one over met5 is left out as well, so that
-the top's met5 straps can cross the block and join its 162 strap shapes, which
-are the VDD and VSS pins. Every obstruction is cut back from the signal pins by
-the layer's minimum spacing (0.14 um on met2, 0.3 um on met3). The writer
-covers each pin's own wire up to the pin, and a top route that ends on the pin
-can otherwise break the spacing to that cover. The pins carry antenna areas
-from the routed block.
+the top's met5 straps can cross the block and join its 160 strap shapes, which
+are the VDD and VSS pins. The writer's obstructions cover whole areas, over
+each pin's own wire too, and a top route that drops a via into a pin met them
+on the layer below or above. Within a micron of each signal pin the abstract
+therefore gives the metal exactly: the routes of the pin's own net are part of
+its port, on every layer they use, and the routes of other nets stay
+obstructions. Every cover beyond is cut back from the pins and from those port
+shapes by the layer's minimum spacing (0.14 um on met2, 0.3 um on met3). The
+routed block has no spacing fault, so no metal of another net lies within
+those cuts. The pins carry antenna areas from the routed block.
 
 ``make handoff`` gave these figures from the models. The clock-to-lane range
 covers the late rise and fall arcs of the 36 lane outputs at the tables' first
@@ -144,17 +149,17 @@ arrival at the registers for no clock slew.
      - Clock tree, min to max (ns)
      - Minimum period (ns)
    * - ss_100C_1v60
-     - 3.899 to 4.616
-     - 2.612 to 2.991
-     - 10.324
+     - 3.688 to 4.450
+     - 2.509 to 2.856
+     - 10.749
    * - tt_025C_1v80
-     - 2.093 to 2.439
-     - 1.437 to 1.639
-     - 5.336
+     - 1.988 to 2.362
+     - 1.398 to 1.574
+     - 5.391
    * - ff_n40C_1v95
-     - 1.379 to 1.623
-     - 0.958 to 1.081
-     - 3.741
+     - 1.308 to 1.577
+     - 0.936 to 1.054
+     - 3.724
 
 Checks
 ~~~~~~
@@ -172,8 +177,8 @@ Checks
   late, must be slower at ss than at tt and slower at tt than at ff. All 288
   comparisons passed.
 * ``cmpr.sdc`` is read back on the final database and must give exactly the
-  slack of the committed constraints at ss_100C_1v60 (setup WNS 2.1759 ns,
-  hold WNS 0.4214 ns, and the worst setup and hold slack of each port
+  slack of the committed constraints at ss_100C_1v60 (setup WNS 1.7513 ns,
+  hold WNS 0.4265 ns, and the worst setup and hold slack of each port
   interface).
 * The manifest's sums are checked against the files.
 

@@ -10,3 +10,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 09-signoff-fixes,signoff,1.416,0.000,0.031,6,0,532157
 10-clock-gate-strength,final,2.176,0.000,0.103,5,0,532956
 11-whole-signoff,signoff,2.241,0.000,0.093,5,0,532956
+12-outline-45,final,1.751,0.000,0.077,6,0,539636
+12-outline-45,signoff,1.839,0.000,0.084,6,0,539636
