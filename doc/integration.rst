@@ -221,9 +221,10 @@ In B0 the serializer sits beside the cable bond pads, so the lane and credit
 pins move to the north edge and their budgets tighten. The logic, the clock
 tree, the SRAMs and the west and south pins are those of A0. ``make b0``
 builds the B0 layout from A0's final database in ``build/cmpr_b0/``, and
-``make b0-gds`` its GDS. The B0 views are not part of ``make handoff``, so
-take the B0 DEF, netlist and SPEF from ``build/cmpr_b0/`` and its budgets from
-``constraints/b0/cmpr_func_b0.sdc``.
+``make b0-gds`` its GDS. ``make handoff-b0`` writes the same views as ``make
+handoff`` for B0 into ``build/cmpr_b0/handoff/``, with the same checks, and
+``cmpr.sdc`` there carries the B0 budgets of
+``constraints/b0/cmpr_func_b0.sdc``. ``make signoff`` makes both sets.
 
 .. list-table::
    :header-rows: 1
@@ -256,10 +257,10 @@ take the B0 DEF, netlist and SPEF from ``build/cmpr_b0/`` and its budgets from
 
 The 38 moved pins are 0.14 by 0.485 um, like the south pins. They lie on met2
 tracks over the east strip, at least 10 um inside its ends, in the west to
-east order of their port registers, and about 4.6 um apart. On the outline of
-run 10 their centres run from x 1,462.11 to 1,630.01 um, well inside the east
-third of the edge (from x 1,097.87 um). Take the exact places from the B0 DEF,
-because they follow A0's final outline.
+east order of their port registers, and about 4.4 um apart. Their centres
+run from x 1,462.11 to 1,624.03 um on the 2,197.76 um north edge, well inside
+its east third (from x 1,093.88 um). Take the exact places from the B0
+abstract or DEF, because they follow A0's final outline.
 
 The budgets count from the mean clock arrival at the port registers, as in
 A0. What the top must supply at each interface in B0:
@@ -275,6 +276,6 @@ A0. What the top must supply at each interface in B0:
   10 fF on each output.
 
 The block's share of the lane and credit paths shrinks by 1.25 ns and 1.2 ns,
-which its slack covers (see the run record of the B0 change order). The clock,
+which its slack covers (runs/14). The clock,
 the insertion delay and the skew are those of A0, so the serializer's port
 flops are balanced to the same arrival.

@@ -172,12 +172,13 @@ report_corners moved
 report_port_slack moved
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/moved_limits.rpt
 
-# Give each moved lane output whose new wire comes within a tenth of the
-# 1.5 ns transition limit a buffer beside its driver. The drivers are cells
-# of the flow's hold repair, mostly delay cells, so a new buffer keeps their
-# delay where a larger size would drop it.
+# Give every moved lane output a buffer beside its driver. The drivers are
+# cells of the flow's hold repair, mostly delay cells, so a new buffer keeps
+# their delay where a larger size would drop it. A first version buffered
+# only the outputs within a tenth of the 1.5 ns transition limit on the
+# global routes, and the sign-off's extraction then read 1.502 ns at an
+# unbuffered one (runs/14).
 global_route -start_incremental
-set slew_limit [expr {0.9 * 1.5}]
 set driven {}
 foreach name $moved_names {
     set term [$block findBTerm $name]
@@ -185,7 +186,6 @@ foreach name $moved_names {
     set net [$term getNet]
     set driver [$net getFirstOutput]
     set slew [get_property [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] slew_max]
-    if {$slew < $slew_limit} continue
     set base b0_[string map {[ _ ] {}} $name]
     lassign [$driver getAvgXY] - x y
     insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_4 \

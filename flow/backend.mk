@@ -5,6 +5,9 @@ BACKEND_WORDS = =$(TOOL_VERSIONS) =threads_$(BACKEND_THREADS) =$(PLATFORM)
 BACKEND_SETTINGS := flow/corners.tcl flow/macro_nets.tcl $(LAYOUT_STEPS) $(FLOW_SETTINGS) $(SDC_FILES) /opt/signoff/sdc.tcl
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_THREADS := 8
+# --release compares the run's figures with runs/signoff.csv; write that
+# record with SIGNOFF_FLAGS=--record after a change of the layout
+SIGNOFF_FLAGS := --release
 
 # Kit views of the GDS
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -68,11 +71,11 @@ $(BUILD)/final/routed.png: $(BUILD)/final/$(TOP).def flow/picture.tcl
 	    MACRO_LEF=$(MACRO_VIEWS)/$(MACRO).lef LAYOUT_DEF=$(BUILD)/final/$(TOP).def OUT=$@ \
 	    openroad -gui -exit flow/picture.tcl 2>&1 | grep "picture:\|ERROR"
 
-# The whole sign-off on the final DEF and GDS under the release bars, with
-# its figures written to runs/signoff.csv; one such run at a time
+# The whole sign-off on the final DEF and GDS, under the release bars or
+# writing the record; one such run at a time
 signoff-full: $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	@if pgrep -f "[s]ignoff run .*--out $(SIGNOFF_OUT)" > /dev/null; then echo "signoff-full: a run into $(SIGNOFF_OUT) is active"; exit 1; fi
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) --record --release 2>&1 | tee $(BUILD)/final/signoff.log
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/final/signoff.log
 
 # From a clean checkout to GDS, the whole sign-off, the own checks and the
 # hand-off views of A0, then the B0 change order and the same for it; each

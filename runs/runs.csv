@@ -12,3 +12,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 11-whole-signoff,signoff,2.241,0.000,0.093,5,0,532956
 12-outline-45,final,1.751,0.000,0.077,6,0,539636
 12-outline-45,signoff,1.839,0.000,0.084,6,0,539636
+14-b0-eco,b0,1.839,0.000,0.084,0,0,539921

@@ -15,3 +15,20 @@ cmpr,setup_slack_ns,1.83933
 cmpr,synth_cells,29352
 cmpr,timed_endpoints,57354
 cmpr,wire_length_um,2.65371e+06
+cmpr_b0,bench_cycles,32446
+cmpr_b0,bench_drain_cycles,175
+cmpr_b0,bench_lost_samples,0
+cmpr_b0,bench_samples_per_cycle,2
+cmpr_b0,cell_area_um2,539917
+cmpr_b0,changed_instances_pct,0.10433
+cmpr_b0,core_area_um2,3.56816e+06
+cmpr_b0,die_area_um2,3.60613e+06
+cmpr_b0,excepted_endpoints,0
+cmpr_b0,exceptions,2
+cmpr_b0,hold_slack_ns,0.083865
+cmpr_b0,period_ns,12.5
+cmpr_b0,power_mw,109.11
+cmpr_b0,setup_slack_ns,1.83933
+cmpr_b0,synth_cells,29352
+cmpr_b0,timed_endpoints,57354
+cmpr_b0,wire_length_um,2.67354e+06
