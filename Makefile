@@ -35,7 +35,7 @@ define layout_stage
 	$(LAYOUT_ENV) STAGE_IN=$(2) STAGE_OUT=$(BUILD)/$(1) $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/log.txt
 endef
 
-.PHONY: bench-sim own-checks own-mutants fourstate scan-shift scan-shift-final clock-skew readme-picture all synth floorplan scan pdn place equivalence early fpcheck pictures ci-flow clean FORCE
+.PHONY: survivor-proofs survivor-proofs-mutants invariant-mutants bench-sim own-checks own-mutants fourstate scan-shift scan-shift-final clock-skew readme-picture all synth floorplan scan pdn place equivalence early fpcheck pictures ci-flow clean FORCE
 
 all: place equivalence pictures
 
@@ -151,7 +151,7 @@ clock-skew: $(BUILD)/final/$(TOP).def
 	    openroad -no_splash -no_init -exit -threads 4 scripts/clock_skew.tcl 2>&1 | tee $(OWN)/skew/log.txt
 
 # Each own check seen to fail on a bad input
-own-mutants:
+own-mutants: invariant-mutants survivor-proofs-mutants
 	tools/fourstate.sh --mutant
 	scripts/scan_shift.sh --mutant=cut
 	scripts/scan_shift.sh --mutant=skip
@@ -161,6 +161,21 @@ own-mutants:
 	    openroad -no_splash -no_init -exit -threads 4 scripts/clock_skew.tcl > $(OWN)/skew/below.log 2>&1 || status=$$?; \
 	    grep '^clock:' $(OWN)/skew/below.log; \
 	    test $$status -eq 1 && grep -q 'clock: ERROR insertion delay' $(OWN)/skew/below.log
+
+# Survivor 14 of the mutant draw against the equivalence checker, and the
+# same check seen to fail on a change that does show at the ports
+SURVIVOR_ENV = SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(MACRO_VIEWS)/$(MACRO).lib THREADS=4
+SURVIVOR_WRAPPER := tests/mutants/cmpr_rice_bounded.sv
+survivor-proofs: $(MACRO_VIEWS)/$(MACRO).lib
+	$(SURVIVOR_ENV) tools/survivor_proof.sh tests/mutants/survivor14.patch $(SURVIVOR_WRAPPER) build/survivors/survivor14
+
+survivor-proofs-mutants: $(MACRO_VIEWS)/$(MACRO).lib
+	status=0; $(SURVIVOR_ENV) tools/survivor_proof.sh tests/mutants/k8_total_less.patch $(SURVIVOR_WRAPPER) \
+	    build/survivors/k8_total_less || status=$$?; test $$status -eq 1
+
+# The schedule assertions seen to fire on RTL copies that break them
+invariant-mutants:
+	tools/invariant_mutants.sh
 
 # Link protocol models, outside CI
 model:

@@ -91,32 +91,77 @@ so the design's own assertions are off while their signals are unknown.
 Mutant survivors
 ----------------
 
-The sign-off mutant check leaves four survivors of its draw. Each is
-equivalent at the ports, so no test can catch it and none was written.
-Survivor 14 adds 4 to the lane 0 coder's k = 8 length sum. That sum only
-counts when every code of the block fits at k = 8, which holds only when every
-residual is below 512. Whenever k = 7 also fits, its sum is never above the
-k = 8 sum, so k = 8 already loses. When k = 7 does not fit, no smaller k fits
-either and k = 8 is the only choice. Survivor 95 shifts the lane 1 emit
-register in cycles when no residual is emitted, and the register is loaded
-again before the next code is read from it. Survivor 104 drops the write of
-the second queue entry's length for channel 0 of lane 0. That entry is read
-only while channel 0 has two blocks waiting, which never happens. The coder
-takes one block every B cycles in channel order and channel 0's full blocks
-end 16·B beats apart, so it reaches channel 0 within one cycle of each block.
-Its last partial block ends at least 16 beats after its last full block.
-Survivor 92 loads the trailer's beat count in every cycle instead of only at
-the end event. The count holds from the end event until the next start beat is
-accepted, at least ``GAP_MIN`` cycles later. The trailer is taken when the
-last payload word reaches the lane FIFOs, which the Schedule section of the
-specification places before that. The design's own assertion ``a_first_idle``
-checks this in every run. It requires the framer to have closed the last
-frame's input side, and so taken its trailer, when the next firing's first
-beat arrives there, which is before the new count can reach the trailer
-register. The END word timing
-cannot show it, since ``DRAIN_MAX`` (432 cycles) is above ``GAP_MIN`` (384
-cycles). The latest END word at line-rate credits came 220 cycles after its
-end event.
+The sign-off mutant check leaves four survivors of its draw (14 of the 30
+drawn from all logic, 92, 95 and 104 of the 20 drawn from control). Each
+rests on a property of the design's schedule that no port shows, so no
+testbench run can catch it. Three of these properties are now assertions of
+the design, which every bench run checks, and each was seen to fire on a copy
+of the RTL that breaks it (``make invariant-mutants``). The fourth is put to
+the equivalence checker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Why the ports cannot show it
+     - Check
+     - Bad input, result
+   * - 92
+     - the framer loads the trailer's beat count in every cycle, not only at
+       the end event
+     - the count holds from the end event until the trailer is taken
+     - ``a_trailer_held`` (``cmpr_framer``): in the cycle that takes the
+       trailer, the stored count equals the incoming one
+     - ``trailer_moved.patch`` stores the count plus one; the workload run
+       fails on the assertion
+   * - 95
+     - the lane 1 emit register shifts in idle cycles too
+     - the emit count leaves zero only through a transfer, which reloads the
+       register before it is read
+     - ``a_emit_reloaded`` (``cmpr_rice``): an idle cycle without a transfer
+       is followed by another idle cycle
+     - ``emit_restart.patch`` restarts the count without a transfer; the
+       workload run fails on the assertion
+   * - 104
+     - the second queue entry of channel 0 in lane 0 is written in every
+       cycle
+     - channel 0 never has two blocks waiting, so that entry is never read
+     - ``a_channel0_single`` (``cmpr_rice``): channel 0 never holds two
+       blocks
+     - ``channel0_late.patch`` takes channel 0's blocks only in pairs; the
+       workload run fails on the assertion
+   * - 14
+     - the lane 0 coder's k = 8 length sum is 4 higher
+     - see below
+     - ``make survivor-proofs``: the equivalence checker compares the coder
+       with and without the change from reset; no answer, open
+     - ``k8_total_less.patch`` makes the sum 4 lower: not equivalent,
+       ``item_bits[12]`` differs
+
+The three assertions sit at the end of the two modules and hold on all
+twelve runs, in the sign-off's simulator and in four states. They add no
+logic, and the sign-off's mutant draw and its four survivors are unchanged.
+None of the three survivors breaks its assertion, since each is equivalent at
+the ports.
+
+Survivor 14 changes which k the coder would choose only if the k = 7 sum
+could exceed the k = 8 sum while both fit. Fitting at k = 7 means every
+residual is below 384, so each residual adds at most one more to the k = 7
+quotient sum than to the k = 8 one, and the k = 7 sum carries one bit less
+per residual. Slots beyond the block's length are zero, and the length is at
+most ``RICE_BLOCK``. The k = 7 sum is therefore never above the k = 8 sum, and
+k = 8 wins only when k = 7 does not fit, with or without the 4. This rests
+on the coder's inputs keeping their positions inside a block, which the
+design's own ``a_position`` checks. On the bare coder, with positions free,
+the equivalence checker finds a difference, because a position past the
+block makes the length exceed ``RICE_BLOCK``. The proof therefore runs on
+``tests/mutants/cmpr_rice_bounded.sv``, the coder with its positions held
+below ``RICE_BLOCK``. There the checker finds no run that parts the two
+designs, but it does not prove them equal: the k = 8 sum registers hold
+different values, and it finds no relation between the registers that shows
+why they never matter (no answer in 900 s, runs/15). An undecided proof is
+no pass, so survivor 14 stays open, and ``make survivor-proofs`` fails.
 
 Own checks
 ----------

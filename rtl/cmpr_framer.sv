@@ -557,4 +557,9 @@ module cmpr_framer #(
   a_status_crc_ready: assert property (@(posedge clk) disable iff ((reset_n !== 1'b1) || $isunknown({send_state[0], status_index, status_steps}))
     ((send_state[0] == SEND_STATUS) && (status_index >= 4'd8)) |-> (status_steps == 3'd4));
 
+  // Check that the beat count holds from the end event until the trailer is
+  // taken, so the trailer carries the count of the end event
+  a_trailer_held: assert property (@(posedge clk) disable iff ((reset_n !== 1'b1) || $isunknown({input_state, trailer_beats, in_beats}))
+    (input_state == INPUT_CLOSE) |-> (trailer_beats == in_beats));
+
 endmodule

@@ -515,4 +515,13 @@ module cmpr_rice #(
   a_lengths: assert property (@(posedge clk) disable iff ((reset_n !== 1'b1) || $isunknown({item_valid, item_length}))
     item_valid |-> ((item_length >= 5'd1) && (item_length <= 5'd16)));
 
+  // Check the schedule that the queue and the emit register rely on. Channel 0
+  // never holds two blocks, so its second queue entry is never read, and the
+  // emit count leaves zero only through a transfer, so no residual is read
+  // from an emit register that was shifted while idle.
+  a_channel0_single: assert property (@(posedge clk) disable iff ((reset_n !== 1'b1) || $isunknown(pending[0]))
+    pending[0] != 2'd2);
+  a_emit_reloaded: assert property (@(posedge clk) disable iff ((reset_n !== 1'b1) || $isunknown({emit_count, transfer}))
+    ((emit_count == 4'd0) && !transfer) |=> (emit_count == 4'd0));
+
 endmodule
