@@ -112,9 +112,12 @@ the equivalence checker.
        the end event
      - the count holds from the end event until the trailer is taken
      - ``a_trailer_held`` (``cmpr_framer``): in the cycle that takes the
-       trailer, the stored count equals the incoming one
-     - ``trailer_moved.patch`` stores the count plus one; the workload run
-       fails on the assertion
+       trailer, the stored count equals the incoming one, which has not
+       changed since the cycle before
+     - ``trailer_moved.patch`` stores the count plus one, and
+       ``count_restored.patch`` changes the incoming count for the one cycle
+       before the trailer is taken; the workload run fails on the assertion
+       in both
    * - 95
      - the lane 1 emit register shifts in idle cycles too
      - the emit count leaves zero only through a transfer, which reloads the

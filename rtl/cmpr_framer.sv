@@ -558,8 +558,9 @@ module cmpr_framer #(
     ((send_state[0] == SEND_STATUS) && (status_index >= 4'd8)) |-> (status_steps == 3'd4));
 
   // Check that the beat count holds from the end event until the trailer is
-  // taken, so the trailer carries the count of the end event
+  // taken, so the trailer carries the count of the end event whether it was
+  // stored at the end event or in the cycle before
   a_trailer_held: assert property (@(posedge clk) disable iff ((reset_n !== 1'b1) || $isunknown({input_state, trailer_beats, in_beats}))
-    (input_state == INPUT_CLOSE) |-> (trailer_beats == in_beats));
+    (input_state == INPUT_CLOSE) |-> ((trailer_beats == in_beats) && $stable(in_beats)));
 
 endmodule

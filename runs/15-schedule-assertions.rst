@@ -20,14 +20,24 @@ logic: the synthesized netlist is the one of run 12.
          note: survivor 95 (control): rtl/cmpr_rice.sv:366: 'emit_count != 4'd0' stuck at 1 ...
          note: survivor 104 (control): rtl/cmpr_rice.sv:145: u_rice0.pop[0] stuck at 1 ...
 
+The first form of ``a_trailer_held`` compared the stored and the incoming
+count only in the cycle that takes the trailer. Survivor 92 stores the count
+of the cycle before that, so the argument also needs the incoming count to be
+unchanged in that last step. The assertion now checks ``$stable(in_beats)``
+there too. ``count_restored.patch`` changes the incoming count for exactly
+that cycle: the first form passed the workload run on it, and the second
+fails it.
+
 The draw and its survivors are unchanged, as expected for equivalent
-mutants. ``make bench-sim`` passed all twelve runs in four states.
+mutants, since the sign-off's mutant runs leave assertions out. ``make bench-sim`` passed all twelve runs in four states.
 ``make invariant-mutants`` applied one patch at a time to a copy of the RTL
 and ran the workload in the simulator:
 
 .. code-block:: text
 
    invariants: trailer_moved fires a_trailer_held (exit 1)
+          Time: 79068750  Scope: cmpr_tb.dut.u_framer.a_trailer_held
+   invariants: count_restored fires a_trailer_held (exit 1)
           Time: 79068750  Scope: cmpr_tb.dut.u_framer.a_trailer_held
    invariants: emit_restart fires a_emit_reloaded (exit 1)
           Time: 2143750  Scope: cmpr_tb.dut.u_rice0.a_emit_reloaded
