@@ -15,6 +15,7 @@ TOP=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["to
 
 # Patch, the assertion that must fire, and the bench run
 CASES="trailer_moved a_trailer_held +test=workload
+count_restored a_trailer_held +test=workload
 emit_restart a_emit_reloaded +test=workload
 channel0_late a_channel0_single +test=workload"
 
@@ -55,7 +56,7 @@ PYTHON
 done <<< "$CASES"
 
 if [ $failures -ne 0 ]; then
-    echo "invariants: FAIL, $failures of 3 assertions not seen to fire"
+    echo "invariants: FAIL, $failures of 4 patches without their assertion firing"
     exit 1
 fi
 echo "invariants: PASS, every assertion fired on its patch"
