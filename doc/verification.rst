@@ -163,7 +163,8 @@ block makes the length exceed ``RICE_BLOCK``. The proof therefore runs on
 below ``RICE_BLOCK``. There the checker finds no run that parts the two
 designs, but it does not prove them equal: the k = 8 sum registers hold
 different values, and it finds no relation between the registers that shows
-why they never matter (no answer in 900 s, runs/15). An undecided proof is
+why they never matter (no answer in 900 s, nor in a run of 3,000 s;
+runs/15). An undecided proof is
 no pass, so survivor 14 stays open, and ``make survivor-proofs`` fails.
 
 Own checks

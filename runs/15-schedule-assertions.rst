@@ -79,4 +79,6 @@ positions the checker found no run that parts the two designs, but it did not
 prove them equal either, because the k = 8 sum registers really do hold
 different values and the reason they never matter (the k = 7 sum is never
 above the k = 8 sum when both fit) is a relation between registers that it
-did not find. An undecided proof is no pass, so survivor 14 stays open.
+did not find. A second run with a budget of 3,000 s ended the same way after
+2,048 s (no relation between the registers found). An undecided proof is no
+pass, so survivor 14 stays open.

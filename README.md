@@ -14,23 +14,29 @@ scan.
 The picture is the routed A0 block of run 12, reduced from `make picture`
 by `make readme-picture`.
 
-**Status: A0 and B0 signed off; release 1.0 not yet declared.** A0 is
-built on the outline of 45% starting utilization that the specification's
-limits now hold (die 3,590,000 to 3,625,000 um2). Its whole sign-off on the
-flow of commit 9651b32 gave SIGNOFF PASS (29 checks, func and shift at ss,
-tt and ff, the outline goal included; run 12). The B0 change order runs as
-a script on A0's final database, and its own sign-off (`signoff/cmpr_b0.toml`,
-the same limits, a `[frozen]` table and a change goal) gave SIGNOFF PASS
-(30 checks) on the ECO of commit 088296d (run 14). Both records are in
-`runs/signoff.csv`. Release 1.0 waits for one `make signoff` from a clean
-checkout that passes both configurations under `--release`.
+**Status: release 1.0, declared on commit 9a56c4f.** `make signoff` from a
+clean clone of that commit, with an empty build folder, gave SIGNOFF PASS
+for A0 (`signoff/cmpr.toml`, 29 checks) and for B0 (`signoff/cmpr_b0.toml`,
+30 checks, the `[frozen]` table included), both under `--release` with their
+figures within 2% of `runs/signoff.csv`; every own check passed, the checks
+seen to fail failed, and the hand-off views of both revisions were built
+(runs/16). A0 is built on the outline of 45% starting utilization that the
+specification's limits hold (die 3,590,000 to 3,625,000 um2; run 12). B0 is
+the change order as a script on A0's final database: 36 buffers added (40
+instances with the router's diodes, 0.116% of A0's), no clock buffer or gate
+changed (run 14). The figures below come from runs 12 and 14, whose layouts
+the release build reproduced. Still open at the release, and listed below:
+mutant survivor 14, whose proof the equivalence checker leaves undecided;
+the SRAM's typical-only timing; IR drop from ideal pin sources; the outline
+ratio of 1.339.
 
-**RTL freeze** is declared on the RTL of commit 3b65a92, the last commit that
-changed `rtl/`. That commit only rewrote the design's own assertions, because
-the four-state simulator runs failed on them before the first reset; the
-logic is unchanged since e69c3ed. A later RTL change needs a reason from a
-report, a review or a failing test, given in its commit and in `runs/`. B0
-changes no logic.
+**RTL freeze** is declared on the RTL of commit 3b65a92, which only
+rewrote the design's own assertions for the four-state simulator; the logic
+is unchanged since e69c3ed. Since the freeze, 4e1c156 and 44f2ba9 changed
+`rtl/` with assertions only, to make the arguments for three mutant
+survivors checks that run (runs/15), and synthesis gives the same netlist
+byte for byte. A later RTL change needs a reason from a report, a review or
+a failing test, given in its commit and in `runs/`. B0 changes no logic.
 
 ## Targets and results
 
@@ -59,7 +65,7 @@ same layouts.
 | Static IR drop | within 2% per rail | VDD 0.041%, VSS 0.040%, fed over the block's met5 supply pins (run 12) | the same |
 | SRAM paths at ss, macro derated by the cells' ss/tt ratio (1.99) | estimate | worst read +3.490 ns, worst write +6.826 ns (`make sram-ss-estimate`, runs/13) | not run |
 | Coverage | 90% of lines and branches | 100% lines (824), 100% branches (350) | the same RTL and bench |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20) | the same |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20); survivors 92, 95 and 104 stand behind design assertions, survivor 14 is undecided (runs/15) | the same |
 
 Every setup and hold figure by mode and corner is in `runs/12-outline-45.rst`
 and `runs/14-b0-eco.rst`; the sign-off's own figures are in
@@ -97,7 +103,8 @@ targets are `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`,
 `pictures`, `own-checks`, `own-mutants`, `handoff` and `handoff-b0` (abstract
 LEF, a timing model per corner, netlist, SPEF, SDC and GDS for chip
 integration, described in `doc/integration.rst`), `handoff-mutants`, `b0`,
-`b0-gds`, `b0-checks`, `b0-mutants`, `sram-ss-estimate` (SRAM paths at ss
+`b0-gds`, `b0-checks`, `b0-mutants`, `invariant-mutants`, `survivor-proofs`,
+`survivor-proofs-mutants`, `sram-ss-estimate` (SRAM paths at ss
 with the macro derated by the cells' own ratio) and `model` (the Murphi
 models of the lane protocol, outside CI).
 
@@ -115,11 +122,14 @@ do. `make own-mutants` shows each of them failing on a bad input.
 | Scan shift through all eight chains of the final netlist | `make scan-shift-final` | 8 chains of 1,608 or 1,609 flops, 384 bits back after exactly the chain length, PASS (run 12) |
 | Four-state run: no control output unknown after reset | `make fourstate` | no unknown control output from cycle 3 on, PASS |
 | Floorplan: utilization by the specification's formula within 44.5% to 46%, region densities, keep-outs, gaps, pin sides, orientations, chains, layers | `make fpcheck` | PASS on the placed design (run 12) |
+| Schedule properties behind mutant survivors 92, 95 and 104 (`a_trailer_held`, `a_emit_reloaded`, `a_channel0_single`) | every bench run; `make invariant-mutants` | hold on all twelve runs; each fires on an RTL copy that breaks it (runs/15) |
+| Survivor 14 equal to the design at the coder's ports from reset | `make survivor-proofs` | no answer from the equivalence checker, so FAIL and open (runs/15) |
 | B0 against A0: added, resized and moved instances (at most 3%), no change to a clock buffer or gate, SRAMs and west and south pins in place, moved pins in the east third of the north edge | `make b0-checks` | 40 added, 0.116% of 34,502, 0 clock changes, PASS (run 14) |
 
-`make b0-mutants` shows the B0 check failing on a resized clock buffer and
-on a lane pin outside the east third, and `make handoff-mutants` the
-hand-off checks on four planted faults.
+`make own-mutants` shows the A0 checks, the schedule assertions and the
+survivor proof failing on bad inputs, `make b0-mutants` the B0 check on a
+resized clock buffer and on a lane pin outside the east third, and
+`make handoff-mutants` the hand-off checks on four planted faults.
 
 ## Tools
 
@@ -147,8 +157,7 @@ Verilator, KLayout, ImageMagick (for `make readme-picture`) and Rumur (for
 
 | Item | State |
 |---|---|
-| Release 1.0 | not declared: it needs one `make signoff` from a clean checkout that passes A0 and B0 under `--release` |
-| Surviving mutants | four of the sign-off's draw survive; each is argued equivalent at the ports in `doc/verification.rst`, and no check yet stands for them |
+| Surviving mutant 14 | the equivalence checker finds no run that shows it at the coder's ports (positions inside a block) but proves nothing either, so `make survivor-proofs` fails; on the bare coder it shows through positions past the block, which `a_position` rules out (runs/15) |
 | B0 port budgets in the sign-off | the B0 budgets are held by `constraints/b0/cmpr_func_b0.sdc` alone; `[[timing.port]]` entries in `signoff/cmpr_b0.toml` would bind nothing, because the included limits' A0 entries for the same ports match first (runs/14) |
 | SRAM timing and power | the macro has a typical-only Liberty view, so every path that touches it and the macros' power are estimates at ss and ff; `make sram-ss-estimate` shows the read path keeps +3.490 ns with the macro slowed by the cells' own ss/tt ratio |
 | IR drop | computed with the block's met5 supply pins as ideal sources; the drop of the chip's grid above them comes on top |
