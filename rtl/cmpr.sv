@@ -261,6 +261,7 @@ module cmpr #(
   ) u_framer (
     .clk            (clk),
     .reset_n        (reset_n),
+    .scan_en        (scan_en),
     .beat_first     (beat_first),
     .fire_length    (fire_length),
     .history_any    (history_any),

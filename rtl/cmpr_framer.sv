@@ -5,6 +5,7 @@ module cmpr_framer #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        beat_first,
   input  logic [9:0]  fire_length,
   input  logic        history_any,
@@ -203,10 +204,21 @@ module cmpr_framer #(
     end
   end
 
+  // The beat count is taken once a firing, through its own gate
+  logic trailer_clock;
+
+  cmpr_clock_gate u_trailer_gate (
+    .clk         (clk),
+    .enable      (in_end),
+    .test_enable (scan_en),
+    .gated_clk   (trailer_clock)
+  );
+
+  always_ff @(posedge trailer_clock) begin
+    trailer_beats <= in_beats;
+  end
+
   always_ff @(posedge clk) begin
-    if (in_end) begin
-      trailer_beats <= in_beats;
-    end
     if (admit) begin
       open_slot <= tail[0];
     end
@@ -245,30 +257,56 @@ module cmpr_framer #(
     end
   end
 
-  // Write and close the frame records
-  always_ff @(posedge clk) begin
-    if (admit) begin
-      record_sequence[tail[0]] <= firing_sequence;
-      record_history[tail[0]] <= in_history;
-      record_length[tail[0]] <= in_length;
-      record_closed[tail[0]] <= 1'b0;
-    end
-    if (close_record) begin
-      record_closed[open_slot] <= 1'b1;
-      record_aborted[open_slot] <= refuse_word;
-      record_end[open_slot] <= write_pointer;
-      record_beats[open_slot] <= trailer_beats;
-      record_crc[open_slot] <= crc_next ^ 32'hFFFFFFFF;
+  // Write and close the frame records, each record through its own gate,
+  // open when the record is written at an admission or closed
+  for (genvar r = 0; r < 2; r++) begin : g_record
+    logic record_clock;
+    logic record_open;
+    logic record_close;
+
+    assign record_open = admit && (tail[0] == 1'(r));
+    assign record_close = close_record && (open_slot == 1'(r));
+
+    cmpr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (record_open || record_close),
+      .test_enable (scan_en),
+      .gated_clk   (record_clock)
+    );
+
+    always_ff @(posedge record_clock) begin
+      if (record_open) begin
+        record_sequence[r] <= firing_sequence;
+        record_history[r] <= in_history;
+        record_length[r] <= in_length;
+        record_closed[r] <= 1'b0;
+      end
+      if (record_close) begin
+        record_closed[r] <= 1'b1;
+        record_aborted[r] <= refuse_word;
+        record_end[r] <= write_pointer;
+        record_beats[r] <= trailer_beats;
+        record_crc[r] <= crc_next ^ 32'hFFFFFFFF;
+      end
     end
   end
 
-  // Lane FIFOs, written together
+  // Lane FIFOs, written together, each entry through its own gate
   logic [15:0] fifo [LANES][FIFO_DEPTH];
 
-  always_ff @(posedge clk) begin
-    if (admit_word) begin
-      fifo[0][write_pointer[3:0]] <= in_word[15:0];
-      fifo[1][write_pointer[3:0]] <= in_word[31:16];
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
+    logic entry_clock;
+
+    cmpr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (admit_word && (write_pointer[3:0] == 4'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      fifo[0][e] <= in_word[15:0];
+      fifo[1][e] <= in_word[31:16];
     end
   end
 
@@ -513,13 +551,20 @@ module cmpr_framer #(
   end
 
   // Take the status words in the cycle in which the start word is on the lane
-  always_ff @(posedge clk) begin
-    if (send_state[0] == SEND_SNAPSHOT) begin
-      snapshot[0] <= status_word0;
-      snapshot[1] <= status_word1;
-      snapshot[2] <= status_word2;
-      snapshot[3] <= status_word3;
-    end
+  logic snapshot_clock;
+
+  cmpr_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (send_state[0] == SEND_SNAPSHOT),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clock)
+  );
+
+  always_ff @(posedge snapshot_clock) begin
+    snapshot[0] <= status_word0;
+    snapshot[1] <= status_word1;
+    snapshot[2] <= status_word2;
+    snapshot[3] <= status_word3;
   end
 
   // Run the status CRC, one word a cycle
@@ -531,10 +576,17 @@ module cmpr_framer #(
     .next (status_crc_next)
   );
 
-  always_ff @(posedge clk) begin
-    if (status_steps != 3'd4) begin
-      status_crc <= status_crc_next;
-    end
+  logic status_crc_clock;
+
+  cmpr_clock_gate u_status_crc_gate (
+    .clk         (clk),
+    .enable      (status_steps != 3'd4),
+    .test_enable (scan_en),
+    .gated_clk   (status_crc_clock)
+  );
+
+  always_ff @(posedge status_crc_clock) begin
+    status_crc <= status_crc_next;
   end
 
   // Lane port flops

@@ -82,8 +82,19 @@ module cmpr_linestore (
     end
   end
 
+  // The depths change only at a reset, a clear, a discard or the end of an
+  // accepted firing, so they are clocked through one gate
+  logic depth_clock;
+
+  cmpr_clock_gate u_depth_gate (
+    .clk         (clk),
+    .enable      (!reset_n || clear_history || event_abort || (fire_end && !discarded)),
+    .test_enable (scan_en),
+    .gated_clk   (depth_clock)
+  );
+
   for (genvar c = 0; c < CHANNELS; c++) begin : g_depth
-    always_ff @(posedge clk) begin
+    always_ff @(posedge depth_clock) begin
       if (!reset_n || clear_history || event_abort) begin
         depth_beats[c] <= 9'd0;
       end else if (fire_end && !discarded) begin
@@ -93,7 +104,7 @@ module cmpr_linestore (
   end
 
   // Every accepted firing holds at least one beat of channel 0
-  always_ff @(posedge clk) begin
+  always_ff @(posedge depth_clock) begin
     if (!reset_n || clear_history || event_abort) begin
       history_any <= 1'b0;
     end else if (fire_end && !discarded) begin
@@ -141,17 +152,38 @@ module cmpr_linestore (
   assign flush_write = flush_busy && flush_any && (flush_phase != 2'd2);
 
   // Assembly registers
-  logic [19:0] assembly [CHANNELS];
+  logic [9:0] assembly_low [CHANNELS];
+  logic [9:0] assembly_high [CHANNELS];
 
+  // Each half through its own gate: the low half is written at phases 0 and 1
+  // of the channel's beats, the high half at phase 0 only
   for (genvar c = 0; c < CHANNELS; c++) begin : g_assembly
-    always_ff @(posedge clk) begin
-      if (beat_valid && (beat_channel == 4'(c))) begin
-        if (beat_phase == 2'd0) begin
-          assembly[c] <= {beat_sample1, beat_sample0};
-        end else if (beat_phase == 2'd1) begin
-          assembly[c][9:0] <= beat_sample1;
-        end
-      end
+    logic low_clock;
+    logic high_clock;
+    logic channel_beat;
+
+    assign channel_beat = beat_valid && (beat_channel == 4'(c));
+
+    cmpr_clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (channel_beat && (beat_phase != 2'd2)),
+      .test_enable (scan_en),
+      .gated_clk   (low_clock)
+    );
+
+    cmpr_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (channel_beat && (beat_phase == 2'd0)),
+      .test_enable (scan_en),
+      .gated_clk   (high_clock)
+    );
+
+    always_ff @(posedge low_clock) begin
+      assembly_low[c] <= (beat_phase == 2'd0) ? beat_sample0 : beat_sample1;
+    end
+
+    always_ff @(posedge high_clock) begin
+      assembly_high[c] <= beat_sample1;
     end
   end
 
@@ -172,7 +204,7 @@ module cmpr_linestore (
   assign write_request = flush_busy ? flush_write : (beat_valid && (beat_phase != 2'd0));
   assign fresh0 = flush_busy ? 10'd0 : beat_sample0;
   assign fresh1 = flush_busy ? 10'd0 : beat_sample1;
-  assign pending = assembly[write_channel];
+  assign pending = {assembly_high[write_channel], assembly_low[write_channel]};
   assign write_word = (write_slot == 2'd1) ? {fresh0, pending} : {fresh1, fresh0, pending[9:0]};
 
   logic        write_pending;
@@ -188,12 +220,19 @@ module cmpr_linestore (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_request) begin
-      write_macro <= write_channel[2:0];
-      write_address <= {write_channel[3], write_pair, write_slot[1]};
-      write_data <= write_word;
-    end
+  logic write_clock;
+
+  cmpr_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_request),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_macro <= write_channel[2:0];
+    write_address <= {write_channel[3], write_pair, write_slot[1]};
+    write_data <= write_word;
   end
 
   // Macro requests: the read of a beat in the cycle after it arrives, its
@@ -248,10 +287,17 @@ module cmpr_linestore (
 
   // Write data, one register per region
   for (genvar r = 0; r < 2; r++) begin : g_region
-    always_ff @(posedge clk) begin
-      if (write_pending && (write_macro[2] == 1'(r))) begin
-        region_data[r] <= write_data;
-      end
+    logic region_clock;
+
+    cmpr_clock_gate u_region_gate (
+      .clk         (clk),
+      .enable      (write_pending && (write_macro[2] == 1'(r))),
+      .test_enable (scan_en),
+      .gated_clk   (region_clock)
+    );
+
+    always_ff @(posedge region_clock) begin
+      region_data[r] <= write_data;
     end
   end
 
@@ -346,11 +392,18 @@ module cmpr_linestore (
 
   // Keep the depths that the next beat of the channel takes from this word
   for (genvar c = 0; c < CHANNELS; c++) begin : g_hold
-    always_ff @(posedge clk) begin
-      if (delay_valid[DELAY] && (arrived.phase != 2'd2) && (arrived.channel == 4'(c))) begin
-        hold[c][9:0] <= (arrived.phase == 2'd0) ? word[29:20] : word[19:10];
-        hold[c][19:10] <= word[29:20];
-      end
+    logic hold_clock;
+
+    cmpr_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (delay_valid[DELAY] && (arrived.phase != 2'd2) && (arrived.channel == 4'(c))),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clock)
+    );
+
+    always_ff @(posedge hold_clock) begin
+      hold[c][9:0] <= (arrived.phase == 2'd0) ? word[29:20] : word[19:10];
+      hold[c][19:10] <= word[29:20];
     end
   end
 

@@ -117,14 +117,24 @@ module cmpr_rice #(
   assign take = slot_free && (pending[pointer] != 2'd0);
   assign skip = flushing && (pending[pointer] == 2'd0);
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      for (int c = 0; c < CHANNELS; c++) begin
+  // Each channel's fill count and queue through its own gate, open at a
+  // reset, at a write or a pop of the channel and at a flush; push is a write
+  // at the block end or a flush, so it always opens it
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_queue
+    logic queue_clock;
+
+    cmpr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!reset_n || channel_write[c] || in_flush || pop[c]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clock)
+    );
+
+    always_ff @(posedge queue_clock) begin
+      if (!reset_n) begin
         fill[c] <= 4'd0;
         pending[c] <= 2'd0;
-      end
-    end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
+      end else begin
         if (channel_write[c]) begin
           fill[c] <= in_block_end ? 4'd0 : in_position + 4'd1;
         end else if (in_flush) begin
@@ -137,11 +147,9 @@ module cmpr_rice #(
         end
       end
     end
-  end
 
-  // Move queue entries
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
+    // Move queue entries
+    always_ff @(posedge queue_clock) begin
       if (pop[c]) begin
         if (pending[c] == 2'd2) begin
           older_length[c] <= newer_length[c];
@@ -249,12 +257,20 @@ module cmpr_rice #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_valid) begin
-      copy_data <= window;
-      copy_length <= request_length;
-      copy_predictor <= request_predictor;
-    end
+  // The copy is written once a block, through its own gate
+  logic copy_clock;
+
+  cmpr_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (request_valid),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clock)
+  );
+
+  always_ff @(posedge copy_clock) begin
+    copy_data <= window;
+    copy_length <= request_length;
+    copy_predictor <= request_predictor;
   end
 
   // Sum quotients in groups of four for every k
@@ -280,7 +296,20 @@ module cmpr_rice #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The sums of a copy are taken once, in the cycle after the copy is
+  // written; the copy holds until the next block is requested, and a request
+  // waits for the transfer two cycles later, so the sums do not change
+  // between their update and the transfer
+  logic sum_clock;
+
+  cmpr_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (copy_valid && (copy_age == 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
     group_sum <= group_sum_next;
     fits_group <= fits_next;
   end
@@ -300,7 +329,17 @@ module cmpr_rice #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The totals follow one cycle after the sums
+  logic total_clock;
+
+  cmpr_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (copy_valid && (copy_age == 2'd1)),
+    .test_enable (scan_en),
+    .gated_clk   (total_clock)
+  );
+
+  always_ff @(posedge total_clock) begin
     total <= total_next;
     fits <= fits_group;
   end

@@ -12,6 +12,9 @@ module cmpr_sram (
 
   logic chip_select_n;
   logic write_enable_n;
+  logic macro_clock;
+  logic read_taken;
+  logic capture_clock;
   logic [29:0] macro_read;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0] macro_spare;
@@ -22,9 +25,20 @@ module cmpr_sram (
   assign chip_select_n = !select || scan_en;
   assign write_enable_n = !write || scan_en;
 
+  // Clock the macro only in the cycles in which it is selected. Its internal
+  // power is drawn on every clk0 edge, selected or not, and each macro is
+  // selected on about one cycle in six. The gate is the last stage of the
+  // macro's clock branch; scan shift keeps it open.
+  cmpr_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (select),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clock)
+  );
+
   // Port 1 is tied off
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (macro_clock),
     .csb0   (chip_select_n),
     .web0   (write_enable_n),
     .wmask0 (4'hf),
@@ -37,8 +51,20 @@ module cmpr_sram (
     .dout1  (port1_read)
   );
 
-  // Capture read data on the edge after it lands
+  // Capture read data on the edge after a read, the only edge after which it
+  // is used; between reads the register holds the last word read
   always_ff @(posedge clk) begin
+    read_taken <= select && !write;
+  end
+
+  cmpr_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_taken),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
     read_data <= macro_read;
   end
 

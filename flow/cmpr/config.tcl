@@ -29,7 +29,7 @@ set die_margin_x 4.6
 set die_margin_y 5.44
 set west_gap 16.1
 set column_gap 60.0
-set strip_width 186.0
+set strip_width 174.0
 set channel_height_h1 240.0
 set channel_height_h2 233.0
 set south_gap 10.0
@@ -77,11 +77,13 @@ set region_units {
     {u_linestore.u_sram\[[0-3]\].*} h1
     {u_linestore.request_*\[[0-3]\]*} h1
     {u_linestore.region_data\[0\]*} h1
+    {u_linestore.g_region\[0\].*} h1
     {u_linestore.u_group0.*} h1
     {u_rice0.*} h1
     {u_linestore.u_sram\[[4-7]\].*} h2
     {u_linestore.request_*\[[4-7]\]*} h2
     {u_linestore.region_data\[1\]*} h2
+    {u_linestore.g_region\[1\].*} h2
     {u_linestore.u_group1.*} h2
     {u_rice1.*} h2
     {u_framer.*} strip_north

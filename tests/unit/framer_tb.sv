@@ -39,6 +39,7 @@ module framer_tb;
   cmpr_framer #(.RICE_BLOCK(RICE_BLOCK)) u_framer (
     .clk            (clk),
     .reset_n        (reset_n),
+    .scan_en        (1'b0),
     .beat_first     (beat_first),
     .fire_length    (fire_length),
     .history_any    (history_any),
