@@ -23,7 +23,7 @@ B0_SETTINGS = eco/cmpr_b0.tcl flow/corners.tcl flow/checks.tcl flow/report.tcl f
     $(LAYOUT_STEPS) $(B0_SDC) constraints/cmpr_electrical.sdc /opt/signoff/sdc.tcl \
     $(ECO_KIT)/$(MACRO).lib $(ECO_KIT)/$(MACRO).lef
 
-.PHONY: b0 b0-inputs b0-gds b0-picture b0-signoff-full b0-signoff b0-checks b0-eco-check b0-clock-skew b0-mutants
+.PHONY: b0 b0-inputs b0-gds b0-picture b0-signoff-full b0-signoff b0-checks b0-eco-check b0-clock-skew b0-budgets b0-mutants
 
 b0: $(B0)/$(TOP).def
 b0-gds: $(B0)/$(TOP).gds
@@ -71,8 +71,17 @@ b0-signoff-full: $(B0)/$(TOP).def $(B0)/$(TOP).gds
 	    -D a0=$(A0_FOLDER) $(B0_SIGNOFF_FLAGS) 2>&1 | tee $(B0)/signoff.log
 
 # Own checks: changed instances, clock network, macros and pins against A0,
-# and the clock insertion delay and skew of B0
-b0-checks: b0-eco-check b0-clock-skew
+# the clock insertion delay and skew of B0, and the B0 port budgets, which
+# the sign-off's constraint check cannot bind (the locked A0 entries for the
+# same ports match first)
+b0-checks: b0-eco-check b0-clock-skew b0-budgets
+
+B0_BUDGET_LIBS = $(SLOW_LIB) $(ECO_KIT)/$(MACRO).lib
+b0-budgets: $(B0)/$(TOP).def
+	@mkdir -p $(B0_CHECKS)
+	CHECK_NETLIST=$(B0)/$(TOP).v CHECK_SDC=$(B0_SDC) CHECK_LIBS="$(B0_BUDGET_LIBS)" CHECK_WRITTEN=$(B0_CHECKS)/budgets.sdc \
+	    sta -no_splash -exit scripts/b0_budget_check.tcl 2>&1 | tee $(B0_CHECKS)/budgets.log; \
+	    test $${PIPESTATUS[0]} -eq 0
 
 $(B0_CHECKS)/inventory.sha: FORCE | b0-inputs
 	@scripts/stamp.sh $@ $(ECO_FROM)/$(TOP).odb scripts/eco_check.tcl $(B0_WORDS)
@@ -105,6 +114,14 @@ endef
 b0-mutants: $(B0)/$(TOP).def $(B0_CHECKS)/a0.inventory
 	$(call b0_mutant,clock_size,clock cell .* resized)
 	$(call b0_mutant,pin_place,pin .* outside the east third)
+	@echo "== b0 mutant a0_budgets"
+	@sed -e 's/-max 6.25/-max 5.0/' -e 's/-max 6.8/-max 5.6/' $(B0_SDC) > $(B0_CHECKS)/a0_budgets.sdc
+	@status=0; CHECK_NETLIST=$(B0)/$(TOP).v CHECK_SDC=$(B0_CHECKS)/a0_budgets.sdc CHECK_LIBS="$(B0_BUDGET_LIBS)" \
+	    CHECK_WRITTEN=$(B0_CHECKS)/a0_budgets_written.sdc sta -no_splash -exit \
+	    scripts/b0_budget_check.tcl > $(B0_CHECKS)/mutant_a0_budgets.log 2>&1 || status=$$?; \
+	    grep 'budget: \(FAIL\|PASS\)' $(B0_CHECKS)/mutant_a0_budgets.log; \
+	    test $$status -eq 1 && grep -q 'budget: ERROR lane0_valid output delay 5' $(B0_CHECKS)/mutant_a0_budgets.log
+	@echo "b0 mutant a0_budgets: caught"
 
 # B0 after A0 in make signoff: its whole sign-off, own checks, the checks
 # seen to fail, and its hand-off views, all made even where one fails
