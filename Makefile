@@ -162,15 +162,16 @@ own-mutants: invariant-mutants survivor-proofs-mutants
 	    grep '^clock:' $(OWN)/skew/below.log; \
 	    test $$status -eq 1 && grep -q 'clock: ERROR insertion delay' $(OWN)/skew/below.log
 
-# Survivor 14 of the mutant draw against the equivalence checker, and the
-# same check seen to fail on a change that does show at the ports
-SURVIVOR_ENV = SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(MACRO_VIEWS)/$(MACRO).lib THREADS=4
-SURVIVOR_WRAPPER := tests/mutants/cmpr_rice_bounded.sv
-survivor-proofs: $(MACRO_VIEWS)/$(MACRO).lib
-	$(SURVIVOR_ENV) tools/survivor_proof.sh tests/mutants/survivor14.patch $(SURVIVOR_WRAPPER) build/survivors/survivor14
+# Survivor 14 of the mutant draw against the equivalence checker, on the
+# coder's cone from the copy registers to the choice of k, and the same check
+# seen to fail on a change that does show at the ports
+SURVIVOR_ENV = SLOW_LIB=$(SLOW_LIB) THREADS=4 SURVIVOR_BUDGET=900
+SURVIVOR_WRAPPER := tests/mutants/cmpr_rice_cone.sv
+survivor-proofs:
+	$(SURVIVOR_ENV) tools/survivor_cone.sh tests/mutants/survivor14.patch $(SURVIVOR_WRAPPER) build/survivors/survivor14
 
-survivor-proofs-mutants: $(MACRO_VIEWS)/$(MACRO).lib
-	status=0; $(SURVIVOR_ENV) tools/survivor_proof.sh tests/mutants/k8_total_less.patch $(SURVIVOR_WRAPPER) \
+survivor-proofs-mutants:
+	status=0; $(SURVIVOR_ENV) tools/survivor_cone.sh tests/mutants/k8_total_less.patch $(SURVIVOR_WRAPPER) \
 	    build/survivors/k8_total_less || status=$$?; test $$status -eq 1
 
 # The schedule assertions seen to fire on RTL copies that break them
