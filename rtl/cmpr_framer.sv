@@ -260,9 +260,17 @@ module cmpr_framer #(
   // Write and close the frame records, each record through its own gate,
   // open when the record is written at an admission or closed
   for (genvar r = 0; r < 2; r++) begin : g_record
-    logic record_clock;
-    logic record_open;
-    logic record_close;
+    logic        record_clock;
+    logic        record_open;
+    logic        record_close;
+    logic [7:0]  sequence_value;
+    logic        history_value;
+    logic [9:0]  length_value;
+    logic        closed_value;
+    logic        aborted_value;
+    logic [4:0]  end_value;
+    logic [12:0] beats_value;
+    logic [31:0] crc_value;
 
     assign record_open = admit && (tail[0] == 1'(r));
     assign record_close = close_record && (open_slot == 1'(r));
@@ -276,26 +284,37 @@ module cmpr_framer #(
 
     always_ff @(posedge record_clock) begin
       if (record_open) begin
-        record_sequence[r] <= firing_sequence;
-        record_history[r] <= in_history;
-        record_length[r] <= in_length;
-        record_closed[r] <= 1'b0;
+        sequence_value <= firing_sequence;
+        history_value <= in_history;
+        length_value <= in_length;
+        closed_value <= 1'b0;
       end
       if (record_close) begin
-        record_closed[r] <= 1'b1;
-        record_aborted[r] <= refuse_word;
-        record_end[r] <= write_pointer;
-        record_beats[r] <= trailer_beats;
-        record_crc[r] <= crc_next ^ 32'hFFFFFFFF;
+        closed_value <= 1'b1;
+        aborted_value <= refuse_word;
+        end_value <= write_pointer;
+        beats_value <= trailer_beats;
+        crc_value <= crc_next ^ 32'hFFFFFFFF;
       end
     end
+
+    assign record_sequence[r] = sequence_value;
+    assign record_history[r] = history_value;
+    assign record_length[r] = length_value;
+    assign record_closed[r] = closed_value;
+    assign record_aborted[r] = aborted_value;
+    assign record_end[r] = end_value;
+    assign record_beats[r] = beats_value;
+    assign record_crc[r] = crc_value;
   end
 
   // Lane FIFOs, written together, each entry through its own gate
   logic [15:0] fifo [LANES][FIFO_DEPTH];
 
   for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
-    logic entry_clock;
+    logic        entry_clock;
+    logic [15:0] entry_low;
+    logic [15:0] entry_high;
 
     cmpr_clock_gate u_gate (
       .clk         (clk),
@@ -305,9 +324,12 @@ module cmpr_framer #(
     );
 
     always_ff @(posedge entry_clock) begin
-      fifo[0][e] <= in_word[15:0];
-      fifo[1][e] <= in_word[31:16];
+      entry_low <= in_word[15:0];
+      entry_high <= in_word[31:16];
     end
+
+    assign fifo[0][e] = entry_low;
+    assign fifo[1][e] = entry_high;
   end
 
   // Lane sequencers

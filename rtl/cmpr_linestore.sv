@@ -158,9 +158,11 @@ module cmpr_linestore (
   // Each half through its own gate: the low half is written at phases 0 and 1
   // of the channel's beats, the high half at phase 0 only
   for (genvar c = 0; c < CHANNELS; c++) begin : g_assembly
-    logic low_clock;
-    logic high_clock;
-    logic channel_beat;
+    logic       low_clock;
+    logic       high_clock;
+    logic       channel_beat;
+    logic [9:0] low_half;
+    logic [9:0] high_half;
 
     assign channel_beat = beat_valid && (beat_channel == 4'(c));
 
@@ -179,12 +181,15 @@ module cmpr_linestore (
     );
 
     always_ff @(posedge low_clock) begin
-      assembly_low[c] <= (beat_phase == 2'd0) ? beat_sample0 : beat_sample1;
+      low_half <= (beat_phase == 2'd0) ? beat_sample0 : beat_sample1;
     end
 
     always_ff @(posedge high_clock) begin
-      assembly_high[c] <= beat_sample1;
+      high_half <= beat_sample1;
     end
+
+    assign assembly_low[c] = low_half;
+    assign assembly_high[c] = high_half;
   end
 
   // Word to write. A flush writes its word as a beat of the next phase
@@ -287,7 +292,8 @@ module cmpr_linestore (
 
   // Write data, one register per region
   for (genvar r = 0; r < 2; r++) begin : g_region
-    logic region_clock;
+    logic        region_clock;
+    logic [29:0] region_word;
 
     cmpr_clock_gate u_region_gate (
       .clk         (clk),
@@ -297,8 +303,10 @@ module cmpr_linestore (
     );
 
     always_ff @(posedge region_clock) begin
-      region_data[r] <= write_data;
+      region_word <= write_data;
     end
+
+    assign region_data[r] = region_word;
   end
 
   // Beat delay while the read is in flight
@@ -392,7 +400,8 @@ module cmpr_linestore (
 
   // Keep the depths that the next beat of the channel takes from this word
   for (genvar c = 0; c < CHANNELS; c++) begin : g_hold
-    logic hold_clock;
+    logic        hold_clock;
+    logic [19:0] hold_word;
 
     cmpr_clock_gate u_hold_gate (
       .clk         (clk),
@@ -402,9 +411,11 @@ module cmpr_linestore (
     );
 
     always_ff @(posedge hold_clock) begin
-      hold[c][9:0] <= (arrived.phase == 2'd0) ? word[29:20] : word[19:10];
-      hold[c][19:10] <= word[29:20];
+      hold_word[9:0] <= (arrived.phase == 2'd0) ? word[29:20] : word[19:10];
+      hold_word[19:10] <= word[29:20];
     end
+
+    assign hold[c] = hold_word;
   end
 
   // Beat to the predictor, with depths past v_c forced to zero

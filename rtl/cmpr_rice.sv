@@ -121,7 +121,13 @@ module cmpr_rice #(
   // reset, at a write or a pop of the channel and at a flush; push is a write
   // at the block end or a flush, so it always opens it
   for (genvar c = 0; c < CHANNELS; c++) begin : g_queue
-    logic queue_clock;
+    logic       queue_clock;
+    logic [3:0] queue_fill;
+    logic [1:0] queue_pending;
+    logic [3:0] queue_older_length;
+    logic [1:0] queue_older_predictor;
+    logic [3:0] queue_newer_length;
+    logic [1:0] queue_newer_predictor;
 
     cmpr_clock_gate u_gate (
       .clk         (clk),
@@ -132,18 +138,18 @@ module cmpr_rice #(
 
     always_ff @(posedge queue_clock) begin
       if (!reset_n) begin
-        fill[c] <= 4'd0;
-        pending[c] <= 2'd0;
+        queue_fill <= 4'd0;
+        queue_pending <= 2'd0;
       end else begin
         if (channel_write[c]) begin
-          fill[c] <= in_block_end ? 4'd0 : in_position + 4'd1;
+          queue_fill <= in_block_end ? 4'd0 : in_position + 4'd1;
         end else if (in_flush) begin
-          fill[c] <= 4'd0;
+          queue_fill <= 4'd0;
         end
         if (push[c] && !pop[c]) begin
-          pending[c] <= pending[c] + 2'd1;
+          queue_pending <= queue_pending + 2'd1;
         end else if (pop[c] && !push[c]) begin
-          pending[c] <= pending[c] - 2'd1;
+          queue_pending <= queue_pending - 2'd1;
         end
       end
     end
@@ -151,25 +157,32 @@ module cmpr_rice #(
     // Move queue entries
     always_ff @(posedge queue_clock) begin
       if (pop[c]) begin
-        if (pending[c] == 2'd2) begin
-          older_length[c] <= newer_length[c];
-          older_predictor[c] <= newer_predictor[c];
+        if (queue_pending == 2'd2) begin
+          queue_older_length <= queue_newer_length;
+          queue_older_predictor <= queue_newer_predictor;
         end else begin
-          older_length[c] <= push_length[c];
-          older_predictor[c] <= push_predictor[c];
+          queue_older_length <= push_length[c];
+          queue_older_predictor <= push_predictor[c];
         end
-        newer_length[c] <= push_length[c];
-        newer_predictor[c] <= push_predictor[c];
+        queue_newer_length <= push_length[c];
+        queue_newer_predictor <= push_predictor[c];
       end else if (push[c]) begin
-        if (pending[c] == 2'd0) begin
-          older_length[c] <= push_length[c];
-          older_predictor[c] <= push_predictor[c];
+        if (queue_pending == 2'd0) begin
+          queue_older_length <= push_length[c];
+          queue_older_predictor <= push_predictor[c];
         end else begin
-          newer_length[c] <= push_length[c];
-          newer_predictor[c] <= push_predictor[c];
+          queue_newer_length <= push_length[c];
+          queue_newer_predictor <= push_predictor[c];
         end
       end
     end
+
+    assign fill[c] = queue_fill;
+    assign pending[c] = queue_pending;
+    assign older_length[c] = queue_older_length;
+    assign older_predictor[c] = queue_older_predictor;
+    assign newer_length[c] = queue_newer_length;
+    assign newer_predictor[c] = queue_newer_predictor;
   end
 
   // Request the oldest block of the pointer channel

@@ -76,13 +76,11 @@ set region_units {
     {u_ingress.port_*} h1_west
     {u_linestore.u_sram\[[0-3]\].*} h1
     {u_linestore.request_*\[[0-3]\]*} h1
-    {u_linestore.region_data\[0\]*} h1
     {u_linestore.g_region\[0\].*} h1
     {u_linestore.u_group0.*} h1
     {u_rice0.*} h1
     {u_linestore.u_sram\[[4-7]\].*} h2
     {u_linestore.request_*\[[4-7]\]*} h2
-    {u_linestore.region_data\[1\]*} h2
     {u_linestore.g_region\[1\].*} h2
     {u_linestore.u_group1.*} h2
     {u_rice1.*} h2
