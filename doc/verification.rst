@@ -91,13 +91,25 @@ so the design's own assertions are off while their signals are unknown.
 Mutant survivors
 ----------------
 
-The sign-off mutant check leaves four survivors of its draw (14 of the 30
-drawn from all logic, 92, 95 and 104 of the 20 drawn from control). Each
-rests on a property of the design's schedule that no port shows, so no
-testbench run can catch it. Three of these properties are now assertions of
-the design, which every bench run checks, and each was seen to fire on a copy
-of the RTL that breaks it (``make invariant-mutants``). The fourth is put to
-the equivalence checker.
+The sign-off mutant check on the final RTL, with its clock gates, passes with
+30 of the 30 mutants drawn from all logic and 16 of the 20 drawn from control.
+It leaves four survivors, all from control: 92, 93, 104 and 107. The check
+names a survivor by its source line only. To find the instance or the
+multiplexer input that it changes, look in ``mutants/mutated.v`` of the run's
+folder for bit N of the net that ``signoff_select`` drives. This is how
+survivor 104 was placed on channel 13 and survivor 107 on channel 3 of the
+lane 0 coder. Note that survivor 104 changes the hold input of the
+multiplexer that selects the decremented count, not the decrement itself.
+
+Each survivor rests on a property of the design that no port shows, so no
+testbench run can catch it. Each property is an assertion of the design,
+which every bench run checks, and each assertion was seen to fire on a copy
+of the RTL that breaks it (``make invariant-mutants``, which runs the
+workload on each patch of ``tests/mutants/`` and requires the named
+instances of the assertion to fire). The sign-off's mutant runs leave
+assertions out, so the draw and its score do not change. Survivor 14 of
+release 1.0 is not in this draw, but its proof is still open, so it stays in
+the table.
 
 .. list-table::
    :header-rows: 1
@@ -106,34 +118,56 @@ the equivalence checker.
      - Change
      - Why the ports cannot show it
      - Check
-     - Bad input, result
+     - Patch that fires the check
    * - 92
-     - the framer loads the trailer's beat count in every cycle, not only at
-       the end event
-     - the count holds from the end event until the trailer is taken
+     - the framer's end event register is 1 in every cycle outside reset,
+       so the trailer's beat count is loaded in every cycle
+     - the count is read only in the cycle that takes the trailer, and when a
+       refused word closes a record, whose frame is aborted and sends no
+       trailer. The ingress holds its beat count from the end event until it
+       accepts the next firing, at least ``GAP_MIN`` cycles later, and the
+       trailer is taken before then, so a count loaded in any cycle between
+       is the same.
      - ``a_trailer_held`` (``cmpr_framer``): in the cycle that takes the
        trailer, the stored count equals the incoming one, which has not
        changed since the cycle before
      - ``trailer_moved.patch`` stores the count plus one, and
        ``count_restored.patch`` changes the incoming count for the one cycle
-       before the trailer is taken; the workload run fails on the assertion
-       in both
-   * - 95
-     - the lane 1 emit register shifts in idle cycles too
-     - the emit count leaves zero only through a transfer, which reloads the
-       register before it is read
+       before the trailer is taken. The workload run fails on the assertion
+       in both.
+   * - 93
+     - the lane 1 emit register shifts, and clears its first flag, in idle
+       cycles too
+     - the split stage marks its output valid only while the emit count is
+       not zero, and the count leaves zero only through a transfer, which
+       reloads the register and the flag before they are read
      - ``a_emit_reloaded`` (``cmpr_rice``): an idle cycle without a transfer
        is followed by another idle cycle
-     - ``emit_restart.patch`` restarts the count without a transfer; the
-       workload run fails on the assertion
+     - ``emit_restart.patch`` restarts the count without a transfer, and the
+       workload run fails on the assertion in lane 1
    * - 104
-     - the second queue entry of channel 0 in lane 0 is written in every
-       cycle
-     - channel 0 never has two blocks waiting, so that entry is never read
-     - ``a_channel0_single`` (``cmpr_rice``): channel 0 never holds two
-       blocks
-     - ``channel0_late.patch`` takes channel 0's blocks only in pairs; the
-       workload run fails on the assertion
+     - in lane 0, the pending count of channel 13 loses its upper bit at
+       every queue clock that has a push and a pop or neither, so two
+       waiting blocks would become none
+     - the queue clock runs at a write, a pop or a flush. With one block or
+       none the upper bit is already 0, and the count never reaches 3
+       (``a_queue_depth``). With two blocks, a write comes only with a pop
+       (``a_chain_kept``), and no push or flush comes at all, so the count
+       always takes the decrement.
+     - ``a_pair_held`` (``cmpr_rice``, per channel): a channel that holds two
+       blocks gets no further block and sees no flush
+     - ``transfer_late.patch`` makes the coder wait one cycle more for each
+       block, and the workload run fails on the assertion on channels 3 and
+       13 of lane 0 (see below)
+   * - 107
+     - in lane 0, the newer queue entry of channel 3 takes the incoming
+       predictor at every queue clock without a push or a pop, while the
+       channel holds a block
+     - the newer entry is read only by a pop that finds two blocks. With one
+       block it is written again by the push that adds the second, and with
+       two the queue clock runs only for a pop, as for 104.
+     - ``a_pair_held``, with ``a_chain_kept``, as for 104
+     - as for 104
    * - 14
      - the lane 0 coder's k = 8 length sum is 4 higher
      - see below
@@ -142,11 +176,36 @@ the equivalence checker.
      - ``k8_total_less.patch`` makes the sum 4 lower: not equivalent,
        ``item_bits[12]`` differs
 
-The three assertions sit at the end of the two modules and hold on all
-twelve runs, in the sign-off's simulator and in four states. They add no
-logic, and the sign-off's mutant draw and its four survivors are unchanged.
-None of the three survivors breaks its assertion, since each is equivalent at
-the ports.
+The assertions sit at the end of ``cmpr_rice`` and ``cmpr_framer`` and hold
+on all twelve runs, in the sign-off's simulator and in four states. They add
+no logic. Each survivor was also copied into the RTL (92 in the framer, 93 in
+both coders, 104 on channel 13 and 107 on channel 3 of both coders) and run
+on the twelve runs in four states with the assertions on. Every run passes
+and no assertion fires, as must be the case, since each copy changes only
+state that its property keeps from being read.
+
+A channel holds two blocks only after a flush, because the coder keeps up
+with the input. The ingress takes channel c only as beat c of each round of
+16, so the blocks of all channels end within 16 cycles of each other, once
+every 16 × ``RICE_BLOCK`` cycles. Once busy, the coder takes the channels in
+order, one block every ``RICE_BLOCK`` cycles, and it never waits for the
+lanes. Every block is therefore taken before the next block of its channel
+ends, and gaps on the sample bus only spread the blocks out. At the end event
+the flush adds the partial block of a channel behind its full block, if that
+is still waiting, and from then until the queues are empty no residual and no
+further flush arrives (``a_drained`` and ``a_flush_alone``). The coder is back
+at channel 0 before its next block ends, so channel 0 never holds two blocks,
+even at a flush (``a_channel0_single``, fired by ``channel0_late.patch``).
+
+``transfer_late.patch`` breaks both parts of ``a_pair_held``. The slower coder
+falls behind by 16 cycles in every round, so a block end can find two blocks
+waiting, and at the end events of the workload channels 10 to 15 of both
+lanes hold two blocks when the flush arrives. ``a_chain_kept`` and ``a_queue_depth`` fire in
+the same run. ``fill_preset.patch`` resets the fill count of channel 6 to 1,
+and the workload run fails on ``a_position`` at the first write of channel 6.
+No survivor of this draw rests on ``a_position`` or ``a_channel0_single``, but
+both stay checked, and the argument for survivor 14 below relies on
+``a_position``.
 
 Survivor 14 changes which k the coder would choose only if the k = 7 sum
 could exceed the k = 8 sum while both fit. Fitting at k = 7 means every

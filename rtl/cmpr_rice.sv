@@ -576,4 +576,12 @@ module cmpr_rice #(
   a_emit_reloaded: assert property (@(posedge clk) disable iff ((reset_n !== 1'b1) || $isunknown({emit_count, transfer}))
     ((emit_count == 4'd0) && !transfer) |=> (emit_count == 4'd0));
 
+  // A channel that holds two blocks gets no further block and sees no flush
+  // until one is taken. Its queue clock then runs only for a pop, which moves
+  // the newer entry forward before anything writes it again.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_pair
+    a_pair_held: assert property (@(posedge clk) disable iff ((reset_n !== 1'b1) || $isunknown({pending[c], push[c], in_flush}))
+      (pending[c] == 2'd2) |-> (!push[c] && !in_flush));
+  end
+
 endmodule
