@@ -108,8 +108,8 @@ of the RTL that breaks it (``make invariant-mutants``, which runs the
 workload on each patch of ``tests/mutants/`` and requires the named
 instances of the assertion to fire). The sign-off's mutant runs leave
 assertions out, so the draw and its score do not change. Survivor 14 of
-release 1.0 is not in this draw, but its proof is still open, so it stays in
-the table.
+release 1.0 is not in this draw. Its proof stays in the table and in
+``make survivor-proofs``.
 
 .. list-table::
    :header-rows: 1
@@ -171,10 +171,11 @@ the table.
    * - 14
      - the lane 0 coder's k = 8 length sum is 4 higher
      - see below
-     - ``make survivor-proofs``: the equivalence checker compares the coder
-       with and without the change from reset; no answer, open
+     - ``make survivor-proofs``: the equivalence checker compares the coder's
+       cone from the copy to the choice of k with and without the change;
+       proved equivalent
      - ``k8_total_less.patch`` makes the sum 4 lower: not equivalent,
-       ``item_bits[12]`` differs
+       ``chosen`` differs
 
 The assertions sit at the end of ``cmpr_rice`` and ``cmpr_framer`` and hold
 on all twelve runs, in the sign-off's simulator and in four states. They add
@@ -207,7 +208,7 @@ No survivor of this draw rests on ``a_position`` or ``a_channel0_single``, but
 both stay checked, and the argument for survivor 14 below relies on
 ``a_position``.
 
-Survivor 14 changes which k the coder would choose only if the k = 7 sum
+Survivor 14 of release 1.0 changes which k the coder would choose only if the k = 7 sum
 could exceed the k = 8 sum while both fit. Fitting at k = 7 means every
 residual is below 384, so each residual adds at most one more to the k = 7
 quotient sum than to the k = 8 one, and the k = 7 sum carries one bit less
@@ -215,16 +216,30 @@ per residual. Slots beyond the block's length are zero, and the length is at
 most ``RICE_BLOCK``. The k = 7 sum is therefore never above the k = 8 sum, and
 k = 8 wins only when k = 7 does not fit, with or without the 4. This rests
 on the coder's inputs keeping their positions inside a block, which the
-design's own ``a_position`` checks. On the bare coder, with positions free,
-the equivalence checker finds a difference, because a position past the
-block makes the length exceed ``RICE_BLOCK``. The proof therefore runs on
-``tests/mutants/cmpr_rice_bounded.sv``, the coder with its positions held
-below ``RICE_BLOCK``. There the checker finds no run that parts the two
-designs, but it does not prove them equal: the k = 8 sum registers hold
-different values, and it finds no relation between the registers that shows
-why they never matter (no answer in 900 s, nor in a run of 3,000 s;
-runs/15). An undecided proof is
-no pass, so survivor 14 stays open, and ``make survivor-proofs`` fails.
+design's own ``a_position`` checks. The sequential proof of release 1.0, on
+the whole coder from reset, found a difference through positions past the
+block on the bare coder and no answer with the positions held inside a block
+(900 s and 3,000 s, runs/15).
+
+The proof now runs on the coder's cone from the copy registers to the choice
+of k. ``make survivor-proofs`` cuts the lines from the group sums to
+``chosen`` out of a copy of ``rtl/cmpr_rice.sv`` with
+``tests/mutants/cmpr_rice_cone.py``, drops the two stage clock gates and
+turns the sum and total registers into wires. The script stops if that
+section no longer has this form. The wrapper
+``tests/mutants/cmpr_rice_cone.sv`` gives the cone a free copy with a length
+of 1 to ``RICE_BLOCK`` and zeros past the length, and the equivalence checker
+compares the cone with and without the change as plain logic. The cut is
+sound because only the totals read the group sums, only ``chosen`` reads the
+totals, and ``chosen`` is read only at the transfer, when both stages hold
+the function of a copy that has not changed since it was loaded. The zeros
+are what the copy window loads, and the length bound rests on
+``a_position``. The checker proves survivor 14 equivalent in 3 s, so it is
+closed. ``make survivor-proofs-mutants`` runs the same proof on
+``k8_total_less.patch``, and the checker finds that ``chosen`` differs for a
+block of length 1 holding residual 377, where k = 7 and k = 8 tie at 9 bits
+and the change makes k = 8 win. Without the length bound or the zeros the
+checker also finds a difference, as it did on the bare coder.
 
 Own checks
 ----------
