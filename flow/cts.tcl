@@ -41,6 +41,24 @@ foreach port [$block getBTerms] {
         puts "cts: buffer put on input $name"
     }
 }
+
+# Buffer the other loads of an output port's net, where scan stitching hung
+# the next chain flop on a port flop's output; sign-off wants nothing but
+# the port and buffers on a port's net
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "OUTPUT" || [$port getSigType] ne "SIGNAL"} continue
+    set loads {}
+    foreach term [[$port getNet] getITerms] {
+        if {[$term isInputSignal] && ![regexp {__(buf|clkbuf|dlygate4sd\d|diode)_} [[[$term getInst] getMaster] getName]]} {
+            lappend loads [get_pins [$term getName /]]
+        }
+    }
+    if {[llength $loads] > 0} {
+        set bare_name [string map {[ _ ] _} [$port getName]]
+        insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_2 -buffer_name ${bare_name}_side -net_name ${bare_name}_side
+        puts "cts: buffer put on [llength $loads] other loads of output [$port getName]"
+    }
+}
 detailed_placement
 
 # Anneal the legal placement for wire length and room for routes before the
@@ -78,7 +96,7 @@ foreach family {inv clkinv buf clkbuf} {
         lappend clock_cells sky130_fd_sc_hd__${family}_$size
     }
 }
-layout_clock_tree 0.3 -buf_list $clock_cells -apply_ndr root_only
+layout_clock_tree 0.3 0.18 -buf_list $clock_cells -apply_ndr root_only
 puts "cts: tree built in [expr {[clock seconds] - $started}] s"
 
 # Read the constraints again, so that the port budgets count from the mean
