@@ -29,11 +29,9 @@ proc layout_global_route {args} {
 }
 
 # Clock tree with its skew bounded, since the builder otherwise spends skew
-# on timing, and with the slew at register clock pins bounded, since its own
-# aim from the libraries left leaves at 152 ps on extracted wires
-# (clock_tree_synthesis -max_skew -max_sink_slew)
-proc layout_clock_tree {max_skew max_sink_slew args} {
-    clock_tree_synthesis -max_skew $max_skew -max_sink_slew $max_sink_slew {*}$args
+# on timing (clock_tree_synthesis -max_skew)
+proc layout_clock_tree {max_skew args} {
+    clock_tree_synthesis -max_skew $max_skew {*}$args
 }
 
 # Repair of the routed design on extracted wires, with the router routing the
