@@ -42,23 +42,10 @@ foreach port [$block getBTerms] {
     }
 }
 
-# Buffer the other loads of an output port's net, where scan stitching hung
-# the next chain flop on a port flop's output; sign-off wants nothing but
-# the port and buffers on a port's net
-foreach port [$block getBTerms] {
-    if {[$port getIoType] ne "OUTPUT" || [$port getSigType] ne "SIGNAL"} continue
-    set loads {}
-    foreach term [[$port getNet] getITerms] {
-        if {[$term isInputSignal] && ![regexp {__(buf|clkbuf|dlygate4sd\d|diode)_} [[[$term getInst] getMaster] getName]]} {
-            lappend loads [get_pins [$term getName /]]
-        }
-    }
-    if {[llength $loads] > 0} {
-        set bare_name [string map {[ _ ] _} [$port getName]]
-        insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_2 -buffer_name ${bare_name}_side -net_name ${bare_name}_side
-        puts "cts: buffer put on [llength $loads] other loads of output [$port getName]"
-    }
-}
+# Drive every output port from a buffer of its own. Scan stitching hangs the
+# next chain flop on most port flops' outputs, and sign-off wants nothing but
+# the port and a buffer on a port's net.
+buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_2
 detailed_placement
 
 # Anneal the legal placement for wire length and room for routes before the
@@ -96,8 +83,62 @@ foreach family {inv clkinv buf clkbuf} {
         lappend clock_cells sky130_fd_sc_hd__${family}_$size
     }
 }
-layout_clock_tree 0.3 0.18 -buf_list $clock_cells -apply_ndr root_only
+layout_clock_tree 0.3 -buf_list $clock_cells -apply_ndr root_only
 puts "cts: tree built in [expr {[clock seconds] - $started}] s"
+
+# Hang an SRAM's clock gate on the net ahead of its leaf buffer where that
+# brings the macro's clk0 nearer the registers' mean arrival: the gate then
+# takes the leaf's place as the last stage to the pin. The builder counts too
+# little of the gate's delay into clk0, so the macro pins arrived up to
+# 0.2 ns after the registers, while one level up they came 0.25 ns before.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    if {[llength [get_property $pin clocks]] > 0} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "cts: mean register clock arrival %.3f ns over %d pins" $mean_arrival [llength $arrivals]]
+set macro_gates {}
+foreach inst [$block getInsts] {
+    if {[string match *u_macro_gate* [$inst getName]]} { lappend macro_gates $inst }
+}
+foreach inst $macro_gates {
+    set gate_name [$inst getName]
+    set clock_pin [$inst findITerm CLK]
+    set leaf_net [$clock_pin getNet]
+    set leaf ""
+    foreach term [$leaf_net getITerms] {
+        if {[$term isOutputSignal]} { set leaf [$term getInst] }
+    }
+    if {$leaf eq "" || ![regexp {__(clk)?(buf|inv)_} [[$leaf getMaster] getName] -> - kind] || $kind eq "inv"} continue
+    set leaf_input ""
+    foreach term [$leaf getITerms] {
+        if {[$term isInputSignal]} { set leaf_input $term }
+    }
+    set macro_pin [get_pins [string map {u_macro_gate.u_cell u_macro} $gate_name]/clk0]
+    set late [expr {[get_property $macro_pin arrival_max_rise] - $mean_arrival}]
+    set leaf_delay [expr {[get_property [get_pins $gate_name/CLK] arrival_max_rise] - [get_property [get_pins [$leaf getName]/[[$leaf_input getMTerm] getName]] arrival_max_rise]}]
+    puts [format "cts: %s clk0 %+.3f ns from the mean, leaf %.3f ns" $gate_name $late $leaf_delay]
+    if {$late <= $leaf_delay / 2} continue
+    set parent_net [$leaf_input getNet]
+    set leaf_name [$leaf_net getName]
+    $inst setDoNotTouch 0
+    $clock_pin disconnect
+    $clock_pin connect $parent_net
+    $inst setDoNotTouch 1
+    set loads 0
+    foreach term [$leaf_net getITerms] {
+        if {[$term isInputSignal]} { incr loads }
+    }
+    if {$loads == 0} {
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
+    }
+    puts "cts: $gate_name moved from $leaf_name to [$parent_net getName]"
+}
 
 # Read the constraints again, so that the port budgets count from the mean
 # arrival of the built tree
