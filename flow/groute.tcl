@@ -48,8 +48,13 @@ report_corners routed
 # Repair slew and load, with a tenth of each slew limit in hand and the scan
 # enable's nets included, then setup and hold on the routes; update the routes
 # of what the repairs changed
+# The repair skips nets that case analysis holds constant, and sign-off checks
+# them too: the scan enable's inverted net across the east macro column read
+# 1.59 ns (limit 1.5), so scan_en is free while slew and load are repaired.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 layout_repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 layout_keep_registers
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1

@@ -40,20 +40,6 @@ set slow_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 layout_repair_routed $slow_rules 0.05 10 [list -bottom_routing_layer met1 -top_routing_layer met4]
 puts "route: repaired at [expr {[clock seconds] - $started}] s"
 
-# Repair slew and load once more on the extracted wires, with scan_en free,
-# and route the changes. The repairs skip nets that case analysis holds
-# constant, so the scan enable's inverted net across the east macro column
-# was left at 1.59 ns (limit 1.5), and sign-off checks those nets too.
-layout_extract $slow_rules
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-layout_repair_design -slew_margin 10
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-global_route -end_incremental
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
-puts "route: slew repaired on extracted wires at [expr {[clock seconds] - $started}] s"
-
 # Count what is left
 layout_check_routes $out/drc_final.rpt
 set handle [open $out/drc_final.rpt]
