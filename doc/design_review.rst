@@ -159,10 +159,92 @@ The results of these tests and runs are in the table at the end.
      - Testbench early-end run: a firing ended by a register write after 376
        samples per channel decodes exactly.
 
+Release 1.1 clocking
+--------------------
+
+Release 1.1 adds 135 clock gates for power: one on each macro's clock, and
+gates on register banks that are written on a small share of cycles
+(doc/physical.rst, Clocking). The new clocking was reviewed against the
+requirements alone, by working concrete cases through it, before the RTL
+was released. Rows C1 to C6 are its findings and C7 a finding of the first
+routed trial. The cases that showed no fault included back-to-back reads and
+writes of one macro, reset in mid-firing, the coder's copy, sum, total and
+transfer sequence with back-to-back requests, the gating setup and hold
+checks and glitches in scan capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - In scan capture a macro whose select register was scanned in as 1
+       performs a read or write, and the capture flops take its output. The
+       cones that end at the macro inputs are observed only through it.
+     - test
+     - No change. The macros are deselected in shift only, as in 1.0, and
+       test generation must model the macro or leave those cones out
+       (doc/physical.rst, Clocking). Not covered by a project test.
+     - Scan shift through every chain of the final netlist
+       (``make scan-shift-final``), which covers shift only.
+   * - C2
+     - The frame record gates and the predictor's channel gates have no reset
+       term, so a reset leaves those registers stale (unknown after power-up).
+     - function
+     - No change. The records have had no reset since 1.0: the lane sequencers
+       read only records between head and tail, which reset to equal values,
+       and a record is written at its admission before it is read. At a
+       channel's first beat of a firing the predictor takes zeros in place of
+       its stored state, and that beat writes the state.
+     - Four-state run from unknown registers (``make fourstate``); the
+       ``resets`` bench runs.
+   * - C3
+     - With the gate as the last stage, the macro pins arrive one gate delay
+       after a leaf. The pins had arrived at about 3.26 ns, 0.24 ns under the
+       limit.
+     - timing
+     - The tree stage moves a gate onto the net ahead of its leaf buffer
+       where that brings ``clk0`` nearer the registers' mean arrival
+       (doc/physical.rst, Clocking). The arrival at each ``clk0`` is
+       measured on extracted wires.
+     - ``make clock-skew`` (every register and macro clock pin, ss).
+   * - C4
+     - The plan's equation for the gate put the test enable outside the latch,
+       so a model written from it would glitch when ``scan_en`` changes while
+       the clock is high.
+     - test
+     - The cell latches the enable ORed with the test enable. The description
+       in doc/physical.rst says so, and the sign-off times both alike.
+     - The sign-off's ``gating`` slack in func and shift.
+   * - C5
+     - The plan did not say where the macros' second port is clocked.
+     - power
+     - Port 1 is unused: ``clk1`` is tied low and ``csb1`` high, as in 1.0.
+     - The sign-off's power report (no activity on ``clk1``).
+   * - C6
+     - The plan's count of gated registers (about 2,700) was low; the banks
+       add up to more than 3,180.
+     - estimate
+     - Recounted from the RTL: 3,228 registers in the new banks.
+     - The sign-off's power figures before and after (runs/17).
+   * - C7
+     - Gates on the macros' nine address registers: each bank was spread over
+       about 900 um, the builder put three levels under each gate and
+       balanced the tree to that branch, and the insertion delay reached
+       3.842 ns.
+     - timing
+     - The address registers stay enable flops on the free tree.
+     - ``make clock-skew`` on the routed trial (runs/17).
+
 Results
 -------
 
-Every test and run above was run on the layout of run 10. The bench runs
+Every test and run of rows R1 to S2 was run on the layout of run 10, and
+those of rows C1 to C7 on the layout of run 17. The bench runs
 are those of ``design.json``; the whole sign-off is the one recorded in
 ``runs/signoff.csv``.
 
@@ -231,3 +313,27 @@ are those of ``design.json``; the whole sign-off is the one recorded in
    * - S2
      - The ``short`` run passes.
      - bench
+   * - C1
+     - Not covered; the scan shift of every chain passes on the final
+       netlist of release 1.1.
+     - ``make scan-shift-final``, run 17
+   * - C2
+     - The four-state run finds no unknown control output after reset, and
+       the ``resets`` runs pass with the gated banks.
+     - ``make fourstate``, bench, run 17
+   * - C3
+     - The macros' clock pins arrive at 3.106 to 3.293 ns at ss (1.0: about
+       3.26 ns); insertion 3.487 ns, skew 0.494 ns.
+     - ``make clock-skew``, run 17
+   * - C4
+     - ``gating`` slack met in func and shift at every corner.
+     - sign-off slack, run 17
+   * - C5
+     - The macros' Liberty power falls from 17.83 to 2.95 mW.
+     - sign-off power, run 17
+   * - C6
+     - Power by class before and after in runs/17.
+     - runs/17
+   * - C7
+     - Insertion 3.842 ns with the address gates, 3.414 ns without.
+     - runs/17

@@ -5,6 +5,18 @@ These notes are for the top-level owner who places eight Iolaus-CMPR slices
 in the probe ASIC. The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)
 come from the routed database; the README lists which of them exist yet.
 
+Revisions
+---------
+
+Release 1.1 replaces release 1.0. Its A0 is the revision to tape out, and its
+B0 is the change order run on that A0. Both have the same ports, pins,
+budgets and function as in 1.0, and the testbench of 1.0 passes unchanged.
+1.1 gates each SRAM's clock and the register banks that are written on a
+small share of cycles, which brings the slice from 108.9 mW to about 79 mW
+on the workload at tt, and its die is 12.4 um narrower (1,628.4 by
+2,197.8 um). Take every hand-off view again from 1.1; views of 1.0 do not fit
+1.1's outline or clock tree.
+
 Reset
 -----
 
@@ -122,7 +134,7 @@ and run-time copies and is not part of the hand-off.
        shapes also on the drawing datatype
      - copied from ``make gds``
 
-The abstract has the die's size, 1,640.82 x 2,197.76 um. Its obstructions are
+The abstract has the die's size, 1,628.40 x 2,197.76 um. Its obstructions are
 kept on met1 to met4 only. Those on the wells and li1 are left out, so you must
 not route li1 over the block. The one over met5 is left out as well, so that
 the top's met5 straps can cross the block and join its 160 strap shapes, which
@@ -136,10 +148,10 @@ shapes by the layer's minimum spacing (0.14 um on met2, 0.3 um on met3). The
 routed block has no spacing fault, so no metal of another net lies within
 those cuts. The pins carry antenna areas from the routed block.
 
-``make handoff`` gave these figures from the models. The clock-to-lane range
-covers the late rise and fall arcs of the 36 lane outputs at the tables' first
-entry (no clock slew, least load), and the clock tree delay is the rising
-arrival at the registers for no clock slew.
+``make handoff`` gave these figures from release 1.1's A0 models. The
+clock-to-lane range covers the rise and fall arcs, early and late, of the 36
+lane outputs at the tables' first entry (no clock slew, least load), and the
+clock tree delay is the rising arrival at the registers for no clock slew.
 
 .. list-table::
    :header-rows: 1
@@ -149,17 +161,17 @@ arrival at the registers for no clock slew.
      - Clock tree, min to max (ns)
      - Minimum period (ns)
    * - ss_100C_1v60
-     - 3.688 to 4.450
-     - 2.509 to 2.856
-     - 10.749
+     - 3.482 to 4.016
+     - 2.523 to 2.995
+     - 10.809
    * - tt_025C_1v80
-     - 1.988 to 2.362
-     - 1.398 to 1.574
-     - 5.391
+     - 1.890 to 2.121
+     - 1.367 to 1.638
+     - 5.638
    * - ff_n40C_1v95
-     - 1.308 to 1.577
-     - 0.936 to 1.054
-     - 3.724
+     - 1.244 to 1.365
+     - 0.908 to 1.070
+     - 3.918
 
 Checks
 ~~~~~~
@@ -177,8 +189,8 @@ Checks
   late, must be slower at ss than at tt and slower at tt than at ff. All 288
   comparisons passed.
 * ``cmpr.sdc`` is read back on the final database and must give exactly the
-  slack of the committed constraints at ss_100C_1v60 (setup WNS 1.7513 ns,
-  hold WNS 0.4265 ns, and the worst setup and hold slack of each port
+  slack of the committed constraints at ss_100C_1v60 (setup WNS 1.6915 ns,
+  hold WNS 0.4618 ns, and the worst setup and hold slack of each port
   interface).
 * The manifest's sums are checked against the files.
 
@@ -258,8 +270,8 @@ handoff`` for B0 into ``build/cmpr_b0/handoff/``, with the same checks, and
 The 38 moved pins are 0.14 by 0.485 um, like the south pins. They lie on met2
 tracks over the east strip, at least 10 um inside its ends, in the west to
 east order of their port registers, and about 4.4 um apart. Their centres
-run from x 1,462.11 to 1,624.03 um on the 2,197.76 um north edge, well inside
-its east third (from x 1,093.88 um). Take the exact places from the B0
+run from x 1,459.80 to 1,613.80 um on the 1,628.40 um north edge of release
+1.1, well inside its east third (from x 1,085.60 um). Take the exact places from the B0
 abstract or DEF, because they follow A0's final outline.
 
 The budgets count from the mean clock arrival at the port registers, as in

@@ -15,70 +15,82 @@ The two macro columns are stacked four high, with two horizontal channels (H1
 and H2) that face the macros' south-edge pins and a blocked column gap that
 faces their west-edge pins. The plan's first cut (190 um channels and a
 150 um strip, about 1,591 by 2,076 um) was sized for about 0.40 mm2 of cells.
-With ``RICE_BLOCK`` = 10 the synthesized cells, scan flops included, cover
+With ``RICE_BLOCK`` = 10 the synthesized cells, scan flops included, covered
 0.487 mm2, and the two coders, which sit in the channels, grew by a fifth.
 The channel length is fixed by the macros, so the channels were made taller
-to hold each region at 50% or less (run 06 in ``runs/``). That outline
-(1,646.8 by 2,219.5 um) started at 43.3%, and the outline was derived again
-for 45% (run 12).
+to hold each region at 50% or less (run 06 in ``runs/``). Release 1.0's
+outline was derived for 45% from that netlist (run 12). Release 1.1 gates
+the macro clocks and about 2,400 enable flops, which become plain scan flops
+about 10 um2 smaller, so its netlist covers 474,196 um2 and 1.0's outline
+would start at 44.0%. The outline was derived again for 45% (run 17).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Size
+     - Release 1.1
+     - Release 1.0
      - Derivation
    * - die
+     - 1,628.4 x 2,197.8 um, 3,578,900 um2
      - 1,640.8 x 2,197.8 um, 3,606,250 um2
      - core plus a 4.6 um margin on the west and east and 5.44 um on the
        south and north
    * - channel H1
-     - 245.9 um high
-     - the lane 0 coder and the sample bus registers at 49.5% of its rows
+     - 245.9 um high, 49.7%
+     - 245.9 um high, 49.5%
+     - the lane 0 coder and the sample bus registers
    * - channel H2
-     - 239.0 um high
-     - the lane 1 coder at 49.3% of its rows
+     - 239.0 um high, 48.9%
+     - 239.0 um high, 49.3%
+     - the lane 1 coder
    * - column gap, west gap
      - 62.1 um, 16.9 um
+     - the same
      - the macros' side edges on the 6.9 um routing grid
    * - strip
-     - 186.4 um wide
-     - its units at 46.5% and the north end at 36.1%
+     - 174.0 um wide, 47.1%, north end 33.8%
+     - 186.4 um wide, 46.5%, north end 36.1%
+     - its units, and the framer in the north end
    * - aspect
+     - 1.350
      - 1.339
      - height over width, as OpenROAD states the aspect ratio
    * - rows open to placement
+     - 1,050,269 um2
      - 1,077,430 um2
      - core less macros, halos, column gap and blocked gaps
    * - standard-cell area with scan flops
+     - 474,196 um2
      - 486,991 um2
      - synthesis at ``RICE_BLOCK`` = 10
    * - starting utilization
+     - 45.1%
      - 45.2%
      - the specification's formula, within the bounds of 44.5% and 46%
 
 The channel heights move in steps of 6.9 um, because the macros' top edges
 stay 0.8 um above a multiple of the router's gcell. A step in one channel
 changes the die by about 11,300 um2 and the open rows by about 10,900 um2,
-and a step of 0.46 um in the strip width changes both by about 1,000 um2.
-At 43.3% every region had room below 50% (H1 47.9%, H2 46.5%, strip 44.1%),
-so the 42,600 um2 of rows that 45% removes came from all three. Each channel
-gave the steps that keep it below 50%: one for H1 (49.5%), two for H2
-(49.3%). H1 keeps the extra step because its rows also hold the sample bus
-registers and because run 10's only overflowing gcell edges lay in it, at the
-east column's south-edge pins. The strip gave the remaining 6 um, which
-leaves it at 46.5% and its north end at 36.1%, below the 40% that the B0
-buffers need. The worst setup paths run inside the predictor in the strip.
-They had 2.18 ns to spare in run 10 and have 1.75 ns on the narrower strip
-(run 12).
+and each micrometre of strip width changes the open rows by about 2,170 um2.
+In 1.1 the channels' contents hardly changed, so neither channel can give
+up a step: one step less would put H1 at 51.1% and H2 at 50.4%. The strip lost most of the gated enable flops (the framer's FIFO,
+the line store's assembly and hold registers), so the rows that 45% removes
+came from the strip alone. 12.4 um less strip width removes 27,200 um2 of
+rows and gives 45.1%. A narrower strip gives a height over width above 1.35,
+outside the floorplan check's range of 1.25 to 1.35, so the outline taken
+keeps 174.0 um. The strip then starts at 47.1% and its north end at 33.8%,
+below the 40% that the B0 buffers need. The die comes
+to 3,578,900 um2, below the specification's lower bound of 3,590,000 um2,
+which was derived from release 1.0's netlist. Padding the design or keeping
+1.0's outline would meet that bound only by missing the 45% rule, so the
+bound is listed as open.
 
-The outline cannot reach 1.3:1 at 45% with every region at 50% or less. For
-1.3:1 at 3.61 mm2 the die would be about 1,666 by 2,166 um, which leaves
-about 226 um for each channel, and the lane 0 coder would then start at
-about 53% of H1. The lowest ratio that keeps both channels below 50% is
-1.335, with the strip left at 192 um and the utilization at 44.6%, near the
-lower bound. The outline taken, 1.339 at 45.2%, is inside the floorplan
-check's range of 1.25 to 1.35.
+The outline cannot reach 1.3:1 at 45% with every region at 50% or less,
+because the channels' heights are set by the coders and their length by the
+macros, so only the strip sets the width. For 1.3:1 at 3.58 mm2 the die
+would be about 1,659 by 2,157 um, which takes about 20 um from each channel,
+and the lane 0 coder would then start at about 54% of H1.
 
 The wide orientation would need three macros side by side in about 2,060 um,
 which leaves no channels. At 1,322 um a channel's coder fills the whole
@@ -132,15 +144,107 @@ shift. It enters on the south edge below the strip, so the trunk reaches the
 middle of the strip within about 1 mm. The SRAM clock pins form two clusters of
 four, one where each horizontal channel meets the column gap.
 
-Channel state sits behind 48 clock gates: 16 in the strip for the predictor
-and 16 in each channel for one lane's block buffers. A gate drives flops of
-one region only, so no gated branch spans the macro array. The RTL
-instantiates ``sky130_fd_sc_hd__sdlclkp_1``, and the tree stage sets every
-gate to ``sky130_fd_sc_hd__sdlclkp_4`` and keeps it from resizing. Each coder
-gate drives about 200 registers across the whole width of its channel, since
-the block copy gathers one bit of all 16 channels, so its branch is three or
-four levels deep. The tree is balanced to its slowest gated branch, and a weak
-gate at the root of such a branch delays every register (runs/10).
+Every clock gate is the latch-based ``sky130_fd_sc_hd__sdlclkp``. Its latch
+is transparent while the clock is low and takes the functional enable ORed
+with the test enable, so both are sampled before the rising edge that they
+let through and are timed alike (the sign-off's ``gating`` check). The test
+enable of every gate is ``scan_en``, which opens every gate in scan shift.
+The RTL instantiates ``sdlclkp_1`` through ``cmpr_clock_gate``, and the tree
+stage sets every gate to ``sdlclkp_4`` and keeps it from resizing, because a
+weak gate at the root of a wide branch delays every register (runs/10). A
+gate drives registers of one region only, so no gated branch spans the macro
+array.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Registers
+     - Enable
+     - Region
+   * - 8 macro gates
+     - the macro's ``clk0`` pin
+     - the macro's registered select, the inverse of ``csb0``
+     - H1 and H2, beside the pin
+   * - 8 capture gates
+     - read data capture, 30 each
+     - a read at the macro's previous edge
+     - H1 and H2
+   * - 2 write data gates
+     - write data of a column, 30 each
+     - a write pending for the column
+     - H1 and H2
+   * - 1 write request gate
+     - write macro, address and word (42)
+     - a beat at phase 1 or 2, or a flush step
+     - strip
+   * - 32 assembly gates
+     - low and high half of a channel's assembly register
+     - the channel's beat at phase 0 or 1 (low), at phase 0 (high)
+     - strip
+   * - 16 hold gates
+     - a channel's hold register (20)
+     - the channel's read word arrives at phase 0 or 1
+     - strip
+   * - 1 depth gate
+     - the 16 valid depths and ``history_any`` (145)
+     - reset, clear, discard or the end of an accepted firing
+     - strip
+   * - 16 predictor gates (1.0)
+     - a channel's prediction state
+     - a residual of the channel
+     - strip
+   * - 32 coder chain gates (1.0)
+     - a channel's residual chain (200)
+     - a residual of the channel on the lane
+     - H1 and H2
+   * - 32 coder queue gates
+     - a channel's fill, pending count and two queue entries (18)
+     - reset, a write, a flush or a pop of the channel
+     - H1 and H2
+   * - 2 copy, 2 sum and 2 total gates
+     - block copy (106), group sums and fit flags (171), totals and fit
+       flags (72), each lane
+     - a request, then the two cycles after it
+     - H1 and H2
+   * - 16 FIFO gates
+     - a FIFO entry of both lanes (32)
+     - a word admitted to the entry
+     - north end
+   * - 2 record gates
+     - a frame record (71)
+     - the record opened at an admission or closed
+     - north end
+   * - 1 snapshot, 1 status CRC and 1 trailer gate
+     - status words (128), status CRC (32), beat count (13)
+     - the snapshot step, the four CRC steps, the end event
+     - north end
+
+Each macro's gate is the last stage to its ``clk0`` and drives the pin
+alone. The tree builder counts too little of the gate's delay into the pin,
+so the tree stage moves a gate onto the net ahead of its leaf buffer where
+that brings ``clk0`` nearer the registers' mean arrival, that is, where the
+pin is later than the mean by more than half the leaf's delay. Moving every
+gate up a level put the pins 0.5 ns before the registers, and moving none
+left them up to 0.2 ns after, depending on the tree. In the released layout
+no gate needed the move, and the macros' clock pins arrive at 3.10 to
+3.29 ns at ss on extracted wires, against about 3.26 ns in 1.0 (run 17).
+Read data still lands after the falling edge of the pulse that performed the
+read, and the capture flops take it on the next rising edge of their own
+gated clock. Port 1 of each macro is unused, with ``clk1`` tied low and
+``csb1`` high.
+
+The macros are deselected in scan shift only. In scan capture a macro
+performs whatever access the scanned-in select and write registers ask for,
+as in 1.0, so the cones that end at the macro inputs are observed only
+through the macro. Test generation must model the macro or leave those cones
+out (doc/design_review.rst, C1).
+
+Gates were also tried on the macros' nine address registers. Each bank is
+spread along its macro's pins and the capture buffers, so the builder put
+three levels under each gate, the whole tree was balanced to that branch, and
+the insertion delay reached 3.842 ns. Those registers stay enable flops on
+the free tree.
 
 The insertion delay at every register and SRAM clock pin must be at most
 3.5 ns and the skew at most 0.6 ns at the slow corner, measured by the
@@ -187,3 +291,9 @@ straps across the whole block, which also cross every macro's met4 ring. The
 met5 straps are the block's supply pins. Signals use met1 to met4 only. The
 static drop must stay within 2% of the supply per rail, with 6 mW for each
 SRAM.
+
+On the workload at tt the slice draws 79.0 mW in release 1.1 (108.9 mW in
+1.0). 48 mW of it is the specification's supply for the eight SRAMs, and the
+macros' own Liberty power is 2.9 mW, since each macro is now clocked only on
+the cycles in which it is selected (17.8 mW before). Registers draw 12.5 mW,
+the clock tree 7.6 mW and the logic 7.9 mW (run 17).

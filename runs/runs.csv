@@ -13,3 +13,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 12-outline-45,final,1.751,0.000,0.077,6,0,539636
 12-outline-45,signoff,1.839,0.000,0.084,6,0,539636
 14-b0-eco,b0,1.839,0.000,0.084,0,0,539921
+17-power-recovery,groute,0.554,0.000,0.093,1,,524294
+17-power-recovery,final,1.692,0.000,0.104,1,0,524513
+17-power-recovery,signoff,1.872,0.000,0.084,1,0,524513
+17-power-recovery,b0,0.899,0.000,0.084,0,0,524790

@@ -30,3 +30,9 @@ sdc = ["constraints/cmpr_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cmpr_shift.sdc"]
+
+# Power recovery of release 1.1: the slice at most 90 mW on the workload at
+# tt, the specification's 6 mW for each SRAM included
+[[goal]]
+figure = "power_mw"
+max = 90.0

@@ -54,3 +54,9 @@ reason = "B0 moves the lane and credit pins and buffers their nets on the A0 dat
 figure = "changed_instances_pct"
 value = "(cells_added + cells_resized + cells_moved) * 100.0 / (placed_cells - cells_added + cells_removed + 8)"
 max = 3.0
+
+# Power recovery of release 1.1: the slice at most 90 mW on the workload at
+# tt, the specification's 6 mW for each SRAM included
+[[goal]]
+figure = "power_mw"
+max = 90.0

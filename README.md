@@ -11,65 +11,82 @@ scan.
 
 <img src="doc/images/cmpr_routed.png" width="400" alt="cmpr routed: two columns of four SRAMs, channels H1 and H2, the east strip">
 
-The picture is the routed A0 block of run 12, reduced from `make picture`
-by `make readme-picture`.
+The picture is the routed A0 block of release 1.1 (run 17), reduced from
+`make picture` by `make readme-picture`.
 
-**Status: release 1.0, declared on commit 9a56c4f.** `make signoff` from a
-clean clone of that commit, with an empty build folder, gave SIGNOFF PASS
-for A0 (`signoff/cmpr.toml`, 29 checks) and for B0 (`signoff/cmpr_b0.toml`,
-30 checks, the `[frozen]` table included), both under `--release` with their
-figures within 2% of `runs/signoff.csv`; every own check passed, the checks
-seen to fail failed, and the hand-off views of both revisions were built
-(runs/16). A0 is built on the outline of 45% starting utilization that the
-specification's limits hold (die 3,590,000 to 3,625,000 um2; run 12). B0 is
-the change order as a script on A0's final database: 36 buffers added (40
-instances with the router's diodes, 0.116% of A0's), no clock buffer or gate
-changed (run 14). The figures below come from runs 12 and 14, whose layouts
-the release build reproduced. Still open at the release, and listed below:
-mutant survivor 14, whose proof the equivalence checker leaves undecided;
-the SRAM's typical-only timing; IR drop from ideal pin sources; the outline
-ratio of 1.339.
+**Status: release 1.1, declared on commit {RELEASE}.** Release 1.1
+replaces release 1.0: its A0 is the revision to tape out and its B0 the
+change order run on that A0 (`doc/integration.rst`). It gates each SRAM's
+clock and 3,228 registers in 135 new banks, which brings the slice from
+108.9 mW to 79.0 mW on the workload at tt (target 90 mW), with the released
+testbench unchanged. `make signoff` from a clean clone of {RELEASE}, with an
+empty build folder, gave **SIGNOFF OPEN** for A0 (28 checks passed) and for
+B0 (29 checks passed, the `[frozen]` table included), every own check
+passed, the checks seen to fail failed, and both revisions' hand-off views
+were built ({RELEASERUN}). **Neither revision is signed off:** one item stays
+open in both, the die area (3,578,900 um2 against the specification's lower
+bound of 3,590,000 um2). The outline was derived again for 1.1's smaller
+netlist at 45% starting utilization with every region at 50% or less, as the
+specification's rule asks, and the bound had been derived from 1.0's
+netlist (`tb/pending`, `doc/physical.rst`). `--release` refuses an open item,
+so the sign-offs run without it. Every other check of both passes.
 
-**RTL freeze** is declared on the RTL of commit 3b65a92, which only
-rewrote the design's own assertions for the four-state simulator; the logic
-is unchanged since e69c3ed. Since the freeze, 4e1c156 and 44f2ba9 changed
-`rtl/` with assertions only, to make the arguments for three mutant
-survivors checks that run (runs/15), and synthesis gives the same netlist
-byte for byte. A later RTL change needs a reason from a report, a review or
-a failing test, given in its commit and in `runs/`. B0 changes no logic.
+Release 1.0 stays buildable from commit 9a56c4f, where `make signoff` gave
+SIGNOFF PASS for both revisions under `--release` (runs/16).
+
+**RTL changes after the freeze.** The RTL freeze of 1.0 was declared on
+commit 3b65a92. Release 1.1 changes the RTL for power, for the reason given
+by 1.0's power report (runs/17): 82d99af adds the clock gates, 6d3715f keeps
+each gated bank in its own generate block so that the sign-off's RTL reader
+can compare it, and f411587 adds one assertion. The new clocking was reviewed
+against the requirements before it was built on (doc/design_review.rst, C1
+to C7).
 
 ## Targets and results
 
-Every figure names the run that gave it. Runs 12 (A0) and 14 (B0) are the
-whole sign-offs recorded in `runs/signoff.csv`; the own checks ran on the
-same layouts.
+Every figure names the run that gave it. Run 17's whole sign-offs of A0 and
+B0 are recorded in `runs/signoff.csv`, on the layouts of commit {LAYOUT};
+the own checks ran on the same layouts. Release 1.0's figures come from
+runs 12 and 14.
 
-| Target | Specification | A0 measured | B0 measured |
-|---|---|---|---|
-| Clock, functional | 12.5 ns, setup uncertainty 375 ps, hold 50 ps | setup WNS +1.839 ns at ss, hold WNS +0.084 ns at ff, TNS 0 at every corner (run 12) | the same paths and slack (run 14) |
-| Clock, scan shift | 50 ns | setup +22.606 ns at ss, hold +0.084 ns at ff (run 12) | the same (run 14) |
-| Sample bus input delay | A0 5.0 ns, B0 6.25 ns, west pins in both | +3.446 ns at ss at 5.0 ns (run 12, A0 constraints); +2.196 ns at 6.25 ns | +2.196 ns at ss at 6.25 ns (run 14) |
-| Credit input delay | A0 5.6 ns, B0 6.8 ns | +4.942 ns at ss at 5.6 ns (run 12); +3.742 ns at 6.8 ns on the same pins | +3.149 ns at ss, north pins (run 14) |
-| Lane output delay | A0 5.0 ns, B0 6.25 ns | +4.918 ns at ss at 5.0 ns (run 12); +3.668 ns at 6.25 ns on the same pins | +3.165 ns at ss, north pins (run 14) |
-| Lane and credit pins | A0 east edge, B0 east third of the north edge | east edge at the north end | 38 pins from x 1,462.11 to 1,624.03 um of the 2,197.76 um north edge (east third from 1,093.88 um) |
-| Insertion delay | at most 3.5 ns | 3.356 ns at ss (`make clock-skew`, run 12) | 3.356 ns (`make b0-clock-skew`, run 14) |
-| Skew | within 0.6 ns | 0.365 ns over 12,874 clock pins; port registers 0.180 ns (sign-off) | 0.365 ns; port registers 0.177 ns |
-| Outline | about 1.3:1 at 45% starting utilization; die 3,590,000 to 3,625,000 um2 | die 1,640.8 x 2,197.8 um (1.339:1, 3,606,129 um2), core 1,631.6 x 2,186.9 um, 45.2% at the start (run 12) | A0's outline (frozen) |
-| Region densities at the start | 50% or less, strip north end below 40% | H1 49.5%, H2 49.3%, strip 46.5%, north end 36.1% (run 12) | as A0 |
-| Utilization at the end | routes on met1 to met4 | 50.1% by the specification's formula, 79.4% by the sign-off's figure (run 12) | as A0 with 36 buffers |
-| Routing | no overflow, met1 to met4 | global route 6 gcell edges over the router's reserve; 0 router, DRC and antenna markers, LVS clean (run 12) | incremental route with no overflow; 0 markers, LVS clean (run 14) |
-| Cells | about 34,000 (ceiling 68,000) | 29,352 synthesized, 34,494 placed (fillers and taps aside), 12,866 flops, 539,636 um2 (run 12) | 34,530 placed, 539,921 um2 |
-| Change order | at most 3% of A0's instances changed, no clock change | | 40 added (36 buffers, 4 router diodes), 0 resized, moved or removed, 0.116% of 34,502; clock network unchanged (`make b0-checks`); sign-off's goal 0.104% |
-| Throughput | 2.0 samples a cycle, none lost | 2.000, 0 lost (sign-off goals) | the same |
-| Power | | 108.9 mW on the workload at tt, 65.8 mW of it the macros' Liberty figures (run 12) | 109.1 mW (run 14) |
-| Static IR drop | within 2% per rail | VDD 0.041%, VSS 0.040%, fed over the block's met5 supply pins (run 12) | the same |
-| SRAM paths at ss, macro derated by the cells' ss/tt ratio (1.99) | estimate | worst read +3.490 ns, worst write +6.826 ns (`make sram-ss-estimate`, runs/13) | not run |
-| Coverage | 90% of lines and branches | 100% lines (824), 100% branches (350) | the same RTL and bench |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20); survivors 92, 95 and 104 stand behind design assertions, survivor 14 is undecided (runs/15) | the same |
+| Target | Specification | 1.1 A0 (run 17) | 1.1 B0 (run 17) | 1.0 A0 (run 12) |
+|---|---|---|---|---|
+| Power on the workload at tt | at most 90.0 mW (sign-off goal) | 79.0 mW | 79.2 mW | 108.9 mW |
+| Clock, functional | 12.5 ns, setup uncertainty 375 ps, hold 50 ps | setup +1.872 ns at ss, hold +0.084 ns at ff, TNS 0 | setup +0.899 ns at ss (the sample bus at its 6.25 ns budget), hold +0.084 ns at ff, TNS 0 | +1.839 ns, +0.084 ns |
+| Clock, scan shift | 50 ns | setup +22.303 ns at ss, hold +0.084 ns at ff | the same paths | +22.606 ns |
+| Sample bus input delay | A0 5.0 ns, B0 6.25 ns, west pins | +2.170 ns at ss at 5.0 ns (flow's final report) | +0.920 ns at ss at 6.25 ns (`make b0`) | +3.446 ns |
+| Credit input delay | A0 5.6 ns, B0 6.8 ns | +4.120 ns at ss at 5.6 ns | +2.402 ns at ss, north pins | +4.942 ns |
+| Lane output delay | A0 5.0 ns, B0 6.25 ns | +5.339 ns at ss at 5.0 ns | +3.606 ns at ss, north pins | +4.918 ns |
+| Lane and credit pins | A0 east edge, B0 east third of the north edge | east edge at the north end | 38 pins from x 1,459.80 to 1,613.80 um (east third from 1,085.60 um) | as 1.1 A0 |
+| Insertion delay | at most 3.5 ns | 3.487 ns at ss (`make clock-skew`) | 3.487 ns (`make b0-clock-skew`) | 3.356 ns |
+| Skew | within 0.6 ns | 0.494 ns over 12,882 clock pins; SRAM clk0 3.106 to 3.293 ns | 0.494 ns | 0.365 ns |
+| Clock-pin slew at tt | at most 150 ps | 124.8 ps | 124.8 ps | 144 ps |
+| Outline | about 1.3:1 at 45% starting utilization; die 3,590,000 to 3,625,000 um2 | die 1,628.4 x 2,197.8 um (1.350:1, 3,578,900 um2, **below the bound, open**), 45.1% at the start (`make fpcheck`) | A0's outline (frozen) | 1,640.8 x 2,197.8 um, 45.2% |
+| Region densities at the start | 50% or less, strip north end below 40% | H1 49.7%, H2 48.9%, strip 47.1%, north end 33.8% | as A0 | 49.5, 49.3, 46.5, 36.1% |
+| Routing | no overflow, met1 to met4 | global route 1 gcell edge over the router's reserve; 0 router, DRC and antenna markers, LVS clean | 0 markers, LVS clean | 6 edges |
+| Cells | about 34,000 (ceiling 68,000) | 29,771 synthesized, 35,150 placed, 12,874 flops, 524,513 um2 | A0 and 38 added | 34,494, 539,636 um2 |
+| Change order | at most 3% of A0's instances changed, no clock change | | 38 added (36 buffers, 2 router diodes), 0 resized, moved or removed, 0.108% of 35,158; clock network unchanged (`make b0-checks`) | |
+| Throughput | 2.0 samples a cycle, none lost | 2.000, 0 lost | the same | the same |
+| Static IR drop | within 2% per rail | 0.032%, fed over the block's met5 supply pins | the same grid | 0.041% |
+| SRAM paths at ss, macro derated by the cells' ss/tt ratio (1.97) | estimate | worst read +3.383 ns, write +6.882 ns (`make sram-ss-estimate`) | not run | +3.490 ns, +6.826 ns |
+| Coverage | 90% of lines and branches | 100% lines (812), 99.4% branches (329 of 331) | the same RTL and bench | 100%, 100% |
+| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 80% (16 of 20); survivors 92, 93, 104 and 107 stand behind design assertions | the same | 96.7%, 85% |
 
-Every setup and hold figure by mode and corner is in `runs/12-outline-45.rst`
-and `runs/14-b0-eco.rst`; the sign-off's own figures are in
-`runs/signoff.csv`.
+Power by class at tt on the workload, from the sign-off's figures. The
+sign-off's `macro_power_mw` holds the specification's 6 mW for each SRAM
+and the macros' own Liberty power.
+
+| Class | 1.0 (run 12) | 1.1 A0 (run 17) |
+|---|---|---|
+| SRAM Liberty power | 17.83 mW | 2.95 mW |
+| SRAM supply as specified, 8 x 6 mW | 48.00 mW | 48.00 mW |
+| Sequential | 24.24 mW | 12.55 mW |
+| Clock tree | 10.72 mW | 7.60 mW |
+| Combinational | 8.13 mW | 7.90 mW |
+| Total | 108.93 mW | 78.99 mW |
+
+Every setup and hold figure by mode and corner of 1.1 is in
+`runs/17-power-recovery.rst` and `runs/signoff.csv`.
 
 ## Using the repository
 
@@ -92,10 +109,11 @@ whole sign-off (`signoff run signoff/cmpr.toml`, both modes, every corner),
 the own checks and the hand-off views, then makes B0 from A0's final
 database (`make b0`, the change order in `eco/cmpr_b0.tcl`) and runs its whole
 sign-off (`signoff/cmpr_b0.toml`), its own checks and its hand-off views.
-Both sign-offs run under `--release`, which compares their figures with
-`runs/signoff.csv`; after a change of the layout, write that record with
-`make signoff-full SIGNOFF_FLAGS=--record` and `make b0-signoff-full
-B0_SIGNOFF_FLAGS=--record`. Each stage saves its database and DEF under
+Both sign-offs run without `--release`, because release 1.1 keeps one open
+item that `--release` refuses; `SIGNOFF_FLAGS=--release` and
+`B0_SIGNOFF_FLAGS=--release` apply the release bars. After a change of the
+layout, write the record with `make signoff-full SIGNOFF_FLAGS=--record` and
+`make b0-signoff-full B0_SIGNOFF_FLAGS=--record`. Each stage saves its database and DEF under
 `build/cmpr/` (B0 under `build/cmpr_b0/`), and make restarts from the first
 stage whose inputs changed; the B0 targets never rebuild A0. The other
 targets are `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`,
@@ -103,7 +121,7 @@ targets are `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`,
 `pictures`, `own-checks`, `own-mutants`, `handoff` and `handoff-b0` (abstract
 LEF, a timing model per corner, netlist, SPEF, SDC and GDS for chip
 integration, described in `doc/integration.rst`), `handoff-mutants`, `b0`,
-`b0-gds`, `b0-checks`, `b0-mutants`, `invariant-mutants`, `survivor-proofs`,
+`b0-gds`, `b0-checks` (with `b0-budgets`), `b0-mutants`, `invariant-mutants`, `survivor-proofs`,
 `survivor-proofs-mutants`, `sram-ss-estimate` (SRAM paths at ss
 with the macro derated by the cells' own ratio) and `model` (the Murphi
 models of the lane protocol, outside CI).
@@ -118,17 +136,19 @@ do. `make own-mutants` shows each of them failing on a bad input.
 
 | Check | Command | Result |
 |---|---|---|
-| Insertion delay at most 3.5 ns and skew within 0.6 ns at every register and SRAM clock pin, slow corner | `make clock-skew`, `make b0-clock-skew` | A0 3.356 ns, 0.365 ns, PASS (run 12); B0 the same, PASS (run 14) |
-| Scan shift through all eight chains of the final netlist | `make scan-shift-final` | 8 chains of 1,608 or 1,609 flops, 384 bits back after exactly the chain length, PASS (run 12) |
-| Four-state run: no control output unknown after reset | `make fourstate` | no unknown control output from cycle 3 on, PASS |
-| Floorplan: utilization by the specification's formula within 44.5% to 46%, region densities, keep-outs, gaps, pin sides, orientations, chains, layers | `make fpcheck` | PASS on the placed design (run 12) |
-| Schedule properties behind mutant survivors 92, 95 and 104 (`a_trailer_held`, `a_emit_reloaded`, `a_channel0_single`) | every bench run; `make invariant-mutants` | hold on all twelve runs; each fires on an RTL copy that breaks it (runs/15) |
-| Survivor 14 equal to the design at the coder's ports from reset | `make survivor-proofs` | no answer from the equivalence checker, so FAIL and open (runs/15) |
-| B0 against A0: added, resized and moved instances (at most 3%), no change to a clock buffer or gate, SRAMs and west and south pins in place, moved pins in the east third of the north edge | `make b0-checks` | 40 added, 0.116% of 34,502, 0 clock changes, PASS (run 14) |
+| Insertion delay at most 3.5 ns and skew within 0.6 ns at every register and SRAM clock pin, slow corner | `make clock-skew`, `make b0-clock-skew` | A0 3.487 ns, 0.494 ns, PASS; B0 the same, PASS (run 17) |
+| Scan shift through all eight chains of the final netlist | `make scan-shift-final` | 12,874 flops on 8 chains, 384 bits back after exactly the chain length, PASS (run 17) |
+| Four-state run: no control output unknown after reset | `make fourstate` | PASS (run 17) |
+| Floorplan: utilization by the specification's formula within 44.5% to 46%, region densities, keep-outs, gaps, pin sides, orientations, chains, layers | `make fpcheck` | 45.1%, PASS on the placed design (run 17) |
+| Schedule properties behind mutant survivors 92, 93, 104 and 107 (`a_trailer_held`, `a_emit_reloaded`, `a_pair_held`), and `a_position`, `a_channel0_single` | every bench run; `make invariant-mutants` | hold on all twelve runs; each fires on an RTL copy that breaks it (doc/verification.rst) |
+| Survivor 14 of release 1.0: the coder's cone from the copy to the choice of k equal with and without the change | `make survivor-proofs` | proved equivalent by the equivalence checker in 3 s, PASS; closed |
+| B0 against A0: added, resized and moved instances (at most 3%), no change to a clock buffer or gate, SRAMs and west and south pins in place, moved pins in the east third of the north edge | `make b0-checks` | 38 added, 0.108% of 35,158, 0 clock changes, PASS (run 17) |
+| B0 port budgets in the B0 functional constraints: 6.25 ns on the sample bus, 6.8 ns on the credits, 6.25 ns on the lanes | `make b0-budgets` (part of `make b0-checks`) | 67 ports at their budgets, PASS; fails on a copy with the A0 figures (`make b0-mutants`) |
 
 `make own-mutants` shows the A0 checks, the schedule assertions and the
 survivor proof failing on bad inputs, `make b0-mutants` the B0 check on a
-resized clock buffer and on a lane pin outside the east third, and
+resized clock buffer and on a lane pin outside the east third and the budget
+check on the A0 figures, and
 `make handoff-mutants` the hand-off checks on four planted faults.
 
 ## Tools
@@ -157,9 +177,11 @@ Verilator, KLayout, ImageMagick (for `make readme-picture`) and Rumur (for
 
 | Item | State |
 |---|---|
-| Surviving mutant 14 | the equivalence checker finds no run that shows it at the coder's ports (positions inside a block) but proves nothing either, so `make survivor-proofs` fails; on the bare coder it shows through positions past the block, which `a_position` rules out (runs/15) |
-| B0 port budgets in the sign-off | the B0 budgets are held by `constraints/b0/cmpr_func_b0.sdc` alone; `[[timing.port]]` entries in `signoff/cmpr_b0.toml` would bind nothing, because the included limits' A0 entries for the same ports match first (runs/14) |
-| SRAM timing and power | the macro has a typical-only Liberty view, so every path that touches it and the macros' power are estimates at ss and ff; `make sram-ss-estimate` shows the read path keeps +3.490 ns with the macro slowed by the cells' own ss/tt ratio |
+| Die area (`cmpr*:goals:die_area_um2/min` in `tb/pending`) | 3,578,900 um2 against the specification's 3,590,000 to 3,625,000 um2. The outline follows the specification's 45% rule for 1.1's netlist, and the bounds were derived from 1.0's. Both sign-offs end SIGNOFF OPEN on this item alone, so release 1.1 is not signed off |
+| B0 port budgets in the sign-off | the sign-off's constraint check binds the locked A0 figures in B0 too, because the first matching `[[timing.port]]` entry binds. The B0 budgets are held by `constraints/b0/cmpr_func_b0.sdc` and checked by the project's `make b0-budgets` (runs/14) |
+| SRAM timing and power | the macro has a typical-only Liberty view, so every path that touches it and the macros' power are estimates at ss and ff; `make sram-ss-estimate` shows the read path keeps +3.383 ns with the macro slowed by the cells' own ss/tt ratio |
 | IR drop | computed with the block's met5 supply pins as ideal sources; the drop of the chip's grid above them comes on top |
-| Outline ratio | 1.339:1 against "about 1.3:1"; at 45% no outline nearer 1.3 keeps both channels at 50% or less (`doc/physical.rst`) |
-| Clock slew | 144 ps at tt against the sign-off's 150 ps limit, in A0 and B0 |
+| Outline ratio | 1.350:1 against "about 1.3:1"; at 45% no outline nearer 1.3 keeps both channels at 50% or less (`doc/physical.rst`) |
+| Insertion delay margin | 3.487 ns against 3.5 ns; the tree builder's balance of gated and free branches moved the maximum by up to 0.2 ns between trials (runs/17) |
+| Scan capture through the macros | the macros are deselected in shift only; the cones into their inputs are observed only through the macros (doc/design_review.rst, C1) |
+| Mutant survivors 92, 93, 104, 107 | argued equivalent at the ports and backed by design assertions; no testbench run can show them (doc/verification.rst) |
