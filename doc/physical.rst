@@ -117,20 +117,20 @@ Regions
 
    * - Region
      - Contents
-     - Density at the start (run 12)
+     - Density at the start (run 17)
    * - H1
      - SRAM wrappers 0 to 3, read group 0, the lane 0 coder, the sample bus
        port flops at the west end
-     - 49.5% (53.1% placed)
+     - 49.7% (53.1% placed)
    * - H2
      - SRAM wrappers 4 to 7, read group 1, the lane 1 coder
-     - 49.3% (52.3% placed)
+     - 48.9% (52.2% placed)
    * - strip
      - ingress decode, registers, line store control, predictor, packer
-     - 46.5% (50.2% placed)
+     - 47.1% (51.0% placed)
    * - strip, north end
      - framer, lane and credit port flops
-     - 36.1% (38.9% placed), below 40% so that the B0 change has room for
+     - 33.8% (36.3% placed), below 40% so that the B0 change has room for
        its buffers
    * - column gap, south, middle and north gaps
      - no cells; side pins, clock branches to the SRAMs and tie-off routes
