@@ -14,16 +14,16 @@ scan.
 The picture is the routed A0 block of release 1.1 (run 17), reduced from
 `make picture` by `make readme-picture`.
 
-**Status: release 1.1, declared on commit {RELEASE}.** Release 1.1
+**Status: release 1.1, declared on commit 1819636.** Release 1.1
 replaces release 1.0: its A0 is the revision to tape out and its B0 the
 change order run on that A0 (`doc/integration.rst`). It gates each SRAM's
 clock and 3,228 registers in 135 new banks, which brings the slice from
 108.9 mW to 79.0 mW on the workload at tt (target 90 mW), with the released
-testbench unchanged. `make signoff` from a clean clone of {RELEASE}, with an
+testbench unchanged. `make signoff` from a clean clone of 1819636, with an
 empty build folder, gave **SIGNOFF OPEN** for A0 (28 checks passed) and for
 B0 (29 checks passed, the `[frozen]` table included), every own check
 passed, the checks seen to fail failed, and both revisions' hand-off views
-were built ({RELEASERUN}). **Neither revision is signed off:** one item stays
+were built (runs/18). **Neither revision is signed off:** one item stays
 open in both, the die area (3,578,900 um2 against the specification's lower
 bound of 3,590,000 um2). The outline was derived again for 1.1's smaller
 netlist at 45% starting utilization with every region at 50% or less, as the
@@ -45,7 +45,7 @@ to C7).
 ## Targets and results
 
 Every figure names the run that gave it. Run 17's whole sign-offs of A0 and
-B0 are recorded in `runs/signoff.csv`, on the layouts of commit {LAYOUT};
+B0 are recorded in `runs/signoff.csv`, on the layouts of commit 50f6210;
 the own checks ran on the same layouts. Release 1.0's figures come from
 runs 12 and 14.
 
