@@ -220,7 +220,7 @@ Limits of the views
 * The models time functional mode only. ``scan_en`` is held at 0 and has no
   arcs, and scan shift (``constraints/cmpr_shift.sdc``) has no model.
 * ``cmpr.sdc`` fixes the reference register that ``at_mean_arrival`` chose at
-  ss_100C_1v60 on the final parasitics. The sign-off sources that helper at
+  ss_100C_1v60 on the final parasitics. The sign-off sources that procedure at
   each corner and can choose another register at tt and ff, so the block's
   own sign-off keeps ``constraints/cmpr_func.sdc``. The written file names
   that register's clock pin inside the block, and its ``set_driving_cell``
