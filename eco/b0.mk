@@ -16,7 +16,7 @@ B0_SDC := constraints/b0/$(TOP)_func_b0.sdc
 B0_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 B0_SIGNOFF_OUT := build/signoff/b0
 B0_SIGNOFF_THREADS := 8
-B0_SIGNOFF_FLAGS :=
+B0_SIGNOFF_FLAGS := --release
 B0_WORDS = =$(TOOL_VERSIONS) =threads_$(B0_THREADS) =$(PLATFORM)
 B0_START = $(ECO_FROM)/$(TOP).odb $(ECO_FROM)/$(TOP).def $(foreach corner,$(B0_CORNERS),$(ECO_FROM)/$(TOP).$(corner).spef)
 B0_SETTINGS = eco/cmpr_b0.tcl flow/corners.tcl flow/checks.tcl flow/report.tcl flow/$(TOP)/config.tcl \
@@ -61,8 +61,7 @@ $(B0)/routed.png: $(B0)/$(TOP).def flow/picture.tcl
 	    openroad -gui -exit flow/picture.tcl 2>&1 | grep "picture:\|ERROR"
 
 # The whole B0 sign-off, on A0's folder as ECO_FROM gives it; it refuses to
-# start beside another whole run. B0_SIGNOFF_FLAGS=--release applies the
-# release bars, which refuse the open die area item, and
+# start beside another whole run. It runs under the release bars by default;
 # B0_SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 b0-signoff-full: $(B0)/$(TOP).def $(B0)/$(TOP).gds
 	@if pgrep -af "[s]ignoff run" | grep -v -- "--only\|--early" > /dev/null; then \

@@ -5,11 +5,10 @@ BACKEND_WORDS = =$(TOOL_VERSIONS) =threads_$(BACKEND_THREADS) =$(PLATFORM)
 BACKEND_SETTINGS := flow/corners.tcl flow/macro_nets.tcl $(LAYOUT_STEPS) $(FLOW_SETTINGS) $(SDC_FILES) /opt/signoff/sdc.tcl
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_THREADS := 8
-# Release 1.1 keeps one open item (the die area below the specification's
-# bound), which --release refuses, so the sign-off runs without it by
-# default; SIGNOFF_FLAGS=--release applies the release bars and
-# SIGNOFF_FLAGS=--record writes runs/signoff.csv after a change of the layout
-SIGNOFF_FLAGS :=
+# --release compares the run's figures with runs/signoff.csv and refuses an
+# open item; write that record with SIGNOFF_FLAGS=--record after a change of
+# the layout
+SIGNOFF_FLAGS := --release
 
 # Kit views of the GDS
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds

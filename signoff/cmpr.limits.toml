@@ -90,11 +90,13 @@ sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0
 figure = "bench_samples_per_cycle"
 min = 2.0
 
-# Outline at 45% starting utilization: 486,991 um2 of synthesized cells with
-# scan flops over the open rows, with the macros, halos, gaps and die margins
-# of the first routed outline (2,530,330 um2 outside the rows). The bounds are
-# 44.5% and 46%.
+# Outline at 45% starting utilization of the netlist that is placed. The area
+# outside the open rows (macros, halos, gaps and die margins) is about
+# 2,528,600 um2 in the outlines of releases 1.0 and 1.1. The bounds run from
+# release 1.1's netlist (474,196 um2 of synthesized cells with scan flops) at
+# 46% to release 1.0's (486,991 um2) at 44.5%; the floorplan check holds each
+# netlist to 44.5% to 46% of its own open rows.
 [[goal]]
 figure = "die_area_um2"
-min = 3590000
+min = 3559000
 max = 3625000
