@@ -8,8 +8,9 @@ come from the routed database; the README lists which of them exist yet.
 Revisions
 ---------
 
-Release 1.1 replaces release 1.0. Its A0 is the revision to tape out, and its
-B0 is the change order run on that A0. Both have the same ports, pins,
+Release 1.1 replaces release 1.0, and both of its revisions are signed off
+(commit 461bb56). Its A0 is the revision to tape out, and its B0 is the
+change order run on that A0. Both have the same ports, pins,
 budgets and function as in 1.0, and the testbench of 1.0 passes unchanged.
 1.1 gates each SRAM's clock and the register banks that are written on a
 small share of cycles, which brings the slice from 108.9 mW to about 79 mW

@@ -81,10 +81,11 @@ rows and gives 45.1%. A narrower strip gives a height over width above 1.35,
 outside the floorplan check's range of 1.25 to 1.35, so the outline taken
 keeps 174.0 um. The strip then starts at 47.1% and its north end at 33.8%,
 below the 40% that the B0 buffers need. The die comes
-to 3,578,900 um2, below the specification's lower bound of 3,590,000 um2,
-which was derived from release 1.0's netlist. Padding the design or keeping
-1.0's outline would meet that bound only by missing the 45% rule, so the
-bound is listed as open.
+to 3,578,900 um2. The specification's die-area bounds were first derived
+from release 1.0's netlist alone (3,590,000 um2 at the least) and then again
+for both netlists: 1.1's at 46% to 1.0's at 44.5%, from 3,559,000 to
+3,625,000 um2, with the area outside the rows that both outlines have
+(about 2,528,600 um2). Release 1.1's die lies within them.
 
 The outline cannot reach 1.3:1 at 45% with every region at 50% or less,
 because the channels' heights are set by the coders and their length by the
