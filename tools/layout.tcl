@@ -29,9 +29,11 @@ proc layout_global_route {args} {
 }
 
 # Clock tree with its skew bounded, since the builder otherwise spends skew
-# on timing (clock_tree_synthesis -max_skew)
-proc layout_clock_tree {max_skew args} {
-    clock_tree_synthesis -max_skew $max_skew {*}$args
+# on timing (clock_tree_synthesis -max_skew), and with a slew aim for the
+# tree's own nets and a limit at the register pins (-max_slew,
+# -max_sink_slew), in ns
+proc layout_clock_tree {max_skew tree_slew sink_slew args} {
+    clock_tree_synthesis -max_skew $max_skew -max_slew $tree_slew -max_sink_slew $sink_slew {*}$args
 }
 
 # Repair of the routed design on extracted wires, with the router routing the
