@@ -78,7 +78,7 @@ $(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
 	$(call layout_stage,pdn,$(BUILD)/scan_swap/$(TOP).odb)
 
 $(BUILD)/place/inputs.sha: FORCE | $(BUILD)/pdn/$(TOP).odb
-	@scripts/stamp.sh $@ $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_STEPS) $(FLOW_SETTINGS) $(SDC_FILES) $(STAMP_WORDS)
+	@scripts/stamp.sh $@ $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(LAYOUT_STEPS) $(FLOW_SETTINGS) $(SDC_FILES) $(STAMP_WORDS)
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 	$(call layout_stage,place,$(BUILD)/pdn/$(TOP).odb)
 

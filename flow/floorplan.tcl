@@ -134,6 +134,8 @@ lassign $region_box(strip_north) - north_y0 - north_y1
 set_io_pin_constraint -pin_names [get_ports $pins_west] -region "left:$h1_y0-$h1_y1"
 set_io_pin_constraint -pin_names [get_ports $pins_east] -region "right:$north_y0-$north_y1"
 set_io_pin_constraint -pin_names [get_ports $pins_south] -region "bottom:$strip_x0-$core_x1"
+lassign $blocked_box(middle_gap) - middle_y0 - middle_y1
+set_io_pin_constraint -pin_names [get_ports $pins_clock] -region "right:$middle_y0-$middle_y1"
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Cells, flops and area by unit

@@ -69,3 +69,13 @@ set blocked_box(column_gap) [list $gap_x0 $core_y0 $east_x $core_y1]
 set blocked_box(south_gap) [list $core_x0 $core_y0 $strip_x0 $row_y(1)]
 set blocked_box(middle_gap) [list $core_x0 $row_top(2) $strip_x0 $row_y(3)]
 set blocked_box(north_gap) [list $core_x0 $row_top(4) $strip_x0 $core_y1]
+
+# Boxes that spare groups are spread over: each channel in two halves either
+# side of the column gap, the strip, its north end and the west gap
+set spare_box(h1_west_half) [list $core_x0 $row_top(1) $gap_x0 $row_y(2)]
+set spare_box(h1_east_half) [list $east_x $row_top(1) $strip_x0 $row_y(2)]
+set spare_box(h2_west_half) [list $core_x0 $row_top(3) $gap_x0 $row_y(4)]
+set spare_box(h2_east_half) [list $east_x $row_top(3) $strip_x0 $row_y(4)]
+set spare_box(strip) $region_box(strip)
+set spare_box(strip_north) $region_box(strip_north)
+set spare_box(west) $region_box(west)

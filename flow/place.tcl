@@ -26,6 +26,10 @@ set pin_end [create_blockage -region $partial_box(h1_pin_end) -max_density $h1_p
 set started [clock seconds]
 global_placement -density $place_density
 puts "place: first placement in [expr {[clock seconds] - $started}] s"
+
+# Place and fix the spare cells, then stitch them into the chains with the
+# other flops
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # Place for timing from there. Buffers join no fence and would have to go

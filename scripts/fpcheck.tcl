@@ -57,14 +57,23 @@ set core [$block getCoreArea]
 set core_area [box_area 0 0 [microns [$core dx]] [microns [$core dy]]]
 set die [$block getDieArea]
 
-# Utilization by the specification's formula, from the synthesized cells with scan flops
+# Utilization by the specification's formula, from the synthesized cells with
+# scan flops and the spare cells
 set handle [open $::env(CHECK_CELLS)]
 regexp -line {^total\s+\d+\s+\d+\s+([\d.]+)$} [read $handle] -> synthesized_area
 close $handle
-set utilization [expr {$synthesized_area / $row_area}]
+set spare_area 0.0
+set spare_count 0
+foreach instance $cells {
+    if {![string match ${spare_prefix}* [$instance getName]]} continue
+    set master [$instance getMaster]
+    set spare_area [expr {$spare_area + [box_area 0 0 [microns [$master getWidth]] [microns [$master getHeight]]]}]
+    incr spare_count
+}
+set utilization [expr {($synthesized_area + $spare_area) / $row_area}]
 verdict [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
-    [format "starting utilization %.1f%% (%.0f um2 of cells over %.0f um2 of open rows), target %.0f%%, bounds %.1f%% to %.1f%%" \
-        [expr {100 * $utilization}] $synthesized_area $row_area [expr {100 * $utilization_target}] \
+    [format "starting utilization %.1f%% (%.0f um2 of cells and %.0f um2 of %d spares over %.0f um2 of open rows), target %.0f%%, bounds %.1f%% to %.1f%%" \
+        [expr {100 * $utilization}] $synthesized_area $spare_area $spare_count $row_area [expr {100 * $utilization_target}] \
         [expr {100 * $utilization_min}] [expr {100 * $utilization_max}]]
 puts [format "fpcheck: note  placed utilization %.1f%% (cells and taps over open rows)" \
     [expr {100 * ($cell_area + $tap_area) / $row_area}]]
@@ -94,7 +103,9 @@ foreach name [concat [lsort -unique [lmap {pattern name} $region_units {set name
         set area [overlap [$instance getBBox] $x0 $y0 $x1 $y1]
         if {$area == 0.0} continue
         set placed [expr {$placed + $area}]
-        if {[dict exists $synthesized [$instance getName]]} { set start [expr {$start + $area}] }
+        if {[dict exists $synthesized [$instance getName]] || [string match ${spare_prefix}* [$instance getName]]} {
+            set start [expr {$start + $area}]
+        }
     }
     set limit [expr {$name eq "strip_north" ? $strip_north_density_limit : $region_density_limit}]
     set density [expr {$rows > 0 ? $start / $rows : 0.0}]
@@ -216,8 +227,9 @@ foreach instance $macros {
 # Pins on their edges, signal pins below the straps' layer and supply pins on it
 lassign $region_box(h1) - h1_y0 - h1_y1
 lassign $region_box(strip_north) - north_y0 - north_y1
+lassign $blocked_box(middle_gap) - middle_y0 - middle_y1
 set sides [list $pins_west left $h1_y0 $h1_y1 $pins_east right $north_y0 $north_y1 \
-    $pins_south bottom $strip_x0 $core_x1]
+    $pins_south bottom $strip_x0 $core_x1 $pins_clock right $middle_y0 $middle_y1]
 set tech [[ord::get_db] getTech]
 set top_signal [$tech findLayer [lindex [split $signal_layers -] 1]]
 set pin_sides {left 0 right 0 bottom 0}
@@ -261,7 +273,7 @@ foreach term [$block getBTerms] {
 }
 set placed_pins [expr {[dict get $pin_sides left] + [dict get $pin_sides right] + [dict get $pin_sides bottom]}]
 verdict [expr {[llength $misplaced] == 0 && $placed_pins == $signal_ports}] \
-    "pins: [dict get $pin_sides left] west at H1, [dict get $pin_sides right] east at the north end,\
+    "pins: [dict get $pin_sides left] west at H1, [dict get $pin_sides right] east at the north end and the middle gap,\
  [dict get $pin_sides bottom] south below the strip, of $signal_ports; supply pins on $top_strap_layer[expr {[llength $misplaced] ? "; misplaced: [lrange $misplaced 0 9]" : ""}]"
 
 # Routing layers of the settings

@@ -29,8 +29,8 @@ set die_margin_x 4.6
 set die_margin_y 5.44
 set west_gap 16.1
 set column_gap 60.0
-set strip_width 174.0
-set channel_height_h1 240.0
+set strip_width 179.7
+set channel_height_h1 246.9
 set channel_height_h2 233.0
 set south_gap 10.0
 set middle_gap 10.0
@@ -95,7 +95,12 @@ set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set pins_west {smp_valid smp_data*}
 set pins_east {lane0_* lane1_* credit0 credit1}
-set pins_south {clk rst_n scan_en scan_in* scan_out*}
+set pins_south {rst_n scan_en scan_in* scan_out*}
+
+# The clock enters on the east edge at the middle gap, nearer the centre of
+# its sinks than the south edge below the strip
+set clock_port clk
+set pins_clock {clk}
 
 # Power grid
 set power_net VDD
@@ -138,3 +143,30 @@ set tap_distance 14
 set utilization_target 0.45
 set utilization_min 0.445
 set utilization_max 0.46
+
+# Spare cells: groups of gates, a delay cell, diodes and scan flops for
+# metal-only changes, with each group's inputs on its own tie cell. One flop
+# has an enable, held high, so that a register behind a gate can be added
+# without a recirculating mux.
+set spare_prefix spare_
+set spare_cells {
+    nand2_2 2 nor2_2 2 inv_2 2 mux2_2 1 xor2_2 1 a21oi_2 1 o21ai_2 1
+    buf_4 1 dlygate4sd3_1 1 diode_2 2 sdfxtp_1 1 sedfxtp_1 1
+}
+set spare_grid {
+    h1_west_half 5 h1_east_half 5 h2_west_half 5 h2_east_half 5
+    strip 7 strip_north 4 west 8
+}
+
+# The west gap holds only the macros' tie cells and port buffers, and flops
+# there would be the clock's farthest sinks, so its groups have none
+set spare_flop_free_boxes {west}
+
+# More groups beside the packer's fill level, the lane credit counters and
+# the framer, at the centre of their registers after the first placement
+set spare_extras {
+    strip {u_packer.fill*} 2
+    strip_north {u_framer.credits*} 2
+    strip_north {u_framer.*} 2
+}
+set spare_extra_offset 15.0
