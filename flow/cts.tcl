@@ -77,17 +77,17 @@ detailed_placement
 # without them the builder kept to one buffer family and the insertion delay
 # rose by a third. Only the root's nets get wider spacing, because the
 # channels have no tracks to spare. The tree's own nets aim at 0.3 ns of slew
-# at ss and the register pins at 0.26 ns at most: with the builder's default
+# at ss and the register pins at 0.22 ns at most: with the builder's default
 # aim of about 0.16 ns everywhere the tree had 10 to 13 levels and the
-# insertion delay reached 3.51 ns, and the register pins still have to meet
-# 150 ps at tt.
+# insertion delay reached 3.51 ns, and with 0.26 ns at the registers 34 of
+# them broke the sign-off's 150 ps at tt after routing.
 set clock_cells {}
 foreach family {inv clkinv buf clkbuf} {
     foreach size {4 8 16} {
         lappend clock_cells sky130_fd_sc_hd__${family}_$size
     }
 }
-layout_clock_tree 0.3 0.3 0.26 -buf_list $clock_cells -apply_ndr root_only
+layout_clock_tree 0.3 0.3 0.22 -buf_list $clock_cells -apply_ndr root_only
 puts "cts: tree built in [expr {[clock seconds] - $started}] s"
 
 # Hang an SRAM's clock gate on the net ahead of its leaf buffer where that

@@ -35,9 +35,11 @@ puts "route: routed in [expr {[clock seconds] - $started}] s"
 
 # Repair slew, load and timing on wires extracted with the slow rules, which
 # break the slew limit on the long read data nets from the channels to the
-# strip; the router then routes the changes
+# strip; the router then routes the changes. A fifth of each slew limit is
+# kept in hand, because the sign-off read a buffered read data net along the
+# middle and column gaps 16% slower than this extraction.
 set slow_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-layout_repair_routed $slow_rules 0.05 10 [list -bottom_routing_layer met1 -top_routing_layer met4]
+layout_repair_routed $slow_rules 0.05 20 [list -bottom_routing_layer met1 -top_routing_layer met4]
 puts "route: repaired at [expr {[clock seconds] - $started}] s"
 
 # Count what is left
