@@ -35,7 +35,7 @@ define layout_stage
 	$(LAYOUT_ENV) STAGE_IN=$(2) STAGE_OUT=$(BUILD)/$(1) $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/log.txt
 endef
 
-.PHONY: survivor-proofs survivor-proofs-mutants invariant-mutants bench-sim own-checks own-mutants fourstate scan-shift scan-shift-final clock-skew readme-picture all synth floorplan scan pdn place equivalence early fpcheck pictures ci-flow clean FORCE
+.PHONY: survivor-proofs survivor-proofs-mutants invariant-mutants bench-sim own-checks own-mutants spare-report spare-report-mutants fourstate scan-shift scan-shift-final clock-skew readme-picture all synth floorplan scan pdn place equivalence early fpcheck pictures ci-flow clean FORCE
 
 all: place equivalence pictures
 
@@ -132,9 +132,9 @@ bench-sim:
 ci: bench-checks bench-sim ci-flow
 
 # Own checks: four-state reset run, scan shift through every chain of the
-# final netlist, clock insertion and skew on the final layout
+# final netlist, and clock insertion, skew and spare cells on the final layout
 OWN := build/ownchecks
-own-checks: fourstate scan-shift-final clock-skew
+own-checks: fourstate scan-shift-final clock-skew spare-report
 
 fourstate:
 	tools/fourstate.sh
@@ -150,8 +150,34 @@ clock-skew: $(BUILD)/final/$(TOP).def
 	CLOCK_DEF=$(BUILD)/final/$(TOP).def CLOCK_SPEF=$(BUILD)/final/$(TOP).ss_100C_1v60.spef CLOCK_REPORT=$(OWN)/skew/insertion.rpt \
 	    openroad -no_splash -no_init -exit -threads 4 scripts/clock_skew.tcl 2>&1 | tee $(OWN)/skew/log.txt
 
+# Spare groups, their ties and scan links, and their reach
+SPARE_CHECK = scripts/spare_report.py --placed $(BUILD)/place/$(TOP).def --macro-views $(MACRO_VIEWS)
+spare-report: $(BUILD)/final/$(TOP).def
+	@mkdir -p $(OWN)/spares
+	$(SPARE_CHECK) --def $< --report $(OWN)/spares/report.txt 2>&1 | tee $(OWN)/spares/log.txt
+
+# Run the spare check on copies of the layout with one spare taken out, one
+# spare output put on a net and one spare left movable. Each must fail, and
+# for its own reason.
+spare-report-mutants: $(BUILD)/final/$(TOP).def
+	@mkdir -p $(OWN)/spares
+	awk -v cell=spare_05_inv_2_1 '$$1 == "COMPONENTS" { $$2 -= 1 } $$1 == "-" && $$2 == cell { next } \
+	    { gsub("[(] " cell " [A-Z0-9]+ [)] ?", ""); print }' $< > $(OWN)/spares/removed.def
+	sed 's/^    - scan_en ( PIN scan_en )/& ( spare_12_nand2_2_0 Y )/' $< > $(OWN)/spares/connected.def
+	sed 's/^\(    - spare_20_buf_4_0 .*\) + FIXED /\1 + PLACED /' $< > $(OWN)/spares/movable.def
+	for mutant in removed:'is missing spare_05_inv_2_1' connected:'spare_12_nand2_2_0 Y output is connected to scan_en' \
+	    movable:'spare_20_buf_4_0 is PLACED, not FIXED'; do \
+	    name=$${mutant%%:*}; status=0; \
+	    $(SPARE_CHECK) --def $(OWN)/spares/$$name.def --report $(OWN)/spares/$$name.txt > $(OWN)/spares/$$name.log 2>&1 || status=$$?; \
+	    grep -m 5 '^spares: FAIL' $(OWN)/spares/$$name.log || true; \
+	    rm -f $(OWN)/spares/$$name.def; \
+	    test $$status -eq 1 && grep -q "spares: FAIL .*$${mutant#*:}" $(OWN)/spares/$$name.log || \
+	        { echo "spares: mutant $$name was not caught"; exit 1; }; \
+	    echo "spares: mutant $$name caught"; \
+	done
+
 # Each own check seen to fail on a bad input
-own-mutants: invariant-mutants survivor-proofs-mutants
+own-mutants: invariant-mutants survivor-proofs-mutants spare-report-mutants
 	tools/fourstate.sh --mutant
 	scripts/scan_shift.sh --mutant=cut
 	scripts/scan_shift.sh --mutant=skip
