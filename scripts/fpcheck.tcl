@@ -284,7 +284,7 @@ verdict [expr {[lindex [split $signal_layers -] 1] eq "met4" && [lindex [split $
 # inverter pairs, to its scan_out port; a load is {kind name inverted}
 proc repeater_kind {instance} {
     set master [[$instance getMaster] getName]
-    if {[regexp {__(clk)?inv_} $master]} { return inverter }
+    if {[regexp {__(clk|buf)?inv_} $master]} { return inverter }
     if {[regexp {__(buf|clkbuf|dlygate|dlymetal|bufbuf)} $master]} { return buffer }
     return ""
 }
