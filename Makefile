@@ -215,4 +215,5 @@ clean:
 include flow/backend.mk
 include flow/handoff.mk
 include eco/b0.mk
+include eco/metal.mk
 include flow/sram_estimate.mk
