@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Each row gives the failing case, its severity, the
 fix that the plan or the specification took, and the test or run that covers
-it. Rows R1 to R13 come from the review of the plan. Rows S1 and S2 come from
+it. Rows R1 to R13 come from the review of the plan. Rows F1 and F2 come from
 a second reading of the plan and requirements for cable faults and early ends.
 The results of these tests and runs are in the table at the end.
 
@@ -137,7 +137,7 @@ The results of these tests and runs are in the table at the end.
        the floorplan check, which also records the sign-off figure. The core
        is set by coordinates.
      - Floorplan check.
-   * - S1
+   * - F1
      - A frame corrupted on the cable leaves the slice's line store full, so
        the next firings are coded against samples that the receiver never
        got. Their CRCs are good, but they decode wrongly for as long as blocks
@@ -148,7 +148,7 @@ The results of these tests and runs are in the table at the end.
        ``history`` bit shows whether a frame used the previous firing.
      - Testbench history run: a frame discarded at the receiver,
        ``CLEAR_HISTORY``, next firing decodes with ``history`` = 0.
-   * - S2
+   * - F2
      - The header leaves before a firing that ends early is over, so it cannot
        hold the short length. A decoder that takes the last blocks' length
        from the header loses alignment and accepts wrong samples with a good
@@ -240,11 +240,141 @@ checks and glitches in scan capture.
      - The address registers stay enable flops on the free tree.
      - ``make clock-skew`` on the routed trial (runs/17).
 
+Release 1.2 spares and clock entry
+----------------------------------
+
+Release 1.2 places spare cells in A0's base layers so that a later change can
+be made in metal only, and moves the clock pin to shorten the tree
+(doc/physical.rst, Spare cells and Clocking). The plan was reviewed twice
+against the requirements alone. Rows S1 to S5 are the first review's
+findings, which the plan took in before it was built. Rows P1 to P9 are the
+second review's, which worked area, reach, clock, scan and metal-only cases
+through the revised plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Spare flops with a tied clock and outside the chains stop the
+       placement stage's constraint check, fail the insertion script and
+       the floorplan check, and could not be used without adding load at a
+       leaf.
+     - high
+     - Spare flops have only D tied. CLK is on the clock, so the tree
+       builder balances them as sinks, and they are stitched into the scan
+       chains with the other flops.
+     - Floorplan check (every scan flop on a chain), ``make spare-report``,
+       ``make scan-shift-final``, ``make clock-skew``.
+   * - S2
+     - A hand-built trunk leaves the gated branches unbalanced.
+     - timing
+     - Only the clock pin moves. The tree builder builds the whole tree from
+       it, with the gate-strength and SRAM-gate steps of 1.1.
+     - ``make clock-skew`` and the sign-off's clocks check (runs/20).
+   * - S3
+     - H1 starts at 49.7% and cannot take its spares under 50%.
+     - area
+     - Spares are budgeted by region. H1 is one routing step taller, and the
+       outline is derived again with the spares counted.
+     - Floorplan check, region densities with the spares (runs/20).
+   * - S4
+     - A metal-only change cannot add a diode, so an antenna on a rerouted
+       net could not be mended.
+     - high
+     - Two diodes in each group, and the metal-only stage mends an antenna
+       with a spare diode or a layer change.
+     - The rehearsal of the metal-only stage (runs/21).
+   * - S5
+     - Spares could not mend a hold miss in metal.
+     - timing
+     - A delay cell (``dlygate4sd3_1``) in each group.
+     - The rehearsal puts a spare delay cell into a register-to-register path
+       (runs/21).
+   * - P1
+     - A metal-only change that alters the function fails a sign-off that
+       freezes the logic and compares the netlist with the released RTL.
+       The rehearsal keeps the function, so it never shows this.
+     - high
+     - A real functional change drops ``logic`` from the stage's
+       ``[frozen]`` list and points ``files.synth`` at the netlist of the
+       changed RTL, whose testbench must pass. The stage's configuration
+       says so. A functional change is not rehearsed.
+     - Not covered; listed in the README.
+   * - P2
+     - The database refuses a new connection to a dont_touch instance or
+       net, so a spare could not be rewired, and a later global connection
+       might skip the spares' supply pins.
+     - medium
+     - The metal-only stage lifts dont_touch from exactly the spares and tie
+       nets that an edit touches and sets it again. The layout tool
+       connected the supplies of every spare (the placement stage's supply
+       check).
+     - Placement stage supply check; the rehearsal (runs/21).
+   * - P3
+     - Spare flops in the west gap become the clock's farthest sinks, about
+       200 um beyond H2's west end, and the west gap holds no register
+       logic that they could serve.
+     - timing
+     - The west gap's groups have no flops. On the first routed trial the
+       flops there took the insertion delay from 3.737 ns to 4.063 ns.
+     - ``make clock-skew`` (runs/20).
+   * - P4
+     - With H1 one step taller, a die at 45.0% starting utilization is
+       higher than 1.35 times its width, and the narrowest die within 1.35
+       starts below 44.5% if the plan's group count is low.
+     - area
+     - The strip is widened until the height is within 1.35 times the
+       width. With the spares counted the outline starts at 44.7%, within
+       the floorplan check's 44.5% to 46%.
+     - Floorplan check (runs/20).
+   * - P5
+     - A spare flop on the free clock cannot become a register behind a
+       clock gate without a recirculating mux, and a group has only one mux.
+     - function
+     - One of each group's two flops is an enable flop
+       (``sedfxtp_1``) with its enable tied high.
+     - ``make spare-report`` (the enable on the group's high tie).
+   * - P6
+     - A hold fix on a whole port bus needs more delay cells than lie within
+       reach of the sample-bus or lane port flops.
+     - timing
+     - No change. A bus-wide fix at the ports is a base-layer change; the
+       port paths keep their hold margin at ff in the sign-off.
+     - Sign-off hold slack at ff (runs/20).
+   * - P7
+     - After a metal-only fix to A0 it is not stated which A0 database B0
+       starts from.
+     - process
+     - B0 runs on the latest signed-off A0 database, metal edits included,
+       and uses no spare of its own (doc/integration.rst).
+     - Not a test; integration notes.
+   * - P8
+     - With one group beside each macro row, cells at the ends of the west
+       gap lie about 216 um from the nearest spare.
+     - low
+     - Two groups without flops beside each macro row in the west gap.
+     - ``make spare-report`` (reach by type).
+   * - P9
+     - A spare's open output has no contact above local interconnect, so
+       using it adds a contact and metal. A freeze that counted that contact
+       as a base layer would refuse every use of a spare output.
+     - low
+     - The base layers end with local interconnect. The sign-off's
+       ``base_layers`` item compares the cells, fillers and their places.
+     - The rehearsal's buffer insertions under ``[frozen]`` (runs/21).
+
 Results
 -------
 
-Every test and run of rows R1 to S2 was run on the layout of run 10, and
-those of rows C1 to C7 on the layout of run 17. The bench runs
+Every test and run of rows R1 to F2 was run on the layout of run 10, and
+those of rows C1 to C7 on the layout of run 17, and those of rows S1 to P9
+on the layout of run 20 and its rehearsal in run 21. The bench runs
 are those of ``design.json``; the whole sign-off is the one recorded in
 ``runs/signoff.csv``.
 
@@ -307,10 +437,10 @@ are those of ``design.json``; the whole sign-off is the one recorded in
      - Starting utilization 43.3% over the open rows; the sign-off's own
        figure, which counts the macros, is recorded beside it.
      - runs/06
-   * - S1
+   * - F1
      - The ``history`` run passes.
      - bench
-   * - S2
+   * - F2
      - The ``short`` run passes.
      - bench
    * - C1
@@ -337,3 +467,57 @@ are those of ``design.json``; the whole sign-off is the one recorded in
    * - C7
      - Insertion 3.842 ns with the address gates, 3.414 ns without.
      - runs/17
+   * - S1
+     - 12,948 of 12,948 scan flops on 8 chains, the 74 spare flops among
+       them; 12,956 clock pins reached; every spare flop's clock, enable and
+       scan links as planned; scan shift through every chain passes.
+     - ``make fpcheck``, ``make spare-report``, ``make scan-shift-final``,
+       run 20
+   * - S2
+     - Insertion 3.078 ns and skew 0.390 ns at ss from the builder's own tree;
+       the sign-off's clocks check passes.
+     - ``make clock-skew``, sign-off, run 20
+   * - S3
+     - H1 48.6%, H2 49.5%, strip 45.9%, north end 33.6% at the start with the
+       spares; 44.7% over the open rows.
+     - ``make fpcheck``, run 20
+   * - S4
+     - A spare diode joined to a rerouted net of the rehearsal; antenna, drc
+       and lvs pass.
+     - ``make metal-signoff``, run 21
+   * - S5
+     - A spare delay cell put before a register's data pin; setup and hold
+       pass in the sign-off's slack check.
+     - ``make metal-signoff``, run 21
+   * - P1
+     - Not covered. A functional change in metal has not been rehearsed.
+     - README open items
+   * - P2
+     - Every spare's supply pins connected at placement; the rehearsal
+       rewired six spares and set their dont_touch again.
+     - placement stage, run 21
+   * - P3
+     - 4.063 ns with flops in the west gap, 3.510 ns without, on otherwise
+       equal trials.
+     - ``make clock-skew``, run 20
+   * - P4
+     - Height over width 1.3497 at 44.7%.
+     - ``make fpcheck``, run 20
+   * - P5
+     - 37 enable flops, each with its enable on its group's high tie.
+     - ``make spare-report``, run 20
+   * - P6
+     - Hold met at ff in both modes in the sign-off; no bus-wide fix is
+       possible in metal.
+     - sign-off slack, run 20
+   * - P7
+     - The integration notes say which A0 database B0 starts from.
+     - doc/integration.rst
+   * - P8
+     - Every logic cell lies within 198.5 um of a spare gate, delay cell and
+       diode; flops within 231 um, except the west gap's tie cells.
+     - ``make spare-report``, run 20
+   * - P9
+     - The rehearsal's four buffer insertions pass the sign-off's
+       ``base_layers`` item.
+     - ``make metal-signoff``, run 21

@@ -8,15 +8,15 @@ come from the routed database; the README lists which of them exist yet.
 Revisions
 ---------
 
-Release 1.1 replaces release 1.0, and both of its revisions are signed off
-(commit 461bb56). Its A0 is the revision to tape out, and its B0 is the
-change order run on that A0. Both have the same ports, pins,
-budgets and function as in 1.0, and the testbench of 1.0 passes unchanged.
-1.1 gates each SRAM's clock and the register banks that are written on a
-small share of cycles, which brings the slice from 108.9 mW to about 79 mW
-on the workload at tt, and its die is 12.4 um narrower (1,628.4 by
-2,197.8 um). Take every hand-off view again from 1.1; views of 1.0 do not fit
-1.1's outline or clock tree.
+Release 1.2 replaces release 1.1. Its A0 is the revision whose base layers
+go to masks first, and its B0 is the change order run on that A0. 1.2 has the
+function, ports, budgets and power of 1.1, and the released testbench passes
+unchanged. It adds 45 groups of spare cells for later metal-only changes,
+moves the clock pin to the east edge at the middle gap, and its die is
+1,634.4 by 2,205.9 um (1.1: 1,628.4 by 2,197.8 um). Take every hand-off view
+again from 1.2, because views of 1.1 do not fit its outline, clock pin or
+clock tree. Release 1.1 stays buildable from commit 461bb56, where both of
+its revisions are signed off.
 
 Reset
 -----
@@ -64,10 +64,11 @@ requests go in that gap. A packet inside a firing ends the firing early.
 Clock
 -----
 
-The clock enters on the south edge below the east strip. The insertion delay
-at every register and SRAM clock pin is at most 3.5 ns, and the skew at most
-0.6 ns, so the port budgets count from the mean arrival at the port
-registers. Balance the beamformer's and serializer's port flops to that
+The clock enters on the east edge at the middle gap, between the two halves
+of the east strip (releases 1.0 and 1.1 had it on the south edge). The
+insertion delay at every register and SRAM clock pin is at most 3.5 ns, and
+the skew at most 0.6 ns, so the port budgets count from the mean arrival at
+the port registers (2.88 ns at ss in 1.2). Balance the beamformer's and serializer's port flops to that
 arrival.
 
 Power
@@ -83,8 +84,74 @@ Placement
 
 The sample bus pins lie on the west edge at the first horizontal channel, the
 lanes and credits on the east edge at the north end (A0) or on the east third
-of the north edge (B0), and the clock, reset and scan pins on the south edge
-below the east strip. Signals use met1 to met4 only.
+of the north edge (B0), the clock on the east edge at the middle gap, and
+the reset and scan pins on the south edge below the east strip. Signals use
+met1 to met4 only.
+
+Spare cells and metal-only changes
+----------------------------------
+
+A0 of release 1.2 holds 749 spare cells in 45 groups, for changes made in
+metal after its base layers are on masks. Each group has a tie cell
+(``spare_NN_tie``), two each of ``nand2_2``, ``nor2_2``, ``inv_2`` and
+``diode_2``, one each of ``mux2_2``, ``xor2_2``, ``a21oi_2``, ``o21ai_2``,
+``buf_4`` and ``dlygate4sd3_1``, and the flops ``sdfxtp_1`` and
+``sedfxtp_1``, named ``spare_NN_CELL_I`` (for example ``spare_07_xor2_2_0``).
+The eight west-gap groups have no flops. Gate inputs and diodes are on the
+group's net ``spare_NN_tie_lo``, the enable flop's enable on
+``spare_NN_tie_hi``, and gate outputs are open. The spare flops are clocked
+and on the scan chains, so they count in the block's clock tree and scan
+views. Every spare is fixed. The centres of the groups are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Region
+     - Centres (x, y in um)
+   * - ``spare_00`` to ``spare_04``
+     - H1, west of the column gap
+     - x 74.6 to 634.6 every 140.0, y 561.9
+   * - ``spare_05`` to ``spare_09``
+     - H1, east of the column gap
+     - x 835.0 to 1,381.5 every 136.6, y 561.9
+   * - ``spare_10`` to ``spare_14``
+     - H2, west of the column gap
+     - x 74.6 to 634.6 every 140.0, y 1,652.1
+   * - ``spare_15`` to ``spare_19``
+     - H2, east of the column gap
+     - x 835.0 to 1,381.5 every 136.6, y 1,652.1
+   * - ``spare_20`` to ``spare_26``
+     - strip
+     - x 1,539.8, y 108.8 to 1,349.1 every 206.7
+   * - ``spare_27`` to ``spare_30``
+     - strip, north end
+     - x 1,539.8, y 1,546.0 to 2,107.0 every 187.0
+   * - ``spare_31`` to ``spare_38``
+     - west gap, no flops
+     - x 13.1, y 154.5 to 2,052.5 every 271.1
+   * - ``spare_39``, ``spare_40``
+     - strip, at the packer's fill level
+     - x 1,538.5, y 1,316.7 and 1,346.7
+   * - ``spare_41``, ``spare_42``
+     - strip, north end, at the lane credit counters
+     - x 1,561.1, y 1,765.8 and 1,795.8
+   * - ``spare_43``, ``spare_44``
+     - strip, north end, in the framer
+     - x 1,530.5, y 1,735.2 and 1,765.2
+
+A metal-only change is a list of edits run by ``make metal
+METAL_EDITS=eco/NAME.tcl`` on A0's final database (``eco/metal.tcl``). The
+stage rewires spares, routes the changed nets again on met1 to met4 with
+every cell, filler and place held, mends an antenna with a spare diode, and
+writes the database, DEF, netlist and SPEF into ``build/cmpr_metal/``.
+``make metal-gds`` and ``make metal-signoff`` give its GDS and the
+sign-off's checks of the change, with ``[frozen] keep = ["base_layers", ...]``
+against A0 (``signoff/cmpr_metal.toml``). For a change of function, drop
+``logic`` from that list and point ``files.synth`` at the netlist of the
+changed RTL. The router also moves wires of nets that no edit touched, so
+every metal mask can change. The stage was rehearsed on A0 of 1.2 with a
+change that keeps the function (runs/21).
 
 Hand-off views
 --------------
@@ -135,7 +202,7 @@ and run-time copies and is not part of the hand-off.
        shapes also on the drawing datatype
      - copied from ``make gds``
 
-The abstract has the die's size, 1,628.40 x 2,197.76 um. Its obstructions are
+The abstract has the die's size, 1,634.38 x 2,205.92 um. Its obstructions are
 kept on met1 to met4 only. Those on the wells and li1 are left out, so you must
 not route li1 over the block. The one over met5 is left out as well, so that
 the top's met5 straps can cross the block and join its 160 strap shapes, which
@@ -149,10 +216,11 @@ shapes by the layer's minimum spacing (0.14 um on met2, 0.3 um on met3). The
 routed block has no spacing fault, so no metal of another net lies within
 those cuts. The pins carry antenna areas from the routed block.
 
-``make handoff`` gave these figures from release 1.1's A0 models. The
-clock-to-lane range covers the rise and fall arcs, early and late, of the 36
-lane outputs at the tables' first entry (no clock slew, least load), and the
-clock tree delay is the rising arrival at the registers for no clock slew.
+``make handoff`` gave these figures from release 1.2's A0 models (run 20).
+The clock-to-lane range covers the rise and fall arcs, early and late, of the
+36 lane outputs at the tables' first entry (no clock slew, least load), and
+the clock tree delay is the rising arrival at the registers for no clock
+slew.
 
 .. list-table::
    :header-rows: 1
@@ -162,17 +230,17 @@ clock tree delay is the rising arrival at the registers for no clock slew.
      - Clock tree, min to max (ns)
      - Minimum period (ns)
    * - ss_100C_1v60
-     - 3.482 to 4.016
-     - 2.523 to 2.995
-     - 10.809
+     - 3.368 to 3.856
+     - 2.350 to 2.722
+     - 11.160
    * - tt_025C_1v80
-     - 1.890 to 2.121
-     - 1.367 to 1.638
-     - 5.638
+     - 1.836 to 2.054
+     - 1.268 to 1.505
+     - 5.810
    * - ff_n40C_1v95
-     - 1.244 to 1.365
-     - 0.908 to 1.070
-     - 3.918
+     - 1.211 to 1.336
+     - 0.823 to 1.003
+     - 3.949
 
 Checks
 ~~~~~~
@@ -232,7 +300,9 @@ B0 stepping
 
 In B0 the serializer sits beside the cable bond pads, so the lane and credit
 pins move to the north edge and their budgets tighten. The logic, the clock
-tree, the SRAMs and the west and south pins are those of A0. ``make b0``
+tree, the SRAMs, the clock pin and the west and south pins are those of A0,
+and B0 uses no spare cell. After a metal-only change to A0, run B0 on that
+changed A0 database, so that B0 carries the change too. ``make b0``
 builds the B0 layout from A0's final database in ``build/cmpr_b0/``, and
 ``make b0-gds`` its GDS. ``make handoff-b0`` writes the same views as ``make
 handoff`` for B0 into ``build/cmpr_b0/handoff/``, with the same checks, and
@@ -262,7 +332,12 @@ handoff`` for B0 into ``build/cmpr_b0/handoff/``, with the same checks, and
      - north edge over the east strip, met2
      - output delay 5.0 ns
      - output delay 6.25 ns
-   * - ``clk``, ``rst_n``, ``scan_*``
+   * - ``clk``
+     - east, at the middle gap, met3
+     - as A0
+     -
+     -
+   * - ``rst_n``, ``scan_*``
      - south, below the east strip, met2
      - as A0
      - 5.0 ns in functional mode
@@ -271,8 +346,8 @@ handoff`` for B0 into ``build/cmpr_b0/handoff/``, with the same checks, and
 The 38 moved pins are 0.14 by 0.485 um, like the south pins. They lie on met2
 tracks over the east strip, at least 10 um inside its ends, in the west to
 east order of their port registers, and about 4.4 um apart. Their centres
-run from x 1,459.80 to 1,613.80 um on the 1,628.40 um north edge of release
-1.1, well inside its east third (from x 1,085.60 um). Take the exact places from the B0
+run from x 1,459.80 to 1,619.78 um on the 1,634.38 um north edge of
+release 1.2, well inside its east third (from x 1,089.59 um). Take the exact places from the B0
 abstract or DEF, because they follow A0's final outline.
 
 The budgets count from the mean clock arrival at the port registers, as in

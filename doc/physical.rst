@@ -23,48 +23,60 @@ outline was derived for 45% from that netlist (run 12). Release 1.1 gates
 the macro clocks and about 2,400 enable flops, which become plain scan flops
 about 10 um2 smaller, so its netlist covers 474,196 um2 and 1.0's outline
 would start at 44.0%. The outline was derived again for 45% (run 17).
+Release 1.2 adds 749 spare cells (6,988 um2) and derives the outline again
+with them counted (run 20).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
+     - Release 1.2
      - Release 1.1
      - Release 1.0
      - Derivation
    * - die
+     - 1,634.4 x 2,205.9 um, 3,605,310 um2
      - 1,628.4 x 2,197.8 um, 3,578,900 um2
      - 1,640.8 x 2,197.8 um, 3,606,250 um2
      - core plus a 4.6 um margin on the west and east and 5.44 um on the
        south and north
    * - channel H1
+     - 252.8 um high, 48.6%
      - 245.9 um high, 49.7%
      - 245.9 um high, 49.5%
      - the lane 0 coder and the sample bus registers
    * - channel H2
+     - 239.0 um high, 49.5%
      - 239.0 um high, 48.9%
      - 239.0 um high, 49.3%
      - the lane 1 coder
    * - column gap, west gap
      - 62.1 um, 16.9 um
      - the same
+     - the same
      - the macros' side edges on the 6.9 um routing grid
    * - strip
+     - 180.0 um wide, 45.9%, north end 33.6%
      - 174.0 um wide, 47.1%, north end 33.8%
      - 186.4 um wide, 46.5%, north end 36.1%
      - its units, and the framer in the north end
    * - aspect
+     - 1.350 (1.3497)
      - 1.350
      - 1.339
      - height over width, as OpenROAD states the aspect ratio
    * - rows open to placement
+     - 1,076,097 um2
      - 1,050,269 um2
      - 1,077,430 um2
      - core less macros, halos, column gap and blocked gaps
    * - standard-cell area with scan flops
+     - 474,196 um2 and 6,988 um2 of spares
      - 474,196 um2
      - 486,991 um2
-     - synthesis at ``RICE_BLOCK`` = 10
+     - synthesis at ``RICE_BLOCK`` = 10, and the spare groups
    * - starting utilization
+     - 44.7%
      - 45.1%
      - 45.2%
      - the specification's formula, within the bounds of 44.5% and 46%
@@ -86,6 +98,16 @@ from release 1.0's netlist alone (3,590,000 um2 at the least) and then again
 for both netlists: 1.1's at 46% to 1.0's at 44.5%, from 3,559,000 to
 3,625,000 um2, with the area outside the rows that both outlines have
 (about 2,528,600 um2). Release 1.1's die lies within them.
+
+In 1.2 the spare groups add 1,664 um2 to H1, which would put it at 50.2%,
+so H1 takes one step (252.8 um, 48.6% with its spares). H2 takes its ten
+groups at 49.5% and keeps its height. The step makes the die 8.1 um taller,
+and the height must stay within 1.35 times the width, so the strip is
+widened from 174.0 um to 180.0 um. That is 1.3 um more than 45.0% would need,
+so the outline starts at 44.7% with the spares counted, within the floorplan
+check's bounds. The strip then starts at 45.9% and its north end at 33.6%.
+The die of 3,605,310 um2 lies within the specification's 3,559,000 to
+3,625,000 um2.
 
 The outline cannot reach 1.3:1 at 45% with every region at 50% or less,
 because the channels' heights are set by the coders and their length by the
@@ -137,13 +159,110 @@ Regions
      - no cells; side pins, clock branches to the SRAMs and tie-off routes
      - blocked
 
+Spare cells
+-----------
+
+From release 1.2, A0's base layers (diffusion, poly, local interconnect,
+every cell and its place, the fillers too) go to masks first, and a later
+change to the function or the timing is made in metal only, by wiring spare
+cells that are already placed. The spares come in groups of 17 cells, each
+with its own tie cell. The mix covers what a late change in the coder, the
+packer's fill-level loop, the lane credit counters or the framer would
+need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Use
+   * - ``conb_1``
+     - 1
+     - ties the group's inputs (LO) and the enable flop's enable (HI)
+   * - ``nand2_2``, ``nor2_2``, ``inv_2``
+     - 2 each
+     - small logic fixes
+   * - ``mux2_2``, ``xor2_2``, ``a21oi_2``, ``o21ai_2``
+     - 1 each
+     - selects, counter and CRC bits, carries
+   * - ``buf_4``
+     - 1
+     - a buffer on a long net
+   * - ``dlygate4sd3_1``
+     - 1
+     - a hold fix in metal
+   * - ``diode_2``
+     - 2
+     - an antenna fix in metal, since no new diode can be added
+   * - ``sdfxtp_1``, ``sedfxtp_1``
+     - 1 each
+     - registers; the enable flop can join a gated bank without a mux
+
+Gate inputs and diodes are tied to the group's LO net, gate outputs are left
+open, and the gates, tie cells and tie nets are kept from the repairs. The
+flops have only D tied (and the enable flop's enable). Their clock pins are
+on the clock, so the tree builder balances them as sinks, and they are
+stitched into the scan chains with the other flops, so full scan covers them
+and a later change rewires only D and Q. A flop in the west gap would be the
+clock's farthest sink and would serve only tie cells, so the west gap's
+groups have no flops.
+
+The placement stage creates the groups after the first global placement,
+places each cell on the nearest free sites to its group's centre (clear of
+taps, with a site kept free beside the tie cell), fixes them, and only then
+stitches the chains and runs the timing-driven placement, the repairs and the
+clock tree, which all work around them. The centres come from the regions'
+boxes by query: five groups in each half of each channel, seven along the
+strip, four along its north end and two beside each macro row in the west
+gap, at even spacing on each box's long axis. Six more groups sit at the
+centre of the packer's fill-level registers (two), the lane credit counters
+(two) and the framer (two).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Spare area
+   * - H1
+     - 10
+     - 1,664 um2
+   * - H2
+     - 10
+     - 1,664 um2
+   * - strip
+     - 9
+     - 1,498 um2
+   * - strip, north end
+     - 8
+     - 1,331 um2
+   * - west gap
+     - 8, without flops
+     - 831 um2
+
+``make spare-report`` counts the spares by type and region on the final
+layout, checks every group's ties and connections, and gives the largest
+distance from any cell to the nearest spare of each type.
+
 Clocking
 --------
 
 There is one clock, ``clk``, at 12.5 ns in functional mode and 50 ns in scan
-shift. It enters on the south edge below the strip, so the trunk reaches the
-middle of the strip within about 1 mm. The SRAM clock pins form two clusters of
-four, one where each horizontal channel meets the column gap.
+shift. From release 1.2 it enters on the east edge at the middle gap, beside
+the middle of the strip, which leaves the farthest sinks (H2's west end)
+about 2,290 um away by Manhattan distance, against about 3,220 um from the
+south edge below the strip where releases 1.0 and 1.1 had it. The SRAM clock
+pins form two clusters of four, one where each horizontal channel meets the
+column gap.
+
+The tree builder builds the whole tree from the pin. Its nets aim at a slew
+of 0.3 ns at ss and the register pins at 0.22 ns at most. With the builder's
+own aim of about 0.16 ns everywhere, the tree had 10 to 13 levels down to the
+coder chain gates, the deepest gated branches, and the insertion delay was
+3.51 ns even with the pin moved. The looser aim on the tree's own nets takes
+out about two levels, and the bound at the registers keeps the clock-pin
+slew at tt within the sign-off's 150 ps (127.8 ps in release 1.2). The
+measured trials are in runs/20.
 
 Every clock gate is the latch-based ``sky130_fd_sc_hd__sdlclkp``. Its latch
 is transparent while the clock is low and takes the functional enable ORed
@@ -227,9 +346,11 @@ so the tree stage moves a gate onto the net ahead of its leaf buffer where
 that brings ``clk0`` nearer the registers' mean arrival, that is, where the
 pin is later than the mean by more than half the leaf's delay. Moving every
 gate up a level put the pins 0.5 ns before the registers, and moving none
-left them up to 0.2 ns after, depending on the tree. In the released layout
-no gate needed the move, and the macros' clock pins arrive at 3.10 to
-3.29 ns at ss on extracted wires, against about 3.26 ns in 1.0 (run 17).
+left them up to 0.2 ns after, depending on the tree. In release 1.1 no gate
+needed the move, and the macros' clock pins arrived at 3.10 to 3.29 ns at ss
+on extracted wires (run 17). In release 1.2 the gates of macros 1, 2 and 3
+moved up a level, and the clock pins arrive at 2.69 to 3.08 ns against a
+mean of 2.86 ns (run 20).
 Read data still lands after the falling edge of the pulse that performed the
 read, and the capture flops take it on the next rising edge of their own
 gated clock. Port 1 of each macro is unused, with ``clk1`` tied low and
@@ -249,7 +370,9 @@ the free tree.
 
 The insertion delay at every register and SRAM clock pin must be at most
 3.5 ns and the skew at most 0.6 ns at the slow corner, measured by the
-project's own script. The port budgets count from the mean arrival at the
+project's own script. Release 1.2 aims at 3.30 ns and 0.50 ns, to leave room
+for a metal-only change that adds load to the tree, and has 3.078 ns and
+0.390 ns with the spare flops counted (runs/20). The port budgets count from the mean arrival at the
 port registers.
 
 Timing budget

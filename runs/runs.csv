@@ -17,3 +17,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 17-power-recovery,final,1.692,0.000,0.104,1,0,524513
 17-power-recovery,signoff,1.872,0.000,0.084,1,0,524513
 17-power-recovery,b0,0.899,0.000,0.084,0,0,524790
+20-spares-and-clock,groute,0.828,0.000,0.098,3,,529718
+20-spares-and-clock,final,1.340,0.000,0.071,3,0,530090
+20-spares-and-clock,signoff,1.761,0.000,0.089,3,0,530090
+20-spares-and-clock,b0,0.878,0.000,0.089,0,0,530360
