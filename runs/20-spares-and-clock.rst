@@ -163,6 +163,11 @@ record:
    * - static IR drop
      - 0.032%
      - 0.032%
+   * - SRAM paths, macro derated by the design's ss/tt ratio
+       (``make sram-ss-estimate``)
+     - read +3.383 ns, write +6.882 ns (ratio 1.97)
+     - read +3.024 ns, write +7.615 ns (ratio 2.00); read +1.433 ns at the
+       library's worst ratio of 5.43
 
 B0 on this A0 (``make b0 b0-checks``): 38 instances added (36 buffers and
 two router diodes), 0 resized, moved or removed, 0.107% of 35,446, the clock

@@ -71,6 +71,7 @@ run 17.
 | Cells | about 34,000 (ceiling 68,000) | 29,771 synthesized, 35,438 placed with the spares, 12,948 flops, 530,090 um2 | A0 and 38 added | 35,150, 524,513 um2 |
 | Change order | at most 3% of A0's instances changed, no clock change | | 38 added (36 buffers, 2 router diodes), 0 resized, moved or removed, 0.107% of 35,446; clock network unchanged (`make b0-checks`) | |
 | Metal-only change | rehearsed, judged by the sign-off | a spare buffer on a long net in each region, a spare diode and a spare delay cell; frozen (base layers), routing, antenna, drc, lvs, equiv and slack pass (runs/21) | | none |
+| SRAM paths at ss, macro derated by the design's ss/tt ratio (2.00) | estimate | worst read +3.024 ns, write +7.615 ns; +1.433 ns read at the library's worst ratio 5.43 (`make sram-ss-estimate`) | not run | +3.383 ns, +6.882 ns |
 | Throughput | 2.0 samples a cycle, none lost | 2.000, 0 lost | the same | the same |
 | Static IR drop | within 2% per rail | 0.032%, fed over the block's met5 supply pins | the same grid | 0.032% |
 | Coverage | 90% of lines and branches | 100% lines (812), 99.4% branches (329 of 331) | the same RTL and bench | the same |
@@ -183,7 +184,7 @@ Verilator, KLayout, ImageMagick (for `make readme-picture`) and Rumur (for
 | Item | State |
 |---|---|
 | B0 port budgets in the sign-off | the sign-off's constraint check binds the locked A0 figures in B0 too, because the first matching `[[timing.port]]` entry binds. The B0 budgets are held by `constraints/b0/cmpr_func_b0.sdc` and checked by the project's `make b0-budgets` (runs/14) |
-| SRAM timing and power | the macro has a typical-only Liberty view, so every path that touches it and the macros' power are estimates at ss and ff; `make sram-ss-estimate` showed the read path keeping +3.383 ns on 1.1's layout with the macro slowed by the cells' own ss/tt ratio, and has not been run on 1.2's |
+| SRAM timing and power | the macro has a typical-only Liberty view, so every path that touches it and the macros' power are estimates at ss and ff; `make sram-ss-estimate` shows the read path keeping +3.024 ns on 1.2's layout with the macro slowed by the design's own ss/tt ratio of 2.00, and +1.433 ns at the library's worst ratio |
 | IR drop | computed with the block's met5 supply pins as ideal sources; the drop of the chip's grid above them comes on top |
 | Outline ratio and utilization | 1.350:1 against "about 1.3:1", and 44.7% at the start with the spares against 45%: H1 needed one 6.9 um step for its spares, and the strip was widened until the height was within 1.35 times the width (`doc/physical.rst`) |
 | Clock tree | 3.078 ns and 0.390 ns against the aim of 3.30 ns and 0.50 ns; the tree builder's result moved by up to 0.4 ns with small changes of its slew bound (runs/20), so a rebuilt tree must be measured again |
