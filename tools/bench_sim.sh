@@ -6,12 +6,15 @@ cd "$(dirname "$0")/.."
 BUILD=build/benchsim
 THREADS=4
 ONLY=""
+DESIGN=design.json
 
 # Read the options
 for word in "$@"; do
     case "$word" in
         --only=*) ONLY=${word#--only=} ;;
         --threads=*) THREADS=${word#--threads=} ;;
+        --source=*) DESIGN=${word#--source=}/design.json ;;
+        --build=*) BUILD=${word#--build=} ;;
         *) echo "benchsim: unknown option $word" >&2; exit 2 ;;
     esac
 done
@@ -31,10 +34,10 @@ mkdir -p "$BUILD"
 # List the sources and runs of design.json
 FILES=$BUILD/files.f
 RUNS=$BUILD/runs.txt
-python3 - "$FILES" "$RUNS" "$KIT_CELLS" "$SRAM_MODEL" <<'PYTHON' || exit 2
+python3 - "$DESIGN" "$FILES" "$RUNS" "$KIT_CELLS" "$SRAM_MODEL" <<'PYTHON' || exit 2
 import json, sys
-files, runs, cells, sram = sys.argv[1:]
-design = json.load(open("design.json"))
+source, files, runs, cells, sram = sys.argv[1:]
+design = json.load(open(source))
 bench = design["bench"]
 with open(files, "w") as out:
     out.write("--timescale 1ns/1ps\n-DFUNCTIONAL\n-DUNIT_DELAY=\n")
@@ -45,7 +48,7 @@ with open(runs, "w") as out:
     for words in bench["plusargs"]:
         out.write(words + "\n")
 PYTHON
-TOP=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+TOP=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$DESIGN")
 
 # Run each case in four states
 failures=0

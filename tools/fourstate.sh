@@ -7,12 +7,15 @@ BUILD=build/ownchecks/fourstate
 SEED=1
 THREADS=4
 MUTANT=0
+SOURCE_RTL=rtl
 
 # Read the options
 for word in "$@"; do
     case "$word" in
         --seed=*) SEED=${word#--seed=} ;;
         --mutant) MUTANT=1 ;;
+        --source=*) SOURCE_RTL=${word#--source=}/rtl ;;
+        --build=*) BUILD=${word#--build=} ;;
         *) echo "fourstate: unknown option $word" >&2; exit 2 ;;
     esac
 done
@@ -38,17 +41,17 @@ if ! grep -q 'parameter VERBOSE = 0 ;' "$SRAM_MODEL"; then
 fi
 
 # Take the RTL as it is, or a copy in which lane 0's valid flop has no reset
-RTL=rtl
+RTL=$SOURCE_RTL
 RUN=$BUILD/rtl
 if [ $MUTANT -eq 1 ]; then
     RUN=$BUILD/mutant
     RTL=$RUN/rtl
     rm -rf "$RTL"
     mkdir -p "$RTL"
-    cp rtl/*.sv "$RTL/"
+    cp "$SOURCE_RTL"/*.sv "$RTL/"
     perl -0pi -e 's/lane_valid\[l\] <= 1\x27b0;/if (l != 0) lane_valid[l] <= 1\x27b0;/ or exit 3' \
         "$RTL/cmpr_framer.sv"
-    if [ $? -ne 0 ] || cmp -s rtl/cmpr_framer.sv "$RTL/cmpr_framer.sv"; then
+    if [ $? -ne 0 ] || cmp -s "$SOURCE_RTL/cmpr_framer.sv" "$RTL/cmpr_framer.sv"; then
         echo "fourstate: the lane valid reset was not found in cmpr_framer.sv" >&2
         exit 2
     fi
@@ -65,7 +68,7 @@ FILES=$RUN/files.f
     echo "-v $KIT_CELLS/primitives.v"
     echo "-v $KIT_CELLS/sky130_fd_sc_hd.v"
     echo "-v $SRAM_MODEL"
-    sed -e 's|//.*||' rtl/cmpr.f | grep . | sed "s|^rtl/|$RTL/|"
+    sed -e 's|//.*||' "$SOURCE_RTL/cmpr.f" | grep . | sed "s|^rtl/|$RTL/|"
     echo "tests/fourstate/cmpr_fourstate_tb.sv"
 } > "$FILES"
 
