@@ -9,17 +9,20 @@ METAL_FROM := $(BUILD)/final
 METAL_A0 = $(patsubst %/final,%,$(METAL_FROM))
 METAL_KIT = $(METAL_A0)/kit
 METAL := build/$(TOP)_metal
-METAL_EDITS := eco/metal_rehearsal.tcl
+METAL_EDITS := eco/metal_flops.tcl
 METAL_STEPS := tools/eco_steps.tcl
 METAL_THREADS := 4
 METAL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 METAL_SIGNOFF_OUT := build/signoff/metal
 METAL_SIGNOFF_CHECKS := frozen,routing,antenna,drc,lvs,equiv,slack
 METAL_SIGNOFF_THREADS := 4
-METAL_WORDS = =$(TOOL_VERSIONS) =threads_$(METAL_THREADS) =$(PLATFORM)
+METAL_WATCH :=
+METAL_WORDS = =$(TOOL_VERSIONS) =threads_$(METAL_THREADS) =$(PLATFORM) =watch_$(shell echo '$(METAL_WATCH)' | sha1sum | cut -c1-12)
 METAL_START = $(METAL_FROM)/$(TOP).odb $(METAL_FROM)/$(TOP).def \
     $(foreach corner,$(METAL_CORNERS),$(METAL_FROM)/$(TOP).$(corner).spef)
-METAL_SETTINGS = eco/metal.tcl $(METAL_EDITS) $(METAL_STEPS) flow/corners.tcl flow/checks.tcl flow/report.tcl \
+METAL_ENV = BLOCK_CONFIG=flow/$(TOP)/config.tcl MACRO_VIEWS=$(METAL_KIT) FLOW_SDC=$(FLOW_SDC) THREADS=$(METAL_THREADS) \
+    METAL_FROM=$(METAL_FROM) ECO_PROCS=$(METAL_STEPS) STAGE_OUT=$(METAL) METAL_WATCH="$(METAL_WATCH)"
+METAL_SETTINGS = eco/metal.tcl eco/metal_route.tcl eco/metal_finish.tcl scripts/metal_splice.py $(METAL_EDITS) $(METAL_STEPS) flow/corners.tcl flow/checks.tcl flow/report.tcl \
     flow/geometry.tcl flow/macro_nets.tcl flow/$(TOP)/config.tcl $(LAYOUT_STEPS) $(FLOW_SDC) \
     constraints/cmpr_electrical.sdc /opt/signoff/sdc.tcl $(METAL_KIT)/$(MACRO).lib $(METAL_KIT)/$(MACRO).lef
 
@@ -34,15 +37,20 @@ metal-inputs:
 	    test -f $$file || { echo "metal: $$file is missing; A0's final stage and kit must be built first"; exit 1; }; \
 	done
 
-# The edits, routed with every cell where A0 has it
+# The edits on A0's final database, their routing with every other wire held
+# (in a session of its own, from the DEF), the routed wires spliced into the
+# edited design, and its checks, database and parasitics
 $(METAL)/inputs.sha: FORCE | metal-inputs
 	@scripts/stamp.sh $@ $(METAL_START) $(METAL_SETTINGS) $(METAL_WORDS)
 $(METAL)/$(TOP).def: $(METAL)/inputs.sha
 	@echo "== metal"
 	@mkdir -p $(METAL)
-	BLOCK_CONFIG=flow/$(TOP)/config.tcl MACRO_VIEWS=$(METAL_KIT) FLOW_SDC=$(FLOW_SDC) THREADS=$(METAL_THREADS) \
-	    METAL_FROM=$(METAL_FROM) METAL_EDITS=$(METAL_EDITS) ECO_PROCS=$(METAL_STEPS) STAGE_OUT=$(METAL) \
-	    $(LAYOUT) eco/metal.tcl 2>&1 | tee $(METAL)/log.txt
+	rm -f $(METAL)/edited.def $(METAL)/routed.def $(METAL)/spliced.def
+	$(METAL_ENV) METAL_EDITS=$(METAL_EDITS) $(LAYOUT) eco/metal.tcl 2>&1 | tee $(METAL)/log.txt
+	$(METAL_ENV) $(LAYOUT) eco/metal_route.tcl 2>&1 | tee $(METAL)/route_log.txt
+	python3 scripts/metal_splice.py $(METAL_FROM)/$(TOP).def $(METAL)/edited.def $(METAL)/routed.def $(METAL) \
+	    $(METAL)/spliced.def 2>&1 | tee $(METAL)/splice_log.txt
+	$(METAL_ENV) $(LAYOUT) eco/metal_finish.tcl 2>&1 | tee $(METAL)/finish_log.txt
 
 # GDS with the kit's cells and the line store macro, merged as A0's
 $(METAL)/gds.sha: FORCE | $(METAL)/$(TOP).def

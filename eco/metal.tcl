@@ -28,6 +28,33 @@ foreach corner [dict keys $corners] {
 }
 report_corners start
 
+# Time the watched registers' paths at the start, ahead of the edits
+proc report_watched {file} {
+    if {![info exists ::env(METAL_WATCH)] || $::env(METAL_WATCH) eq ""} return
+    set handle [open $file w]
+    foreach pattern $::env(METAL_WATCH) {
+        set ends {}
+        foreach {option part} [list -from [lindex [split $pattern >] end-1] -to [lindex [split $pattern >] end]] {
+            if {$option eq "-from" && [llength [split $pattern >]] == 1} continue
+            set pins [get_pins -quiet $part]
+            if {[llength $pins] == 0} { error "metal: no pin matches $part" }
+            lappend ends $option $pins
+        }
+        foreach corner [dict keys $::corners] {
+            foreach delay {max min} {
+                set path [lindex [find_timing_paths {*}$ends -path_delay $delay -scenes $corner -group_path_count 1] 0]
+                set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+                set from [expr {$path eq "" ? "" : [get_full_name [get_property $path startpoint]]}]
+                puts $handle [format "%-56s %-13s %s %7s ns from %s" $pattern $corner \
+                    [expr {$delay eq "max" ? "setup" : "hold "}] $slack $from]
+            }
+        }
+    }
+    close $handle
+    puts [exec cat $file]
+}
+report_watched $out/start_watched.rpt
+
 # Note each instance and each dont_touch net as the start has them
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -41,20 +68,30 @@ foreach net [$block getNets] {
     if {[$net isDoNotTouch]} { lappend start_held_nets [$net getName] }
 }
 
-# Nets whose pins the edits change, with their routed length at the start
+# Nets that the edits change: each existing net that gains or loses pins,
+# with its routed length at the start, and each net that they create
 set changed_nets [dict create]
-set unrouted_nets [dict create]
-proc note_net {net} {
+set used_spares [dict create]
+set gained_nets [dict create]
+set lost_nets [dict create]
+set created_nets {}
+proc note_net {net {change ""} {pin ""}} {
     set name [$net getName]
     if {![dict exists $::changed_nets $name]} {
         set wire [$net getWire]
         set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($::dbu)}]
         dict set ::changed_nets $name $length
     }
-    dict set ::unrouted_nets $name $net
+    switch -- $change {
+        gains { dict lappend ::gained_nets $name $pin }
+        loses { dict set ::lost_nets $name 1 }
+        created { lappend ::created_nets $name }
+    }
 }
 
-# Spare cells of a kind whose every input is still on its group's tie net
+# Spare cells of a kind whose every input is still on its group's tie nets.
+# A spare flop's clock and scan pins are on the clock and its chain, so only
+# its data and enable pins count.
 proc free_spares {cell} {
     set found {}
     foreach inst [$::block getInsts] {
@@ -62,7 +99,7 @@ proc free_spares {cell} {
         if {![string match ${::spare_prefix}* [$inst getName]]} continue
         set free 1
         foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCE}} continue
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCD SCE}} continue
             set net [$iterm getNet]
             if {$net eq "NULL" || ![string match ${::spare_prefix}*_tie_* [$net getName]]} { set free 0 }
         }
@@ -73,7 +110,7 @@ proc free_spares {cell} {
 
 # Take a spare's pin off its tie net. dont_touch is lifted from exactly the
 # spare and its tie net, since the database refuses to change their pins,
-# and keep_spare sets it again.
+# and keep_spare sets both back as the start has them.
 proc release_pin {inst pin} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "metal: [$inst getName] has no pin $pin" }
@@ -83,19 +120,20 @@ proc release_pin {inst pin} {
     }
     $inst setDoNotTouch 0
     $tie setDoNotTouch 0
-    note_net $tie
+    note_net $tie loses
     $iterm disconnect
     return [list $iterm $tie]
 }
 
 proc keep_spare {inst tie} {
-    $inst setDoNotTouch 1
-    $tie setDoNotTouch 1
+    $inst setDoNotTouch [lindex [dict get $::start_cells [$inst getName]] 3]
+    $tie setDoNotTouch [expr {[$tie getName] in $::start_held_nets}]
 }
 
 proc find_spare {name} {
     set inst [$::block findInst $name]
     if {$inst eq "NULL" || ![string match ${::spare_prefix}* $name]} { error "metal: no spare cell $name" }
+    dict set ::used_spares $name 1
     return $inst
 }
 
@@ -106,20 +144,63 @@ proc find_net {name} {
     return $net
 }
 
-# Connect a spare's pin to a net
+# Connect a spare's input pin to a net
 proc spare_connect {name pin net_name} {
     set inst [find_spare $name]
     set net [find_net $net_name]
     lassign [release_pin $inst $pin] iterm tie
     $iterm connect $net
     keep_spare $inst $tie
-    note_net $net
+    note_net $net gains $name/$pin
     puts "metal: $name/$pin joins $net_name"
 }
 
 # Connect a spare diode to a net
 proc spare_diode {name net_name} {
     spare_connect $name DIODE $net_name
+}
+
+# Drive a new net from a spare's open output pin
+proc spare_drive {name pin net_name} {
+    set inst [find_spare $name]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} { error "metal: $name has no output pin $pin" }
+    if {[$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        if {![string match ${::spare_prefix}* [$net getName]]} { error "metal: $name/$pin already drives [$net getName]" }
+        puts "metal: $name/$pin drives [$net getName], its own net"
+        return
+    }
+    if {[$::block findNet $net_name] ne "NULL"} { error "metal: net $net_name exists" }
+    set net [odb::dbNet_create $::block $net_name]
+    $inst setDoNotTouch 0
+    $iterm connect $net
+    $inst setDoNotTouch [lindex [dict get $::start_cells $name] 3]
+    note_net $net created
+    puts "metal: $name/$pin drives $net_name"
+}
+
+# Move an input pin of a cell that is not a spare from its net to another
+# one, such as a register's data pin from a constant to a new source
+proc pin_move {inst_name pin net_name} {
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} { error "metal: no instance $inst_name" }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} { error "metal: $inst_name has no input pin $pin" }
+    set net [$::block findNet $net_name]
+    if {$net eq "NULL"} { error "metal: no net $net_name" }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        if {[$old isDoNotTouch] || [$old isSpecial]} { error "metal: net [$old getName] is held or special" }
+        note_net $old loses
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $held
+    note_net $net gains $inst_name/$pin
+    puts "metal: $inst_name/$pin moves from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to $net_name"
 }
 
 # Put a spare of one input and one output into a net: its input joins the
@@ -155,81 +236,74 @@ proc spare_insert {name net_name loads new_name} {
         $iterm connect $new
     }
     keep_spare $inst $tie
-    note_net $net
-    note_net $new
+    note_net $net gains $name/[lindex $inputs 0]
+    if {[llength $moved]} { note_net $net loses }
+    note_net $new created
     puts "metal: $name put into $net_name, driving [llength $moved] loads on $new_name"
 }
 
-# Destroy the wires of the nets changed since the last route and route them
-# on the global grid
-proc route_changed {name} {
-    dict for {net_name net} $::unrouted_nets {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# Queries for the edit lists: the net on a register's pin, by the register's
+# RTL name, and the copy of a net's value nearest to a point among the nets
+# that its buffers and inverters drive
+proc register_inst {name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        set bare [string map {\\ {}} [$inst getName]]
+        if {$bare eq $name || [string first "${name}\$" $bare] == 0} { lappend found $inst }
     }
-    puts "metal: [dict size $::unrouted_nets] nets to route again"
-    set ::unrouted_nets [dict create]
-    layout_global_route -end_incremental -congestion_report_file $::out/congestion_$name.rpt
+    if {[llength $found] != 1} { error "metal: [llength $found] registers are named $name" }
+    return [lindex $found 0]
+}
+
+proc register_net {name pin} {
+    set iterm [[register_inst $name] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "metal: register $name has no net on $pin" }
+    return [[$iterm getNet] getName]
+}
+
+proc copy_near {net_name polarity x y} {
+    set x [expr {$x * $::dbu}]
+    set y [expr {$y * $::dbu}]
+    set copies [list [list [$::block findNet $net_name] true]]
+    set best ""
+    set best_distance inf
+    for {set index 0} {$index < [llength $copies]} {incr index} {
+        lassign [lindex $copies $index] net same
+        if {$same eq $polarity} {
+            set driver [$net getFirstOutput]
+            lassign [[$driver getInst] getLocation] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$distance < $best_distance && ![$net isDoNotTouch]} {
+                set best [$net getName]
+                set best_distance $distance
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {![regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [$master getName] -> kind]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                set inverted [expr {$kind in {inv clkinv}}]
+                lappend copies [list [$output getNet] [expr {$inverted ? ($same ? false : true) : $same}]]
+            }
+        }
+    }
+    if {$best eq ""} { error "metal: no copy of $net_name with polarity $polarity" }
+    puts [format "metal: %s is the nearest %s copy of %s, driven %.1f um from %.1f %.1f um" $best \
+        [expr {$polarity ? "true" : "inverted"}] $net_name [expr {$best_distance / $::dbu}] \
+        [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+    return $best
 }
 
 # Apply the edits
-global_route -start_incremental
 puts "metal: edits from $::env(METAL_EDITS)"
 source $::env(METAL_EDITS)
 if {[dict size $changed_nets] == 0} { error "metal: the edit list changes no net" }
-route_changed edits
-puts "metal: edited and routed globally at [expr {[clock seconds] - $started}] s"
-
-# Route on the tracks, met1 to met4. An antenna left on a net is mended with
-# the nearest free spare diode, and the net is routed again, up to three
-# times.
-set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1]
-layout_route_metal_only {*}$route_args -output_drc $out/drc_route.rpt
-for {set round 1} {$round <= 3} {incr round} {
-    set report $out/antenna_route_$round.rpt
-    set antennas [check_antennas -report_file $report]
-    puts "metal: round $round, $antennas antenna violations after routing"
-    if {$antennas == 0} break
-    set handle [open $report]
-    set violations [regexp -all -inline -line {^\s*Pin:\s+(\S+)} [read $handle]]
-    close $handle
-    set diodes [free_spares diode_2]
-    global_route -start_incremental
-    set mended {}
-    foreach {- pin_name} $violations {
-        set slash [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "metal: the antenna report names $pin_name, which is on no net of the design"
-        }
-        set net_name [[$iterm getNet] getName]
-        if {$net_name in $mended} continue
-        lassign [[$iterm getInst] getLocation] x y
-        set nearest ""
-        set best inf
-        foreach diode $diodes {
-            lassign [$diode getLocation] dx dy
-            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-            if {$distance < $best} {
-                set best $distance
-                set nearest $diode
-            }
-        }
-        if {$nearest eq ""} { error "metal: no free spare diode for $net_name" }
-        set diodes [lsearch -all -inline -not -exact $diodes $nearest]
-        set edited [expr {[dict exists $changed_nets $net_name] ? "an edited net" : "a net the edits left"}]
-        puts [format "metal: antenna at %s on %s, %s; diode %s %.1f um away" \
-            $pin_name $net_name $edited [$nearest getName] [expr {$best / double($dbu)}]]
-        spare_diode [$nearest getName] $net_name
-        lappend mended $net_name
-    }
-    route_changed antenna_$round
-    layout_route_metal_only {*}$route_args -output_drc $out/drc_route.rpt
-}
-puts "metal: routed at [expr {[clock seconds] - $started}] s"
+puts "metal: edited at [expr {[clock seconds] - $started}] s"
 
 # Check that no cell was added, removed, moved or resized, and that every
-# spare, tie cell and tie net is held again
+# cell and net keeps the dont_touch that the start gives it
 set faults {}
 set present [dict create]
 foreach inst [$block getInsts] {
@@ -247,85 +321,37 @@ foreach inst [$block getInsts] {
 dict for {name -} $start_cells {
     if {![dict exists $present $name]} { lappend faults "$name removed" }
 }
-foreach name $start_held_nets {
-    if {![[$block findNet $name] isDoNotTouch]} { lappend faults "net $name no longer held" }
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] != ([$net getName] in $start_held_nets)} { lappend faults "net [$net getName] dont_touch changed" }
 }
 if {[llength $faults]} {
     error "metal: the base layers changed:\n[join $faults \n]"
 }
-puts "metal: [dict size $start_cells] instances as the start has them, spares and tie nets held"
+puts "metal: [dict size $start_cells] instances as the start has them, dont_touch as the start has it"
 
-# Check the routes, antennas and wiring
-check_placement
-check_supplies
-check_constraints
-layout_check_routes $out/drc.rpt
-set handle [open $out/drc.rpt]
-set text [read $handle]
+# Write the edited design with A0's wires, the changed nets, the cells and
+# nets that the start holds, and each changed net's slack at its driver
+write_def $out/edited.def
+set handle [open $out/changed_nets.txt w]
+dict for {name -} $changed_nets {
+    set kinds {}
+    if {$name in $created_nets} { lappend kinds created }
+    if {[dict exists $gained_nets $name]} { lappend kinds gains }
+    if {[dict exists $lost_nets $name]} { lappend kinds loses }
+    set pins [expr {[dict exists $gained_nets $name] ? [dict get $gained_nets $name] : {}}]
+    puts $handle [list $name $kinds [dict get $changed_nets $name] $pins]
+}
 close $handle
-set markers [regexp -all -line {^\s*violation type} $text]
-if {$markers == 0 && [string trim $text] ne ""} {
-    error "metal: $out/drc.rpt holds markers in a form that this script can't count"
-}
-set antennas [check_antennas -report_file $out/antenna.rpt]
-set faults [layout_check_wiring]
-puts "metal: $markers router markers, $antennas antenna violations, $faults wiring faults"
-set handle [open $out/final_checks.rpt w]
-puts $handle "markers $markers"
-puts $handle "antennas $antennas"
-puts $handle "wiring_faults $faults"
+set handle [open $out/used_spares.txt w]
+puts $handle [join [lsort [dict keys $used_spares]] \n]
 close $handle
-if {$markers || $antennas || $faults} {
-    error "metal: the routed design is not clean"
+set handle [open $out/held.txt w]
+dict for {name entry} $start_cells {
+    if {[lindex $entry 3]} { puts $handle [list instance $name] }
 }
-
-# Write the routed length of each changed net
-set lines {}
-dict for {name before} $changed_nets {
-    set wire [[$block findNet $name] getWire]
-    set after [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
-    lappend lines [format "metal: %-40s %9.1f um at the start, %9.1f um now" $name $before $after]
-}
-set handle [open $out/changed_nets.rpt w]
-puts $handle [join $lines \n]
+foreach name $start_held_nets { puts $handle [list net $name] }
 close $handle
-puts [join $lines \n]
-
-# Write the database, the DEF and the netlist before extraction, which drops
-# the router's patches
-write_db $out/$top.odb
-write_def $out/$top.def
-write_verilog -remove_cells [list $tap_cell sky130_fd_sc_hd__fill_*] $out/$top.v
-puts "metal: written at [expr {[clock seconds] - $started}] s"
-
-# Extract each corner with its own rules, as the final stage does
-set rules_folder $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-foreach {corner rules} {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} {
-    extract_parasitics -ext_model_file $rules_folder/rules.openrcx.sky130A.$rules.calibre
-    write_spef $out/$top.$corner.spef
-}
-foreach corner [dict keys $corners] {
-    read_spef -corner $corner $out/$top.$corner.spef
-}
-
-# Timing on the extracted wires, and the slack at each changed net's driver
-report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
-    -digits 3 > $out/final_setup.rpt
-report_checks -path_delay min -group_path_count 20 -digits 3 > $out/final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/final_limits.rpt
-report_corners final
-report_ports metal
-set lines {}
-dict for {name before} $changed_nets {
-    if {[string match ${spare_prefix}*_tie_* $name]} continue
-    set driver [[$block findNet $name] getFirstOutput]
-    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    lappend lines [format "metal: %-40s setup %7.3f ns, hold %7.3f ns at its driver" \
-        $name [get_property $pin slack_max] [get_property $pin slack_min]]
-}
-set handle [open $out/changed_slack.rpt w]
-puts $handle [join $lines \n]
+set handle [open $out/start_cells.txt w]
+dict for {name entry} $start_cells { puts $handle [list $name {*}$entry] }
 close $handle
-puts [join $lines \n]
-report_clock_skew -digits 3 > $out/clock_skew.rpt
-puts "metal: done in [expr {[clock seconds] - $started}] s"
+puts "metal: edits written at [expr {[clock seconds] - $started}] s"

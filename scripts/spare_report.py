@@ -196,6 +196,7 @@ parser.add_argument("--config", default=os.path.join(ROOT, "flow/cmpr/config.tcl
 parser.add_argument("--geometry", default=os.path.join(ROOT, "flow/geometry.tcl"))
 parser.add_argument("--macro-views", default=os.path.join(ROOT, "build/cmpr/kit"))
 parser.add_argument("--report", default=os.path.join(ROOT, "build/ownchecks/spares/report.txt"))
+parser.add_argument("--used", help="file of the spares that a metal change wires, one name a line")
 arguments = parser.parse_args()
 failures = Failures()
 
@@ -517,6 +518,18 @@ def chain_source(net, inverted=0, depth=0):
 
 # Check every group's connections
 tie_nets = set()
+# Spares that a metal change wires: their data pins leave the checks, and a
+# flop's clock and scan pins stay in them
+used = set()
+if arguments.used:
+    try:
+        with open(arguments.used) as handle:
+            used = {line.strip() for line in handle if line.strip()}
+    except OSError as error:
+        say(f"FAIL, {arguments.used} does not read: {error}")
+        sys.exit(1)
+    for name in sorted(used - set(spares)):
+        failures.append(f"{name} is listed as used but is no spare of the layout")
 connection_faults = []
 checked_pins = 0
 for group, box in enumerate(plan):
@@ -531,12 +544,17 @@ for group, box in enumerate(plan):
         master = components[name][0]
         is_tie = name == f"{prefix}_tie"
         is_flop = "CLK" in masters[master]["pins"]
+        untouched = True
         for pin, view in masters[master]["pins"].items():
             if view["use"] not in ("SIGNAL", "CLOCK", ""):
                 continue
             checked_pins += 1
             net = pins.get((name, pin), "no net")
             if is_tie:
+                continue
+            if name in used and not (is_flop and pin in ("CLK", "SCE", "SCD", "Q")):
+                if view["direction"] == "OUTPUT" and net != "no net" or net not in (low, high, "no net"):
+                    untouched = False
                 continue
             if view["direction"] == "OUTPUT":
                 if is_flop:
@@ -563,6 +581,8 @@ for group, box in enumerate(plan):
                 low_expected.add((name, pin))
                 if net != low:
                     connection_faults.append(f"{name} {pin} on {net}, not {low}")
+        if name in used and untouched:
+            connection_faults.append(f"{name} is listed as used but keeps its ties")
     if f"{prefix}_tie" not in components:
         continue
     if high_expected:
@@ -592,7 +612,7 @@ west_ties = numpy.array([components[name][0] == tie_cell and region_of(*centre(n
 reach = []
 for cell, count in spare_cells:
     master = f"sky130_fd_sc_hd__{cell}"
-    members = [name for name in spares if components[name][0] == master]
+    members = [name for name in spares if components[name][0] == master and name not in used]
     if not members:
         failures.append(f"no spare {master} to measure reach to")
         continue
@@ -636,6 +656,13 @@ with open(arguments.report, "w") as handle:
     write(f"  {'groups planned':<32}" + "".join(f"{planned_regions.get(region, 0):>12}" for region in region_names)
           + f"{len(plan):>8}")
     write()
+    if used:
+        write(f"Spares used by the metal change ({arguments.used}), by group and type")
+        for name in sorted(used):
+            if name in components:
+                write(f"  {name[:len(spare_prefix) + 2]:<12}{components[name][0]:<36}{name}")
+        write(f"  {len(used)} used, {len(spares) - len(used)} left; reach below is that of the spares left")
+        write()
     write("Reach: largest Manhattan distance from a logic cell to the nearest spare of each type, between")
     write("cell centres. Taps, fillers, decaps and the spares are left out. The second figure also leaves")
     write("out the macros' tie cells in the west gap.")

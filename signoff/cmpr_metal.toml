@@ -38,13 +38,16 @@ name = "shift"
 sdc = ["constraints/cmpr_shift.sdc"]
 
 # The change is made in metal on A0's masks of the base layers. The
-# rehearsal keeps the function, so logic stays in the list; a real
-# functional change drops logic and points files.synth at the netlist of
-# the changed RTL.
+# rehearsal wires two spare flops, so their next state is no longer a
+# constant and logic is left out; their outputs reach only their scan
+# chains, so equiv still finds the function at the ports unchanged. The new
+# connections are routed on met1 to met3 with every other wire held, so via3
+# and the layers above keep A0's masks.
 [frozen]
 start = "$a0/final/cmpr.def"
-keep = ["base_layers", "logic", "ports", "pins", "outline", "clock_tree"]
-reason = "a metal-only change wires spare cells that A0 already places, so every cell, filler and place of A0's base layers stays, and the ports, pin shapes, outline and clock tree stay as A0 has them"
+keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
+layers = ["via3", "met4", "via4", "met5"]
+reason = "a metal-only change wires spare cells that A0 already places, so every cell, filler and place of A0's base layers stays, the ports, pin shapes, outline and clock tree stay as A0 has them, and only met1 to met3 and their vias may change"
 
 # Power recovery of release 1.1: the slice at most 90 mW on the workload at
 # tt, the specification's 6 mW for each SRAM included
