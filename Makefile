@@ -129,7 +129,7 @@ bench-sim:
 	tools/bench_sim.sh
 
 # The README's test command
-ci: bench-checks bench-sim ci-flow
+ci: bench-checks a1-bench-checks bench-sim ci-flow
 
 # Own checks: four-state reset run, scan shift through every chain of the
 # final netlist, and clock insertion, skew and spare cells on the final layout
@@ -216,4 +216,5 @@ include flow/backend.mk
 include flow/handoff.mk
 include eco/b0.mk
 include eco/metal.mk
+include eco/a1.mk
 include flow/sram_estimate.mk

@@ -24,7 +24,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - south, below the east strip
+     - east, at the middle gap
      - 80 MHz main clock, 20 MHz in scan shift
    * - ``rst_n``
      - in
@@ -144,7 +144,8 @@ Requests that meet
 
 One packet arrives in a cycle at most, so packets are taken in bus order. The
 cases below are the ones where two requests meet on one register, counter,
-frame or lane.
+frame or lane. Cycles are port cycles, and the count that a credit meets is
+the one defined under Status frames in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -168,10 +169,29 @@ frame or lane.
        starts the data frame at once
    * - start beat during a firing (early firing)
      - ends the firing, the new firing is refused
-   * - credit pulse and a sent word in one cycle
-     - the credit count is unchanged
-   * - credit pulse at a count of 8
-     - ignored
+   * - credit pulse in cycle t and a word sent (``laneN_valid`` high) in
+       cycle t + 2
+     - they meet, and the credit count is unchanged; at a count of 8 the
+       credit pays for that word and sets no overflow flag
+   * - credit pulse in cycle t at a count of 8, with ``laneN_valid`` low in
+       cycle t + 2
+     - ignored; in A1 it sets the lane's ``credit_overflow`` flag
+   * - credit pulse while ``rst_n`` is low or in the first two cycles with
+       ``rst_n`` high
+     - not taken, so it neither changes the count nor sets a flag
+   * - ``CLEAR_COUNTERS`` written in cycle w and a credit that sets a flag in
+       cycle w or earlier (A1)
+     - the flag is set, then cleared by the write
+   * - ``CLEAR_COUNTERS`` written in cycle w and a credit that sets a flag in
+       cycle w + 1 (A1)
+     - the clear wins, and the credit is not counted
+   * - ``CLEAR_COUNTERS`` written in cycle w and a credit that sets a flag in
+       cycle w + 2 or later (A1)
+     - the flag is set after the clear and stays set
+   * - credit that sets a flag in cycle t, and a status frame whose start word
+       is sent in cycle s (A1)
+     - the flag is in that frame's S3 if t is at most s - 2, and from the
+       next status frame on otherwise
    * - overflow while another frame is still draining
      - only the firing whose word found a FIFO full is discarded; words
        already admitted are sent

@@ -368,12 +368,38 @@ carries a data frame.
      - ``protocol_errors``
    * - S3
      - ``firings_refused``
-     - 0
+     - ``credit_overflow`` of lane 1 in [1] and of lane 0 in [0] (A1 on), 0
+       in A0
 
 The CRC word is computed over S0 to S3 as for a data frame. The counters are
 16 bits, stop at 0xFFFF and are cleared by reset and by ``CLEAR_COUNTERS``.
 ``words_dropped`` counts payload words not sent because of a discard. The
 words are taken in the cycle in which the status start word is sent.
+
+Bits [15:2] of S3 are always 0. In stepping A0, S3[1:0] are 0 as well. From
+stepping A1 on, they hold one credit overflow flag per lane, which reports a
+credit that the serializer returned without owing it (see Credits). A fault on
+the cable's credit return or a serializer reset alone can cause one, and the
+words lost in the serializer's FIFO follow later. Cycles below are port
+cycles.
+
+* A credit pulse in cycle t meets the word sent in cycle t + 2 and the credit
+  count that holds every word sent up to cycle t + 1 and every credit taken up
+  to cycle t - 1. Credits while ``rst_n`` is low and in the first two cycles
+  with ``rst_n`` high are not taken (see Reset).
+* A taken credit sets the lane's ``credit_overflow`` when that count is 8 and
+  ``laneN_valid`` is low in cycle t + 2, which is the credit that the counter
+  ignores. A credit that meets a sent word at a count of 8 pays for that word
+  and sets no flag.
+* The flag stays set until reset or ``CLEAR_COUNTERS``. A write of
+  ``CLEAR_COUNTERS`` in cycle w clears the flags set by credits up to cycle
+  w. A credit in cycle w + 1 meets the clear, which wins, so that credit is
+  not counted, and a credit from cycle w + 2 on sets the flag again.
+* The status frame whose start word is sent in cycle s holds the flags set by
+  credits up to cycle s - 2 and cleared by writes up to cycle s - 3. The
+  status CRC covers the flags with the rest of S3.
+
+*Iolaus-CMPR interface* lists each of these cases under Requests that meet.
 
 Frame order
 ~~~~~~~~~~~

@@ -28,6 +28,16 @@ foreach line [split [string trim [read $handle]] \n] {
 }
 close $handle
 
+# Give the supply connection rules of the power grid stage again, which a
+# DEF does not carry either, so that a later change (B0's fillers) connects
+# its cells as A0's database would
+add_global_connection -net $power_net -pin_pattern {^VPWR$} -power
+add_global_connection -net $power_net -pin_pattern {^VPB$}
+add_global_connection -net $power_net -pin_pattern [format {^%s$} [lindex $macro_power_pins 0]]
+add_global_connection -net $ground_net -pin_pattern {^VGND$} -ground
+add_global_connection -net $ground_net -pin_pattern {^VNB$}
+add_global_connection -net $ground_net -pin_pattern [format {^%s$} [lindex $macro_power_pins 1]]
+
 # Check that every instance is the start's, in its place and orientation
 set handle [open $out/start_cells.txt]
 set faults {}

@@ -79,8 +79,9 @@ signoff-full: $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/final/signoff.log
 
 # From a clean checkout to GDS, the whole sign-off, the own checks and the
-# hand-off views of A0, then the B0 change order and the same for it; each
-# step is made even where an earlier one fails
+# hand-off views of A0, then the same for stepping A1 in metal on A0, and
+# for the B0 change order on A1; each step is made even where an earlier one
+# fails
 signoff:
 	status=0; $(MAKE) signoff-full || status=$$?; $(MAKE) own-checks || status=1; \
-	    $(MAKE) handoff || status=1; $(MAKE) b0-signoff || status=1; exit $$status
+	    $(MAKE) handoff || status=1; $(MAKE) a1-signoff || status=1; $(MAKE) b0-signoff || status=1; exit $$status

@@ -15,6 +15,22 @@ cmpr,setup_slack_ns,1.76107
 cmpr,synth_cells,29771
 cmpr,timed_endpoints,54510
 cmpr,wire_length_um,2.61941e+06
+cmpr_a1,bench_cycles,32446
+cmpr_a1,bench_drain_cycles,175
+cmpr_a1,bench_lost_samples,0
+cmpr_a1,bench_samples_per_cycle,2
+cmpr_a1,cell_area_um2,530090
+cmpr_a1,core_area_um2,3.56734e+06
+cmpr_a1,die_area_um2,3.60531e+06
+cmpr_a1,excepted_endpoints,0
+cmpr_a1,exceptions,2
+cmpr_a1,hold_slack_ns,0.089007
+cmpr_a1,period_ns,12.5
+cmpr_a1,power_mw,79.6654
+cmpr_a1,setup_slack_ns,1.62766
+cmpr_a1,synth_cells,29825
+cmpr_a1,timed_endpoints,54522
+cmpr_a1,wire_length_um,2.62293e+06
 cmpr_b0,bench_cycles,32446
 cmpr_b0,bench_drain_cycles,175
 cmpr_b0,bench_lost_samples,0

@@ -585,6 +585,8 @@ for group, box in enumerate(plan):
             connection_faults.append(f"{name} is listed as used but keeps its ties")
     if f"{prefix}_tie" not in components:
         continue
+    if any(name in used and "DE" in masters[components[name][0]]["pins"] for name in members):
+        high_expected.add((f"{prefix}_tie", "HI"))
     if high_expected:
         high_expected.add((f"{prefix}_tie", "HI"))
     elif pins.get((f"{prefix}_tie", "HI")) is not None:
