@@ -1,14 +1,17 @@
-# B0 change order: the ECO on A0's final database, its GDS, checks and sign-off
+# B0 change order: the ECO on stepping A1's final database, its GDS, checks
+# and sign-off
 #
-# ECO_FROM names A0's final stage (odb, DEF and SPEF of each corner); its
-# macro views are read from the kit folder beside it. The A0 files are taken
-# as they stand and are never named as prerequisites, so that no B0 target
-# rebuilds A0. To run on another copy of A0's final stage:
+# ECO_FROM names the final stage that B0 starts from (odb, DEF and SPEF of
+# each corner), from release 1.3 A1's; its macro views are read from the kit
+# folder beside it. Those files are taken as they stand and are never named
+# as prerequisites, so that no B0 target rebuilds them. To run on another
+# copy, or on A0's final stage as releases 1.0 to 1.2 did:
 #   make b0 ECO_FROM=/path/to/final
 
-ECO_FROM := $(BUILD)/final
-A0_FOLDER = $(patsubst %/final,%,$(ECO_FROM))
-ECO_KIT = $(A0_FOLDER)/kit
+ECO_FROM := build/$(TOP)_a1/final
+START_FOLDER = $(patsubst %/final,%,$(ECO_FROM))
+ECO_KIT = $(START_FOLDER)/kit
+B0_A0 := $(BUILD)/final
 B0 := build/$(TOP)_b0
 B0_CHECKS := $(B0)/checks
 B0_THREADS := 4
@@ -23,16 +26,17 @@ B0_SETTINGS = eco/cmpr_b0.tcl flow/corners.tcl flow/checks.tcl flow/report.tcl f
     $(LAYOUT_STEPS) $(B0_SDC) constraints/cmpr_electrical.sdc /opt/signoff/sdc.tcl \
     $(ECO_KIT)/$(MACRO).lib $(ECO_KIT)/$(MACRO).lef
 
-.PHONY: b0 b0-inputs b0-gds b0-picture b0-signoff-full b0-signoff b0-checks b0-eco-check b0-clock-skew b0-budgets b0-mutants
+.PHONY: b0 b0-inputs b0-gds b0-picture b0-signoff-full b0-signoff b0-checks b0-eco-check b0-clock-skew b0-budgets b0-mutants \
+    b0-scan-shift b0-fpcheck
 
 b0: $(B0)/$(TOP).def
 b0-gds: $(B0)/$(TOP).gds
 b0-picture: $(B0)/routed.png
 
-# A0's final files, checked but never made here
+# The start's final files, checked but never made here
 b0-inputs:
 	@for file in $(B0_START) $(ECO_KIT)/$(MACRO).lib $(ECO_KIT)/$(MACRO).lef; do \
-	    test -f $$file || { echo "b0: $$file is missing; A0's final stage and kit must be built first"; exit 1; }; \
+	    test -f $$file || { echo "b0: $$file is missing; the start's final stage and kit must be built first"; exit 1; }; \
 	done
 
 # The ECO: moved pins, their repair, incremental routes, fillers and views
@@ -60,20 +64,42 @@ $(B0)/routed.png: $(B0)/$(TOP).def flow/picture.tcl
 	    MACRO_LEF=$(ECO_KIT)/$(MACRO).lef LAYOUT_DEF=$(B0)/$(TOP).def OUT=$@ \
 	    openroad -gui -exit flow/picture.tcl 2>&1 | grep "picture:\|ERROR"
 
-# The whole B0 sign-off, on A0's folder as ECO_FROM gives it; it refuses to
+# The whole B0 sign-off, on the start's folder as ECO_FROM gives it; it refuses to
 # start beside another whole run. It runs under the release bars by default;
 # B0_SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 b0-signoff-full: $(B0)/$(TOP).def $(B0)/$(TOP).gds
 	@if pgrep -af "[s]ignoff run" | grep -v -- "--only\|--early" > /dev/null; then \
 	    echo "b0-signoff-full: another whole sign-off is running"; exit 1; fi
 	signoff run signoff/$(TOP)_b0.toml --out $(B0_SIGNOFF_OUT) -j $(B0_SIGNOFF_THREADS) \
-	    -D a0=$(A0_FOLDER) $(B0_SIGNOFF_FLAGS) 2>&1 | tee $(B0)/signoff.log
+	    -D start=$(START_FOLDER) $(B0_SIGNOFF_FLAGS) 2>&1 | tee $(B0)/signoff.log
 
-# Own checks: changed instances, clock network, macros and pins against A0,
-# the clock insertion delay and skew of B0, and the B0 port budgets, which
+# Own checks: changed instances, clock network, macros and pins against the
+# start and against A0, the clock insertion delay and skew of B0, and the B0
+# port budgets, which
 # the sign-off's constraint check cannot bind (the locked A0 entries for the
 # same ports match first)
-b0-checks: b0-eco-check b0-clock-skew b0-budgets
+b0-checks: b0-eco-check b0-clock-skew b0-budgets b0-scan-shift b0-fpcheck
+
+# Scan shift through every chain of B0's netlist
+b0-scan-shift: $(B0)/$(TOP).def
+	scripts/scan_shift.sh --netlist=$(B0)/$(TOP).v
+
+# The floorplan check holds the placed stage's targets and A0's pin sides, so
+# B0 must give A0's final results but for the pin line, since B0 moves the
+# lane and credit pins on purpose (b0-eco-check judges their new places)
+B0_FPCHECK_ENV = BLOCK_CONFIG=flow/$(TOP)/config.tcl MACRO_VIEWS=$(ECO_KIT) \
+    CHECK_CELLS=$(BUILD)/scan_swap/units.rpt CHECK_NAMES=$(BUILD)/scan_swap/instances.txt
+b0-fpcheck: $(B0)/$(TOP).def
+	@mkdir -p $(B0_CHECKS)/fpcheck
+	for name in a0:$(B0_A0) b0:$(B0); do \
+	    $(B0_FPCHECK_ENV) CHECK_IN=$${name#*:}/$(TOP).odb $(LAYOUT) scripts/fpcheck.tcl \
+	        > $(B0_CHECKS)/fpcheck/$${name%%:*}.log 2>&1 || true; \
+	    grep '^fpcheck: ' $(B0_CHECKS)/fpcheck/$${name%%:*}.log | grep -v '^fpcheck: [a-zA-Z]*  *pins: \|^fpcheck: [0-9]* failed' \
+	        > $(B0_CHECKS)/fpcheck/$${name%%:*}.txt; \
+	    test -s $(B0_CHECKS)/fpcheck/$${name%%:*}.txt || { echo "b0-fpcheck: no result for $$name"; exit 1; }; \
+	done
+	diff $(B0_CHECKS)/fpcheck/a0.txt $(B0_CHECKS)/fpcheck/b0.txt && \
+	    echo "b0-fpcheck: PASS, $$(wc -l < $(B0_CHECKS)/fpcheck/b0.txt) results as on A0's final layout, the pin line aside"
 
 B0_BUDGET_LIBS = $(SLOW_LIB) $(ECO_KIT)/$(MACRO).lib
 b0-budgets: $(B0)/$(TOP).def
@@ -84,12 +110,18 @@ b0-budgets: $(B0)/$(TOP).def
 
 $(B0_CHECKS)/inventory.sha: FORCE | b0-inputs
 	@scripts/stamp.sh $@ $(ECO_FROM)/$(TOP).odb scripts/eco_check.tcl $(B0_WORDS)
-$(B0_CHECKS)/a0.inventory: $(B0_CHECKS)/inventory.sha
+$(B0_CHECKS)/start.inventory: $(B0_CHECKS)/inventory.sha
 	CHECK_DB=$(ECO_FROM)/$(TOP).odb CHECK_INVENTORY=$@ $(LAYOUT) scripts/eco_check.tcl 2>&1 | tee $(B0_CHECKS)/inventory.log
+$(B0_CHECKS)/a0_inventory.sha: FORCE
+	@scripts/stamp.sh $@ $(B0_A0)/$(TOP).odb scripts/eco_check.tcl $(B0_WORDS)
+$(B0_CHECKS)/a0.inventory: $(B0_CHECKS)/a0_inventory.sha
+	CHECK_DB=$(B0_A0)/$(TOP).odb CHECK_INVENTORY=$@ $(LAYOUT) scripts/eco_check.tcl 2>&1 | tee $(B0_CHECKS)/a0_inventory.log
 
-b0-eco-check: $(B0)/$(TOP).def $(B0_CHECKS)/a0.inventory
-	CHECK_DB=$(B0)/$(TOP).odb CHECK_START=$(B0_CHECKS)/a0.inventory CHECK_REPORT=$(B0_CHECKS)/eco_check.rpt \
+b0-eco-check: $(B0)/$(TOP).def $(B0_CHECKS)/start.inventory $(B0_CHECKS)/a0.inventory
+	CHECK_DB=$(B0)/$(TOP).odb CHECK_START=$(B0_CHECKS)/start.inventory CHECK_REPORT=$(B0_CHECKS)/eco_check.rpt \
 	    $(LAYOUT) scripts/eco_check.tcl 2>&1 | tee $(B0_CHECKS)/eco_check.log
+	CHECK_DB=$(B0)/$(TOP).odb CHECK_START=$(B0_CHECKS)/a0.inventory CHECK_REPORT=$(B0_CHECKS)/eco_check_a0.rpt \
+	    $(LAYOUT) scripts/eco_check.tcl 2>&1 | tee $(B0_CHECKS)/eco_check_a0.log
 
 b0-clock-skew: $(B0)/$(TOP).def
 	@mkdir -p $(B0_CHECKS)
@@ -102,7 +134,7 @@ b0-clock-skew: $(B0)/$(TOP).def
 # $(call b0_mutant,NAME,MESSAGE)
 define b0_mutant
 	@echo "== b0 mutant $(1)"
-	@status=0; CHECK_MUTANT=$(1) CHECK_DB=$(B0)/$(TOP).odb CHECK_START=$(B0_CHECKS)/a0.inventory \
+	@status=0; CHECK_MUTANT=$(1) CHECK_DB=$(B0)/$(TOP).odb CHECK_START=$(B0_CHECKS)/start.inventory \
 	    CHECK_REPORT=$(B0_CHECKS)/mutant_$(1).rpt $(LAYOUT) scripts/eco_check.tcl \
 	    > $(B0_CHECKS)/mutant_$(1).log 2>&1 || status=$$?; \
 	    grep 'eco_check: \(mutant\|ERROR\|FAIL\|PASS\)' $(B0_CHECKS)/mutant_$(1).log; \
@@ -110,7 +142,7 @@ define b0_mutant
 	@echo "b0 mutant $(1): caught"
 endef
 
-b0-mutants: $(B0)/$(TOP).def $(B0_CHECKS)/a0.inventory
+b0-mutants: $(B0)/$(TOP).def $(B0_CHECKS)/start.inventory
 	$(call b0_mutant,clock_size,clock cell .* resized)
 	$(call b0_mutant,pin_place,pin .* outside the east third)
 	@echo "== b0 mutant a0_budgets"

@@ -35,16 +35,16 @@ cmpr_b0,bench_cycles,32446
 cmpr_b0,bench_drain_cycles,175
 cmpr_b0,bench_lost_samples,0
 cmpr_b0,bench_samples_per_cycle,2
-cmpr_b0,cell_area_um2,530365
-cmpr_b0,changed_instances_pct,0.101557
+cmpr_b0,cell_area_um2,530376
+cmpr_b0,changed_instances_pct,0.104378
 cmpr_b0,core_area_um2,3.56734e+06
 cmpr_b0,die_area_um2,3.60531e+06
 cmpr_b0,excepted_endpoints,0
 cmpr_b0,exceptions,2
-cmpr_b0,hold_slack_ns,0.08903
+cmpr_b0,hold_slack_ns,0.089048
 cmpr_b0,period_ns,12.5
-cmpr_b0,power_mw,79.813
-cmpr_b0,setup_slack_ns,0.877891
-cmpr_b0,synth_cells,29771
-cmpr_b0,timed_endpoints,54510
-cmpr_b0,wire_length_um,2.63828e+06
+cmpr_b0,power_mw,79.8371
+cmpr_b0,setup_slack_ns,0.877656
+cmpr_b0,synth_cells,29825
+cmpr_b0,timed_endpoints,54522
+cmpr_b0,wire_length_um,2.64181e+06

@@ -1,20 +1,23 @@
 include = "signoff/cmpr.limits.toml"
 name = "cmpr_b0"
-design = "design.json"
 
-# Folder of A0's final stage and kit, which the change order starts from;
-# -D a0=FOLDER points at another copy of them
+# From release 1.3 the change order runs on stepping A1, whose masks of the
+# base layers are A0's: A1's design description (the patched RTL and bench
+# that make a1-src writes), the patched RTL's netlist and A1's final stage.
+# -D start=FOLDER points at another copy of them.
+design = "build/cmpr_a1/src/design.json"
+
 [vars]
-a0 = "build/cmpr"
+start = "build/cmpr_a1"
 
 [files]
-synth = "build/cmpr/synth/cmpr.v"
+synth = "$start/synth/cmpr.v"
 def = "build/cmpr_b0/cmpr.def"
 gds = "build/cmpr_b0/cmpr.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "$a0/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$start/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # The macro's 0.04 ns limit on its address and mask pins is met by no cell of
 # the library; these pins are held to the SDC's max transition instead
@@ -41,15 +44,15 @@ sdc = ["constraints/cmpr_shift.sdc"]
 # of [[timing.port]] here bind nothing, because the included limits' entries
 # for the same ports match first (runs/14).
 
-# The change order moves pins and adds buffers on A0's signed-off layout
+# The change order moves pins and adds buffers on A1's signed-off layout
 [frozen]
-start = "$a0/final/cmpr.def"
+start = "$start/final/cmpr.def"
 keep = ["logic", "clock_tree", "outline", "ports", "placement"]
-reason = "B0 moves the lane and credit pins and buffers their nets on the A0 database; the logic, the clock tree, the outline, the port list and every A0 cell's place stay as A0 has them"
+reason = "B0 moves the lane and credit pins and buffers their nets on the A1 database; the logic, the clock tree, the outline, the port list and every A1 cell's place stay as A1 has them"
 
-# At most 3% of A0's instances added, resized or moved. A0's instances,
-# fillers and taps aside, are B0's placed cells less those added, plus those
-# removed and the eight macros.
+# At most 3% of A1's instances added, resized or moved. A1's instances,
+# which are A0's, fillers and taps aside, are B0's placed cells less those
+# added, plus those removed and the eight macros.
 [[goal]]
 figure = "changed_instances_pct"
 value = "(cells_added + cells_resized + cells_moved) * 100.0 / (placed_cells - cells_added + cells_removed + 8)"
