@@ -369,6 +369,127 @@ through the revised plan.
        ``base_layers`` item compares the cells, fillers and their places.
      - The rehearsal's buffer insertions under ``[frozen]`` (runs/21).
 
+
+Release 1.3 stepping A1
+-----------------------
+
+Release 1.3 makes a change of function in metal on A0's base layers:
+stepping A1 reports a credit that the serializer did not owe in status word
+S3 (doc/specification.rst, Status frames). The plan of A1 was reviewed
+against the requirements alone, and rows A1 to A5 are that review's findings,
+which the plan took in before the stage was changed. The edit list
+(``eco/a1/edits.tcl``) was then reviewed once against the requirements, and
+rows E1 to E6 are its findings. E2 and E3 came from the stage's first routing
+trials rather than from the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A1
+     - The released stage destroys the whole route of every touched net,
+       routes on met1 to met4, cures antennas by hopping layers, and the
+       router moves untouched nets (75 rerouted for 15 edited in the
+       rehearsal). With via3, met4, via4 and met5 frozen, A1 fails its
+       frozen check.
+     - high
+     - The stage routes only the new connections, in a session of its own
+       from the DEF, on met1 to met3, with every other net's wire held as
+       special wiring, and splices the routed wires back. A net that gains
+       a pin keeps its whole wire and gets a branch. A net that loses a pin
+       is routed again only if its wire lies on met1 to met3, or the stage
+       stops. No antenna cure by the router.
+     - ``[frozen] layers`` in A1's sign-off and in the flop rehearsal.
+   * - A2
+     - B0 of 1.3 configured as in 1.2 (the released RTL, bench and netlist)
+       fails on A1: S3[1:0] is 11 after the resets run's extra credits, and
+       equiv and rtl fail on the lane data and the status CRC.
+     - high
+     - ``cmpr_b0`` takes A1's design description, the patched RTL's netlist
+       as ``files.synth`` and A1's DEF as its start, and ``make b0`` takes
+       A1's folder and kit.
+     - B0's whole sign-off on A1.
+   * - A3
+     - Synthesis keeps constant registers, so ``snapshot[3][0]`` and
+       ``[1]`` already stand in A0 as flops loading 0. Spare flops standing
+       for them would leave same-named registers loading 0.
+     - high
+     - The snapshot flops' D pins move from the constant to the flags, and
+       the spare flops hold only the flags. A trial shows that equiv pairs
+       a spare flop with its RTL register.
+     - equiv and rtl on A1; the trial in runs/23.
+   * - A4
+     - The stage set dont_touch on every edited spare, while spare flops
+       have none in A0, and its search for free spares never returned a
+       flop because their scan input is on a chain.
+     - medium
+     - The stage sets each cell's and net's dont_touch back as A0 has it
+       and checks it, and a flop is free when its data and enable pins are
+       on its group's ties, whatever its scan input is on.
+     - The flop rehearsal (an ``sdfxtp_1`` and a ``sedfxtp_1``) and A1.
+   * - A5
+     - Rules stated as "in one cycle" meet in internal cycles: a
+       ``CLEAR_COUNTERS`` write at port cycle P clears in P+2 and a credit
+       at C sets in C+1, so a testbench written from the text expects the
+       wrong outcome for a credit at P+1.
+     - medium
+     - The specification and the interface notes state each rule in port
+       cycles.
+     - The bench's overflow test sweeps the credit from -2 to +3 cycles
+       around the write.
+   * - E1
+     - The flags' clear comes from the ``clear_counters`` register in the
+       register unit, about 420 um from the lanes' groups, and a long new
+       met3 wire into one gate input breaks the side-area antenna ratio.
+     - medium
+     - A spare diode of the same group joins the clear's branch at the gate.
+     - The stage's antenna check and the sign-off's antenna check on A1.
+   * - E2
+     - Lane 0's nearest group (28) sits among the counter's own wires. The
+       router left 57 markers there in three calls with every other wire
+       held.
+     - medium
+     - Lane 0 takes group 41, one of the two groups placed for the credit
+       counters; the router then left none.
+     - The stage's held routing (runs/23).
+   * - E3
+     - The gates load the credit counter's register outputs, which sit on
+       the one-cycle credit loop, with branches of up to 320 um.
+     - timing
+     - No change. The loop's slack is read before and after.
+     - Setup slack of the credit loop at ss, A0 and A1 (runs/23).
+   * - E4
+     - A spare flop's output is also its scan chain's link, so the flag's
+       new load hangs on a scan path, and a flop used in metal could be
+       taken off its chain by mistake.
+     - medium
+     - The flag only adds the snapshot flop's D pin to the net. The spare
+       report checks that each used flop keeps its clock, scan enable and
+       chain links.
+     - ``make a1-scan-shift`` and ``make a1-spare-report``.
+   * - E5
+     - The spare flops have no reset and a plain clock, while the RTL's
+       flags reset synchronously; a flop left at X after reset would put X
+       into the status CRC.
+     - high
+     - The enable flop loads 0 whenever the slice is in reset or
+       ``CLEAR_COUNTERS`` is high, from one NOR of the reset's inverted copy
+       and the clear.
+     - equiv and rtl on A1, the four-state reset run on A1's RTL, and the
+       sign-off's gate-level runs.
+   * - E6
+     - The send condition is not a net of A0. The lane flop's D net is send
+       and out of reset, which differs from send during reset.
+     - low
+     - The difference falls where the flag is loaded with 0 anyway, so the
+       D net stands for send.
+     - equiv on A1.
+
 Results
 -------
 

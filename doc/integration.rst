@@ -8,7 +8,39 @@ come from the routed database; the README lists which of them exist yet.
 Revisions
 ---------
 
-Release 1.2 replaces release 1.1. Its A0 is the revision whose base layers
+Release 1.3 adds stepping A1 and keeps A0 of 1.2 as it is. A1 changes the
+function in metal alone on A0's base layers: status word S3 reports a credit
+overflow flag per lane in bits [1:0], which are 0 in A0
+(doc/specification.rst, Status frames, and doc/interface.rst, Requests that
+meet). No other port behaviour, pin, budget or timing view changes. A1 keeps
+every cell, filler and place of A0 and A0's masks of nwell to li1 and of via3
+to met5, and it changes the six masks mcon, met1, via, met2, via2 and met3
+(runs/23). B0's masks are not yet made, so B0 of release 1.3 is the change
+order run on A1's database and carries A1's change, its pins and budgets
+being those of 1.2's B0 (runs/24). Take A1's and B0's views from 1.3. A0's
+views of 1.3 equal those of 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Starts from
+     - S3[1:0]
+     - Masks against A0
+   * - A0
+     - the RTL
+     - 0
+     - all
+   * - A1
+     - A0's final database
+     - ``credit_overflow`` of lanes 1 and 0
+     - mcon, met1, via, met2, via2, met3
+   * - B0
+     - A1's final database
+     - as A1
+     - A1's, and B0's own pin moves and buffers
+
+Release 1.2 replaced release 1.1. Its A0 is the revision whose base layers
 go to masks first, and its B0 is the change order run on that A0. 1.2 has the
 function, ports, budgets and power of 1.1, and the released testbench passes
 unchanged. It adds 45 groups of spare cells for later metal-only changes,
@@ -142,16 +174,26 @@ views. Every spare is fixed. The centres of the groups are:
 
 A metal-only change is a list of edits run by ``make metal
 METAL_EDITS=eco/NAME.tcl`` on A0's final database (``eco/metal.tcl``). The
-stage rewires spares, routes the changed nets again on met1 to met4 with
-every cell, filler and place held, mends an antenna with a spare diode, and
-writes the database, DEF, netlist and SPEF into ``build/cmpr_metal/``.
-``make metal-gds`` and ``make metal-signoff`` give its GDS and the
-sign-off's checks of the change, with ``[frozen] keep = ["base_layers", ...]``
-against A0 (``signoff/cmpr_metal.toml``). For a change of function, drop
-``logic`` from that list and point ``files.synth`` at the netlist of the
-changed RTL. The router also moves wires of nets that no edit touched, so
-every metal mask can change. The stage was rehearsed on A0 of 1.2 with a
-change that keeps the function (runs/21).
+stage rewires spares, routes only the new connections on met1 to met3 in a
+session of its own, with the wire of every other net held, keeps the whole
+A0 wire of a net that gains a pin, and mends an antenna with a spare diode
+named in the edit list. Every cell, filler and place stays. ``make
+metal-gds`` and ``make metal-signoff`` give its GDS and the sign-off's
+checks of the change, with ``[frozen] keep = ["base_layers", ...]`` and
+``layers = ["via3", "met4", "via4", "met5"]`` against A0
+(``signoff/cmpr_metal.toml``). For a change of function, point
+``files.synth`` at the netlist of the changed RTL, as A1 does
+(``signoff/cmpr_a1.toml``). The stage was rehearsed with an edit of each
+spare flop type (runs/23).
+
+A1 uses 17 spares: two ``nor2_2``, two ``nand2_2``, an ``o21ai_2``, the
+``sedfxtp_1`` and the ``buf_4`` of ``spare_41`` (lane 0) and of
+``spare_29`` (lane 1), a ``nor2_2`` and a ``diode_2`` of ``spare_42``, and the
+``buf_4`` of ``spare_39``. 732 spares are left. ``make a1-spare-report``
+lists them and gives their reach again: every gate type and delay cell lies
+within 253.4 um of every logic cell, every diode within 193.9 um, and the
+flops within 246.9 um but for the west gap's macro tie cells. A later change
+must start from A1's database and leave these 17 spares alone.
 
 Hand-off views
 --------------
@@ -301,13 +343,15 @@ B0 stepping
 In B0 the serializer sits beside the cable bond pads, so the lane and credit
 pins move to the north edge and their budgets tighten. The logic, the clock
 tree, the SRAMs, the clock pin and the west and south pins are those of A0,
-and B0 uses no spare cell. After a metal-only change to A0, run B0 on that
-changed A0 database, so that B0 carries the change too. ``make b0``
-builds the B0 layout from A0's final database in ``build/cmpr_b0/``, and
-``make b0-gds`` its GDS. ``make handoff-b0`` writes the same views as ``make
-handoff`` for B0 into ``build/cmpr_b0/handoff/``, with the same checks, and
-``cmpr.sdc`` there carries the B0 budgets of
-``constraints/b0/cmpr_func_b0.sdc``. ``make signoff`` makes both sets.
+and B0 uses no spare cell. From release 1.3, B0 runs on A1's database, so
+that it carries A1's change too. ``make b0`` builds the B0 layout from A1's
+final database (``build/cmpr_a1/final/``) in ``build/cmpr_b0/``, and ``make
+b0-gds`` its GDS; ``make b0 ECO_FROM=build/cmpr/final`` runs it on A0 as
+releases 1.0 to 1.2 did. ``make handoff-a1`` and ``make handoff-b0`` write
+the same views as ``make handoff`` for A1 into ``build/cmpr_a1/handoff/`` and
+for B0 into ``build/cmpr_b0/handoff/``, with the same checks, and
+``cmpr.sdc`` of B0 carries the B0 budgets of
+``constraints/b0/cmpr_func_b0.sdc``. ``make signoff`` makes all three sets.
 
 .. list-table::
    :header-rows: 1

@@ -88,6 +88,30 @@ The same twelve runs also run in the simulator, in four states
 ``BENCH PASS``. The ``resets`` runs start with traffic before the first reset,
 so the design's own assertions are off while their signals are unknown.
 
+Stepping A1
+-----------
+
+A1's testbench and model are ``tb/`` with ``eco/a1/bench.patch`` applied,
+in the copy that ``make a1-src`` writes to ``build/cmpr_a1/src``. The model
+keeps each lane's credit count from the ports and predicts S3[1:0] of every
+status frame by the rules of the specification's Status frames section, so
+every run above checks the flags too. The directed test ``overflow`` runs
+after the register test, in the same run (``+test=registers
++then=overflow``), since the sign-off allows twelve runs. It covers each lane
+alone and both together, a credit at a count of 8 with and without a send,
+the credit's offset from a ``CLEAR_COUNTERS`` write from -2 to +3 cycles,
+credits in reset and in the two cycles after it, flags set around a status
+frame's start word, and a frame whose S3 has both flags set against its CRC.
+
+``make a1-mutants`` applies each of the 14 patches in ``eco/a1/mutants/`` to
+a copy of A1's RTL (a set on a send, a compare against 7, the wrong lane's
+count, a credit taken one cycle early, a clear that loses to a set, a clear
+or a reset that is ignored, swapped lanes, a flag taken one cycle early or
+late into S3, and others) and requires a failing run for each. All 14 are
+killed, each by the overflow test. The script reports a patch that changes
+nothing as a survivor and one that does not apply as not made, and exits 1
+on either.
+
 Mutant survivors
 ----------------
 
