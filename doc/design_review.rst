@@ -494,8 +494,9 @@ Results
 -------
 
 Every test and run of rows R1 to F2 was run on the layout of run 10, and
-those of rows C1 to C7 on the layout of run 17, and those of rows S1 to P9
-on the layout of run 20 and its rehearsal in run 21. The bench runs
+those of rows C1 to C7 on the layout of run 17, those of rows S1 to P9
+on the layout of run 20 and its rehearsal in run 21, and those of rows A1 to
+E6 on A1's layout of run 23 and B0's of run 24. The bench runs
 are those of ``design.json``; the whole sign-off is the one recorded in
 ``runs/signoff.csv``.
 
@@ -642,3 +643,50 @@ are those of ``design.json``; the whole sign-off is the one recorded in
      - The rehearsal's four buffer insertions pass the sign-off's
        ``base_layers`` item.
      - ``make metal-signoff``, run 21
+   * - A1
+     - ``[frozen] layers`` gives 0 changes on via3, met4, via4 and met5 for
+       A1 (38 nets rerouted) and for the flop rehearsal (6); the XOR of the
+       GDS finds mcon to met3 changed and every other layer the same.
+     - A1's sign-off, ``make a1-masks``, run 23
+   * - A2
+     - B0's whole sign-off on A1, 30 checks, SIGNOFF PASS; equiv 12,884 of
+       12,884 registers.
+     - ``make b0-signoff-full``, run 24
+   * - A3
+     - The snapshot bits' D pins moved to the flags; equiv and rtl pass on
+       A1. The lane 1 trial paired ``u_regs.credit_overflow[1]`` with
+       ``spare_29_sedfxtp_1_0``.
+     - A1's sign-off and the trial, run 23
+   * - A4
+     - The stage's check finds every cell's and net's dont_touch as A0 has
+       it; the rehearsal wired a ``sdfxtp_1`` and a ``sedfxtp_1`` found by
+       the new search; frozen, equiv, routing, antenna, drc, lvs and slack
+       pass.
+     - ``make metal metal-signoff``, run 23
+   * - A5
+     - The sweep from -2 to +3 cycles passes on A1's RTL and netlist
+       (gate-level runs of the sign-off); a clear that loses to a set is a
+       killed mutant.
+     - ``+test=registers +then=overflow``, ``make a1-mutants``, run 23
+   * - E1
+     - 0 antenna violations in the stage and in the sign-off with the diode
+       on the clear's wire.
+     - run 23
+   * - E2
+     - 0 markers from the held routing with lane 0 in group 41.
+     - run 23
+   * - E3
+     - The credit loop keeps +5.662 ns of setup slack at ss (A0 +6.581 ns).
+     - run 23
+   * - E4
+     - Scan shift through the 8 chains of A1's netlist passes; the spare
+       report finds each used flop's clock, scan enable and chain links in
+       place.
+     - ``make a1-checks``, run 23
+   * - E5
+     - equiv and rtl pass on A1; the four-state reset run passes on A1's
+       RTL; the sign-off's 24 gate-level runs pass.
+     - A1's sign-off, ``make a1-fourstate``, run 23
+   * - E6
+     - equiv passes on A1 with the lane flop's D net as the send.
+     - A1's sign-off, run 23

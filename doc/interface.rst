@@ -179,17 +179,17 @@ the one defined under Status frames in the specification.
    * - credit pulse while ``rst_n`` is low or in the first two cycles with
        ``rst_n`` high
      - not taken, so it neither changes the count nor sets a flag
-   * - ``CLEAR_COUNTERS`` written in cycle w and a credit that sets a flag in
-       cycle w or earlier (A1)
+   * - ``CLEAR_COUNTERS`` written in cycle w and a credit pulse that sets a
+       flag, in cycle w or earlier (A1)
      - the flag is set, then cleared by the write
-   * - ``CLEAR_COUNTERS`` written in cycle w and a credit that sets a flag in
-       cycle w + 1 (A1)
+   * - ``CLEAR_COUNTERS`` written in cycle w and a credit pulse that would set
+       a flag, in cycle w + 1 (A1)
      - the clear wins, and the credit is not counted
-   * - ``CLEAR_COUNTERS`` written in cycle w and a credit that sets a flag in
-       cycle w + 2 or later (A1)
+   * - ``CLEAR_COUNTERS`` written in cycle w and a credit pulse that sets a
+       flag, in cycle w + 2 or later (A1)
      - the flag is set after the clear and stays set
-   * - credit that sets a flag in cycle t, and a status frame whose start word
-       is sent in cycle s (A1)
+   * - credit pulse in cycle t that sets a flag, and a status frame whose
+       start word is sent in cycle s (A1)
      - the flag is in that frame's S3 if t is at most s - 2, and from the
        next status frame on otherwise
    * - overflow while another frame is still draining

@@ -244,6 +244,12 @@ centre of the packer's fill-level registers (two), the lane credit counters
 layout, checks every group's ties and connections, and gives the largest
 distance from any cell to the nearest spare of each type.
 
+Stepping A1 of release 1.3 uses 17 spares of groups 29, 39, 41 and 42 and
+routes its new wires on met1 to met3 with every other wire held, so its
+masks of the base layers and of via3 to met5 are A0's (runs/23). ``make
+a1-spare-report`` checks the used spares and gives the reach of the 732
+that are left.
+
 Clocking
 --------
 

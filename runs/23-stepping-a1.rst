@@ -182,10 +182,47 @@ DEF, netlist, GDS and SPEF, byte for byte.
      - the same
 
 The credit loop figures come from the stage's own timing on its extracted
-wires (``start_watched.rpt``, ``final_watched.rpt``). Hold on the new paths,
-at the drivers of the changed nets (``changed_slack.rpt``), is at least
-0.228 ns at ff (lane 1's flag flop to its buffer) and 0.829 ns at ss on the
-same path; the snapshot bits' worst hold stays 0.138 ns at ff, on an A0 path.
+wires (``start_watched.rpt``, ``final_watched.rpt``). Hold through the loads
+of each new net (``changed_slack.rpt``), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Wire (um)
+     - Hold at ss
+     - Hold at ff
+   * - ``a1_clear_far``, ``a1_flags_kept``
+     - 719.3, 253.0
+     - 3.400
+     - 0.959
+   * - ``a1_lane0_count_low``, ``_idle``, ``_credit_top_n``, ``_rest_n``
+     - 5.2 to 11.3
+     - 1.798 to 2.573
+     - 0.571 to 0.741
+   * - ``a1_lane0_flag_load``
+     - 2.8
+     - 1.798
+     - 0.571
+   * - ``spare_41_sedfxtp_1_0_scan`` (lane 0 flag), ``a1_lane0_flag``
+     - 26.0, 421.3
+     - 0.892, 1.322
+     - 0.254, 0.376
+   * - ``a1_lane1_count_low``, ``_idle``, ``_credit_top_n``, ``_rest_n``
+     - 6.1 to 12.1
+     - 1.531 to 1.833
+     - 0.505 to 0.587
+   * - ``a1_lane1_flag_load``
+     - 15.2
+     - 1.531
+     - 0.505
+   * - ``spare_29_sedfxtp_1_0_scan`` (lane 1 flag), ``a1_lane1_flag``
+     - 21.8, 677.2
+     - 0.829, 1.392
+     - 0.228, 0.390
+
+No new path needed a delay cell. The snapshot bits' worst hold stays 0.138 ns
+at ff, on an A0 path.
 
 Own checks
 ----------
