@@ -104,8 +104,9 @@ from their tie nets to the flags.
 The first sign-off of A1 passed 29 checks and failed electrical: the clear
 register drove its new 805 um branch directly (175.2 fF, at most 102.5 fF;
 2.542 ns slew at the gate, at most 1.5 ns), and lane 1's flag flop drove its
-634 um wire to the snapshot bit (118.8 fF, at most 107.1 fF). The buffers of
-``spare_39`` and of each lane's group took those wires.
+634 um wire to the snapshot bit (118.8 fF, at most 107.1 fF); its setup
+slack was +1.521 ns. The buffers of ``spare_39`` and of each lane's group
+took those wires.
 
 The stage changed 38 nets: 14 new ones, 16 that gained pins and kept their
 whole A0 wire with a branch added, and 8 that lost pins (four tie LO nets,
@@ -146,8 +147,8 @@ Sign-off
                       clock_tree, layer/via3, met4, via4, met5: 0 changes)
    PASS  mutants      2 of 2 items passed (30 of 30; control 16 of 20)
    PASS  coverage     3 of 3 items passed (lines 817 of 817, branches 331 of 333)
-   figures: ... cell_area_um2=5.3009e+05 power_mw=79.664 period_ns=12.5
-            setup_slack_ns=1.5214 hold_slack_ns=0.088921 ...
+   figures: ... cell_area_um2=5.3009e+05 power_mw=79.665 period_ns=12.5
+            setup_slack_ns=1.6277 hold_slack_ns=0.089007 ...
    SIGNOFF PASS cmpr_a1: 30 passed; not applicable: rebuilt, levels, faults, record
 
 A later run of the stage with the supply rules added (for B0) wrote the same
@@ -161,7 +162,7 @@ DEF, netlist, GDS and SPEF, byte for byte.
      - A1
    * - setup slack, ss
      - +1.761 ns
-     - +1.521 ns
+     - +1.628 ns (``reset_n`` to lane 1's flag enable)
    * - hold slack, ff
      - +0.089 ns
      - +0.089 ns
@@ -173,7 +174,7 @@ DEF, netlist, GDS and SPEF, byte for byte.
      - +7.983 ns
    * - power at tt
      - 79.65 mW
-     - 79.66 mW
+     - 79.67 mW
    * - insertion, skew
      - 3.078, 0.390 ns
      - 3.079, 0.390 ns

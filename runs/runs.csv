@@ -21,5 +21,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 20-spares-and-clock,final,1.340,0.000,0.071,3,0,530090
 20-spares-and-clock,signoff,1.761,0.000,0.089,3,0,530090
 20-spares-and-clock,b0,0.878,0.000,0.089,0,0,530360
-23-stepping-a1,a1,1.521,0.000,0.089,,0,530090
+23-stepping-a1,a1,1.628,0.000,0.089,,0,530090
 24-b0-on-a1,b0,0.878,0.000,0.089,0,0,530380

@@ -12,70 +12,71 @@ scan.
 <img src="doc/images/cmpr_routed.png" width="400" alt="cmpr routed: two columns of four SRAMs, channels H1 and H2, the east strip">
 
 The picture is the routed A0 block of release 1.2 (run 20), reduced from
-`make picture` by `make readme-picture`.
+`make picture` by `make readme-picture`. A1 differs from it only in a few
+hundred um2 of met1 to met3 wire near the strip's north end.
 
-**Status: release 1.2, declared on commit fcd85bf.** Release 1.2 replaces
-release 1.1: its A0 is the revision whose base layers go to masks first and
-its B0 the change order run on that A0 (`doc/integration.rst`). It has 1.1's
-function, ports, budgets and RTL, and the released testbench passes
-unchanged. It adds 749 spare cells in 45 groups to A0's base layers, fixed
-before the clock tree and stitched into the scan chains, so that a later
-change can be made in metal only, and a scripted and rehearsed metal-only
-stage (`make metal`). The clock pin moves to the east edge at the middle
-gap, and the insertion delay falls from 3.487 ns to 3.078 ns against an aim
-of 3.30 ns. `make signoff` from a clean clone of fcd85bf, with an empty
-build folder and an empty home, gave **SIGNOFF PASS** under `--release` for
-A0 (29 checks) and B0 (30 checks, the `[frozen]` table
-included), with the record check on both; every own check passed, the checks
-seen to fail failed, and both revisions' hand-off views were built (runs/22).
-The metal-only rehearsal passed the sign-off's frozen (base layers),
-routing, antenna, drc, lvs, equiv and slack checks (runs/21).
+**Status: release 1.3, declared on commit 08398e4.** Release 1.3 keeps A0
+of release 1.2 and adds stepping A1, a change of function made in metal
+alone on A0's base layers: status word S3 reports a credit overflow flag per
+lane in bits [1:0] (`doc/specification.rst`, Status frames). A1 wires 17 of
+A0's 749 spare cells and moves two constant snapshot registers' data pins,
+with no cell added, removed, resized or moved, and changes six masks (mcon,
+met1, via, met2, via2, met3); the base layers and via3 to met5 are A0's
+(runs/23). B0 of 1.3 is the change order run on A1's database, so it
+carries the flags (runs/24). `make signoff` from a clean clone of 08398e4,
+with an empty build folder and an empty home, gave **SIGNOFF PASS** under
+`--release` for A0 (`cmpr`, 29 checks), A1 (`cmpr_a1`, 30 checks, the
+`[frozen]` table with via3 to met5 included) and B0 (`cmpr_b0`, 30 checks),
+with the record check on all three; every own check passed, the checks seen
+to fail failed, and the three levels' hand-off views were built (runs/25).
+A0 is 1.2's A0, and the released testbench passes on it unchanged.
 
-Release 1.1 stays buildable from commit 461bb56, where `make signoff` gave
-SIGNOFF PASS for both revisions under `--release` (runs/19), and release 1.0
-from commit 9a56c4f (runs/16).
+Release 1.2 stays buildable from commit fcd85bf, where `make signoff` gave
+SIGNOFF PASS for A0 and B0 under `--release` (runs/22), release 1.1 from
+commit 461bb56 (runs/19), and release 1.0 from commit 9a56c4f (runs/16).
 
 **RTL changes after the freeze.** The RTL freeze of 1.0 was declared on
 commit 3b65a92. Release 1.1 changes the RTL for power, for the reason given
 by 1.0's power report (runs/17): 82d99af adds the clock gates, 6d3715f keeps
 each gated bank in its own generate block so that the sign-off's RTL reader
-can compare it, and f411587 adds one assertion. The new clocking was reviewed
-against the requirements before it was built on (doc/design_review.rst, C1
-to C7). Release 1.2 changes no RTL. Its spare and clock plan was reviewed
-the same way (rows S1 to S5 and P1 to P9).
+can compare it, and f411587 adds one assertion. Releases 1.2 and 1.3 change
+nothing in `rtl/` and `tb/`. A1's RTL and bench changes are the patches
+`eco/a1/rtl.patch` and `eco/a1/bench.patch`, which make applies to a copy
+(`make a1-src`). Each plan was reviewed against the requirements before it
+was built on (doc/design_review.rst: C1 to C7, S1 to S5 and P1 to P9, A1 to
+A5 and E1 to E6).
 
 ## Targets and results
 
-Every figure names the run that gave it. Run 20's whole sign-offs of A0 and
-B0 are recorded in `runs/signoff.csv`, on the layouts of commit 901e4a1;
-the own checks ran on the same layouts. Release 1.1's figures come from
-run 17.
+Every figure names the run that gave it. The whole sign-offs of A0 (run 20),
+A1 (run 23) and B0 on A1 (run 24) are recorded in `runs/signoff.csv`.
 
-| Target | Specification | 1.2 A0 (run 20) | 1.2 B0 (run 20) | 1.1 A0 (run 17) |
+| Target | Specification | A0 (run 20) | A1 (run 23) | B0 on A1 (run 24) |
 |---|---|---|---|---|
-| Power on the workload at tt | at most 90.0 mW (sign-off goal) | 79.6 mW | 79.8 mW | 79.0 mW |
-| Clock, functional | 12.5 ns, setup uncertainty 375 ps, hold 50 ps | setup +1.761 ns at ss, hold +0.089 ns at ff, TNS 0 | setup +0.878 ns at ss (the sample bus at its 6.25 ns budget), hold +0.089 ns at ff, TNS 0 | +1.872 ns, +0.084 ns |
-| Clock, scan shift | 50 ns | setup +22.184 ns at ss, hold +0.089 ns at ff | the same paths | +22.303 ns |
-| Sample bus input delay | A0 5.0 ns, B0 6.25 ns, west pins | +2.030 ns at ss at 5.0 ns (flow's final report) | +0.878 ns at ss at 6.25 ns (sign-off) | +2.170 ns |
-| Credit input delay | A0 5.6 ns, B0 6.8 ns | +4.327 ns at ss at 5.6 ns | +2.649 ns at ss, north pins | +4.120 ns |
-| Lane output delay | A0 5.0 ns, B0 6.25 ns | +5.335 ns at ss at 5.0 ns | +3.634 ns at ss, north pins | +5.339 ns |
-| Lane and credit pins | A0 east edge, B0 east third of the north edge | east edge at the north end | 38 pins from x 1,459.80 to 1,619.78 um (east third from 1,089.59 um) | as 1.2 A0 |
-| Clock pin | not given | east edge at the middle gap | as A0 | south edge below the strip |
-| Insertion delay | at most 3.5 ns (aim 3.30 ns in 1.2) | 3.078 ns at ss (`make clock-skew`) | 3.078 ns (`make b0-clock-skew`) | 3.487 ns |
-| Skew | within 0.6 ns (aim 0.50 ns) | 0.390 ns over 12,956 clock pins; SRAM clk0 2.688 to 3.078 ns | 0.390 ns | 0.494 ns |
-| Clock-pin slew at tt | at most 150 ps | 127.8 ps | 127.8 ps | 124.8 ps |
-| Outline | about 1.3:1 at 45% starting utilization; die 3,559,000 to 3,625,000 um2 | die 1,634.4 x 2,205.9 um (1.350:1, 3,605,310 um2), 44.7% at the start with the spares (`make fpcheck`) | A0's outline (frozen) | 1,628.4 x 2,197.8 um, 45.1% |
-| Region densities at the start | 50% or less, strip north end below 40% | H1 48.6%, H2 49.5%, strip 45.9%, north end 33.6%, spares counted | as A0 | 49.7, 48.9, 47.1, 33.8% |
-| Spare cells | about 40 groups, about 200 um from every cell | 45 groups, 749 cells, 6,988 um2; every logic cell within 198.5 um of each spare gate type, the delay cell and the diode, and within 231 um of a spare flop except the west gap's 36 tie cells (604 um) (`make spare-report`) | A0's, none used | none |
-| Routing | no overflow, met1 to met4 | global route 3 gcell edges over the router's reserve; 0 router, DRC and antenna markers, LVS clean | 0 markers, LVS clean | 1 edge |
-| Cells | about 34,000 (ceiling 68,000) | 29,771 synthesized, 35,438 placed with the spares, 12,948 flops, 530,090 um2 | A0 and 38 added | 35,150, 524,513 um2 |
-| Change order | at most 3% of A0's instances changed, no clock change | | 38 added (36 buffers, 2 router diodes), 0 resized, moved or removed, 0.107% of 35,446; clock network unchanged (`make b0-checks`) | |
-| Metal-only change | rehearsed, judged by the sign-off | a spare buffer on a long net in each region, a spare diode and a spare delay cell; frozen (base layers), routing, antenna, drc, lvs, equiv and slack pass (runs/21) | | none |
-| SRAM paths at ss, macro derated by the design's ss/tt ratio (2.00) | estimate | worst read +3.024 ns, write +7.615 ns; +1.433 ns read at the library's worst ratio 5.43 (`make sram-ss-estimate`) | not run | +3.383 ns, +6.882 ns |
+| Sign-off | SIGNOFF PASS at every level | 29 checks | 30 checks, `[frozen]` included | 30 checks, `[frozen]` included |
+| Status word S3[1:0] | A1: `credit_overflow` of lanes 1 and 0 | 0 | the flags, 14 of 14 mutants of their logic killed (`make a1-mutants`) | as A1 |
+| Power on the workload at tt | at most 90.0 mW (sign-off goal) | 79.65 mW | 79.67 mW | 79.84 mW |
+| Clock, functional | 12.5 ns, setup uncertainty 375 ps, hold 50 ps | setup +1.761 ns at ss, hold +0.089 ns at ff, TNS 0 | setup +1.628 ns at ss, hold +0.089 ns at ff, TNS 0 | setup +0.878 ns at ss (the sample bus at its 6.25 ns budget), hold +0.089 ns at ff, TNS 0 |
+| Credit loop, counter to counter | one cycle | +6.581 ns at ss (stage's timing) | +5.662 ns at ss | not measured apart |
+| Clock, scan shift | 50 ns | setup +22.184 ns at ss, hold +0.089 ns at ff | the same paths | +22.184 ns |
+| Sample bus input delay | A0 5.0 ns, B0 6.25 ns, west pins | +2.030 ns at ss at 5.0 ns (flow's final report) | as A0 | +0.878 ns at ss at 6.25 ns (sign-off) |
+| Credit input delay | A0 5.6 ns, B0 6.8 ns | +4.327 ns at ss at 5.6 ns | as A0 | +2.487 ns at ss, north pins (flow) |
+| Lane output delay | A0 5.0 ns, B0 6.25 ns | +5.335 ns at ss at 5.0 ns | as A0 | +3.587 ns at ss, north pins (flow) |
+| Lane and credit pins | A0 east edge, B0 east third of the north edge | east edge at the north end | A0's (frozen) | 38 pins from x 1,459.80 to 1,619.78 um |
+| Insertion delay | at most 3.5 ns | 3.078 ns at ss (`make clock-skew`) | 3.079 ns (`make a1-clock-skew`) | 3.079 ns (`make b0-clock-skew`) |
+| Skew | within 0.6 ns | 0.390 ns over 12,956 clock pins | 0.390 ns | 0.390 ns |
+| Clock-pin slew at tt | at most 150 ps | 127.8 ps | 127.8 ps | 127.8 ps |
+| Outline | about 1.3:1 at 45% starting utilization; die 3,559,000 to 3,625,000 um2 | die 1,634.4 x 2,205.9 um (1.350:1, 3,605,310 um2), 44.7% at the start with the spares (`make fpcheck`) | A0's (frozen) | A0's (frozen) |
+| Cells | about 34,000 (ceiling 68,000) | 29,771 synthesized, 35,438 placed with the spares, 12,948 flops, 530,090 um2 | A0's 135,548 instances with fillers and taps, the same places; 17 spares used | A1's and 39 added |
+| Masks against A0 | A1: metal only, via3 to met5 held | | mcon, met1, via, met2, via2, met3 changed; nwell to li1 and via3 to met5 the same (`make a1-masks`, sign-off `[frozen] layers`); 38 nets rerouted | A1's and B0's own |
+| Change order | at most 3% of the start's instances changed, no clock change | | | 39 added (36 lane buffers, an antenna buffer, 2 router diodes), 0 resized, moved or removed, 0.110% of 35,446; clock network unchanged against A1 and against A0 (`make b0-checks`) |
+| Spare cells | about 40 groups, about 200 um from every cell | 45 groups, 749 cells; every logic cell within 198.5 um of each spare gate type, delay cell and diode, and within 231 um of a spare flop but for the west gap's 36 tie cells | 732 left; gates and delay cells within 253.4 um, diodes within 193.9 um, flops within 246.9 um but for the west gap's tie cells (`make a1-spare-report`) | A1's |
+| Routing | no overflow, met1 to met4 | global route 3 gcell edges over the router's reserve; 0 router, DRC and antenna markers, LVS clean | new wires on met1 to met3 alone; 0 markers, LVS clean | 0 markers, LVS clean |
+| SRAM paths at ss, macro derated by the design's ss/tt ratio (2.00) | estimate | worst read +3.024 ns, write +7.615 ns; +1.433 ns read at the library's worst ratio 5.43 (`make sram-ss-estimate`) | not run (A0's paths) | not run |
 | Throughput | 2.0 samples a cycle, none lost | 2.000, 0 lost | the same | the same |
-| Static IR drop | within 2% per rail | 0.032%, fed over the block's met5 supply pins | the same grid | 0.032% |
-| Coverage | 90% of lines and branches | 100% lines (812), 99.4% branches (329 of 331) | the same RTL and bench | the same |
-| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 80% (16 of 20); survivors 92, 93, 104 and 107 stand behind design assertions | the same | the same |
+| Static IR drop | within 2% per rail | 0.032%, fed over the block's met5 supply pins | 0.032% | the same grid |
+| Coverage | 90% of lines and branches | 100% lines (812), 99.4% branches (329 of 331) | 100% lines (817), 99.4% branches (331 of 333) | A1's RTL and bench |
+| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 80% (16 of 20); survivors 92, 93, 104 and 107 stand behind design assertions | 100%, 80%, the same four survivors | as A1 |
 
 Power by class at tt on the workload, from the sign-off's figures. The
 sign-off's `macro_power_mw` holds the specification's 6 mW for each SRAM
@@ -89,8 +90,8 @@ and the macros' own Liberty power.
 | Combinational | 8.13 mW | 7.90 mW | 7.91 mW |
 | Total | 108.93 mW | 78.99 mW | 79.65 mW |
 
-Every setup and hold figure by mode and corner of 1.2 is in
-`runs/signoff.csv`; the clock trials are in `runs/20-spares-and-clock.rst`.
+Every setup and hold figure by mode and corner is in `runs/signoff.csv`;
+A1's stage, trial, rehearsal and masks are in `runs/23-stepping-a1.rst`.
 
 ## Using the repository
 
@@ -99,37 +100,46 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL, the twelve testbench runs in the simulator in four states
-(`make bench-sim`), then the flow through global placement with its own
-checks: synthesis, floorplan, scan swap, power grid, placement with scan
-stitching, equivalence of the placed netlist with the RTL, the sign-off
-command's early checks on the placed DEF, and the floorplan check.
+checks on the RTL, its design and bench checks on A1's patched copy (`make
+a1-bench-checks`, which fails when a change to `rtl/` or `tb/` breaks A1's
+patches), the twelve testbench runs in the simulator in four states (`make
+bench-sim`), then the flow through global placement with its own checks:
+synthesis, floorplan, scan swap, power grid, placement with scan stitching,
+equivalence of the placed netlist with the RTL, the sign-off command's early
+checks on the placed DEF, and the floorplan check.
 
     make signoff
 
 builds A0 from the checkout to GDS (synthesis, floorplan, scan, grid,
 placement, clock tree, global and detailed routing, fill, GDS), runs its
 whole sign-off (`signoff run signoff/cmpr.toml`, both modes, every corner),
-the own checks and the hand-off views, then makes B0 from A0's final
-database (`make b0`, the change order in `eco/cmpr_b0.tcl`) and runs its whole
-sign-off (`signoff/cmpr_b0.toml`), its own checks and its hand-off views.
-Both sign-offs run under `--release`, which compares the figures with
-`runs/signoff.csv` and refuses an open item. After a change of the
-layout, write the record with `make signoff-full SIGNOFF_FLAGS=--record` and
-`make b0-signoff-full B0_SIGNOFF_FLAGS=--record`. Each stage saves its database and DEF under
-`build/cmpr/` (B0 under `build/cmpr_b0/`), and make restarts from the first
-stage whose inputs changed; the B0 targets never rebuild A0. The other
-targets are `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`,
-`route`, `final`, `gds`, `picture`, `equivalence`, `early`, `fpcheck`,
-`pictures`, `own-checks`, `own-mutants`, `handoff` and `handoff-b0` (abstract
-LEF, a timing model per corner, netlist, SPEF, SDC and GDS for chip
-integration, described in `doc/integration.rst`), `handoff-mutants`, `b0`,
-`b0-gds`, `b0-checks` (with `b0-budgets`), `b0-mutants`, `spare-report`, `spare-report-mutants`,
-`metal`, `metal-gds` and `metal-signoff` (the metal-only stage, its GDS and the
-sign-off's checks of it, `doc/integration.rst`), `invariant-mutants`, `survivor-proofs`,
-`survivor-proofs-mutants`, `sram-ss-estimate` (SRAM paths at ss
-with the macro derated by the cells' own ratio) and `model` (the Murphi
-models of the lane protocol, outside CI).
+the own checks and the hand-off views. It then makes A1 (`make a1`: A1's
+patched copy and its netlist, the metal-only stage with `eco/a1/edits.tcl`
+on A0's final database, and its GDS) and runs its whole sign-off
+(`signoff/cmpr_a1.toml`), own checks, mutants and hand-off views, and then
+B0 from A1's final database (`make b0`, the change order in
+`eco/cmpr_b0.tcl`) with its whole sign-off (`signoff/cmpr_b0.toml`), own
+checks and hand-off views. The sign-offs run under `--release`, which
+compares the figures with `runs/signoff.csv` and refuses an open item. After
+a change of a layout, write the record with `make signoff-full
+SIGNOFF_FLAGS=--record`, `make a1-signoff-full A1_SIGNOFF_FLAGS=--record` and
+`make b0-signoff-full B0_SIGNOFF_FLAGS=--record`. Each stage saves its
+database and DEF under `build/cmpr/` (A1 under `build/cmpr_a1/`, B0 under
+`build/cmpr_b0/`), and make restarts from the first stage whose inputs
+changed; the A1 and B0 targets never rebuild the level they start from. The
+other targets are `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
+`groute`, `route`, `final`, `gds`, `picture`, `equivalence`, `early`,
+`fpcheck`, `pictures`, `own-checks`, `own-mutants`, `handoff`, `handoff-a1`
+and `handoff-b0` (abstract LEF, a timing model per corner, netlist, SPEF, SDC
+and GDS for chip integration, described in `doc/integration.rst`),
+`handoff-mutants`, `a1-src`, `a1-synth`, `a1`, `a1-checks`, `a1-mutants`,
+`a1-spare-report-mutants`, `a1-masks`, `a1-masks-mutant`, `b0`, `b0-gds`,
+`b0-checks` (with `b0-budgets`), `b0-mutants`, `spare-report`,
+`spare-report-mutants`, `metal`, `metal-gds` and `metal-signoff` (the
+metal-only stage with the flop rehearsal, its GDS and the sign-off's checks
+of it), `invariant-mutants`, `survivor-proofs`, `survivor-proofs-mutants`,
+`sram-ss-estimate` and `model` (the Murphi models of the lane protocol,
+outside CI).
 
 `build/` holds every result and is never committed. Make it a link to a
 folder outside the checkout if you want results kept between checkouts.
@@ -141,21 +151,26 @@ do. `make own-mutants` shows each of them failing on a bad input.
 
 | Check | Command | Result |
 |---|---|---|
-| Insertion delay at most 3.5 ns and skew within 0.6 ns at every register and SRAM clock pin, slow corner | `make clock-skew`, `make b0-clock-skew` | A0 3.078 ns, 0.390 ns, PASS; B0 the same, PASS (run 20) |
-| Scan shift through all eight chains of the final netlist | `make scan-shift-final` | 12,948 flops on 8 chains, the spare flops included, 384 bits back after exactly the chain length, PASS (runs/22) |
-| Four-state run: no control output unknown after reset | `make fourstate` | PASS (runs/22) |
+| Insertion delay at most 3.5 ns and skew within 0.6 ns at every register and SRAM clock pin, slow corner | `make clock-skew`, `make a1-clock-skew`, `make b0-clock-skew` | A0 3.078 ns, 0.390 ns; A1 and B0 3.079 ns, 0.390 ns; PASS (runs/25) |
+| Scan shift through all eight chains of the final netlist | `make scan-shift-final` | 12,948 flops on 8 chains, the spare flops included, 384 bits back after exactly the chain length, PASS (runs/25) |
+| Four-state run: no control output unknown after reset | `make fourstate` | PASS (runs/25) |
 | Floorplan: utilization by the specification's formula within 44.5% to 46%, spares counted, region densities, keep-outs, gaps, pin sides, orientations, chains, layers | `make fpcheck` | 44.7%, PASS on the placed design (run 20) |
 | Spare cells: every group complete and fixed, ties, clock, scan links, and the reach of each type | `make spare-report` | 45 groups, 749 spares, 2,162 pins as planned, PASS (run 20) |
 | Schedule properties behind mutant survivors 92, 93, 104 and 107 (`a_trailer_held`, `a_emit_reloaded`, `a_pair_held`), and `a_position`, `a_channel0_single` | every bench run; `make invariant-mutants` | hold on all twelve runs; each fires on an RTL copy that breaks it (doc/verification.rst) |
 | Survivor 14 of release 1.0: the coder's cone from the copy to the choice of k equal with and without the change | `make survivor-proofs` | proved equivalent by the equivalence checker in 3 s, PASS; closed |
-| B0 against A0: added, resized and moved instances (at most 3%), no change to a clock buffer or gate, SRAMs and west and south pins in place, moved pins in the east third of the north edge | `make b0-checks` | 38 added, 0.107% of 35,446, 0 clock changes, PASS (run 20) |
+| B0 against its start (A1) and against A0: added, resized and moved instances (at most 3%), no change to a clock buffer or gate, SRAMs and west and south pins in place, moved pins in the east third of the north edge; scan shift; floorplan check against A0's final results but for the moved pins | `make b0-checks` | 39 added, 0.110% of 35,446, 0 clock changes against both, PASS (runs/24, runs/25) |
 | B0 port budgets in the B0 functional constraints: 6.25 ns on the sample bus, 6.8 ns on the credits, 6.25 ns on the lanes | `make b0-budgets` (part of `make b0-checks`) | 67 ports at their budgets, PASS; fails on a copy with the A0 figures (`make b0-mutants`) |
+| A1: scan shift, four-state reset run of A1's RTL, insertion and skew, spares used and left, floorplan check against A0's final results | `make a1-checks` | 12,948 flops on 8 chains with the used spare flops, PASS; fourstate PASS; 3.079 ns, 0.390 ns; 17 used, 732 left, PASS; 73 results as on A0, PASS (runs/23) |
+| A1's masks against A0's, by XOR of every drawn layer of the GDS | `make a1-masks` | mcon to met3 changed; nwell, diff, tap, poly, licon, li1 and via3 to met5 the same, PASS; the same check with met3 held fails (`make a1-masks-mutant`) |
+| A1's flag logic against the bench | `make a1-mutants` | 14 of 14 mutants killed, PASS |
 
 `make own-mutants` shows the A0 checks, the spare check, the schedule
-assertions and the survivor proof failing on bad inputs, `make b0-mutants` the B0 check on a
-resized clock buffer and on a lane pin outside the east third and the budget
-check on the A0 figures, and
-`make handoff-mutants` the hand-off checks on four planted faults.
+assertions and the survivor proof failing on bad inputs, `make
+a1-spare-report-mutants` and `make a1-masks-mutant` the spare check on wrong
+used lists and the mask comparison on a held met3, `make b0-mutants` the B0
+check on a resized clock buffer and on a lane pin outside the east third and
+the budget check on the A0 figures, and `make handoff-mutants` the hand-off
+checks on four planted faults.
 
 ## Tools
 
@@ -173,7 +188,7 @@ Verilator, KLayout, ImageMagick (for `make readme-picture`) and Rumur (for
 | doc/interface.rst | ports, budgets, cycle rules, outcomes where requests meet |
 | doc/microarchitecture.rst | the RTL units and the signals between them |
 | doc/physical.rst | outline, regions, clocking, timing budget, routing, power |
-| doc/integration.rst | what the top-level owner must provide, for A0 and B0, and the hand-off views |
+| doc/integration.rst | what the top-level owner must provide, for A0, A1 and B0, and the hand-off views |
 | doc/design_review.rst | the review's failing cases, fixes, covering tests and their results |
 | doc/verification.rst | the testbench, its runs and the own checks |
 | doc/link_model.rst | the Murphi models of the lane protocol and their findings |
@@ -188,8 +203,10 @@ Verilator, KLayout, ImageMagick (for `make readme-picture`) and Rumur (for
 | IR drop | computed with the block's met5 supply pins as ideal sources; the drop of the chip's grid above them comes on top |
 | Outline ratio and utilization | 1.350:1 against "about 1.3:1", and 44.7% at the start with the spares against 45%: H1 needed one 6.9 um step for its spares, and the strip was widened until the height was within 1.35 times the width (`doc/physical.rst`) |
 | Clock tree | 3.078 ns and 0.390 ns against the aim of 3.30 ns and 0.50 ns; the tree builder's result moved by up to 0.4 ns with small changes of its slew bound (runs/20), so a rebuilt tree must be measured again |
-| Functional change in metal | the metal-only stage was rehearsed with a change that keeps the function only; a change of function (`logic` dropped from the frozen list, the changed RTL's netlist as `files.synth`) has not been rehearsed (doc/design_review.rst, P1) |
-| Metal-only reroutes | the router moved wires of about 60 nets that no edit touched in the rehearsal, so every metal mask can change in a metal-only round (runs/21) |
-| Spare reach | spare flops lie up to 231 um from a logic cell, and 604 um from the 36 tie cells of the macros' unused port in the west gap, whose groups have no flops; a hold fix on a whole port bus needs more delay cells than lie within reach (doc/design_review.rst, P6) |
+| Pairing trial | the trial that shows the sign-off's equiv pairing a spare flop with its RTL register (runs/23) ran after the edit list was written, before its sign-off, not before the list as planned |
+| Nets that lose a pin | the stage routes them again whole on met1 to met3 (A1: four tie LO nets and two constant nets); it keeps none of their A0 wire, and stops if their A0 wire reaches above met3 |
+| Held routing | the global router counts held wires as blocked tracks and reports congestion, so it runs with congestion allowed and only the detailed router's markers decide; lane 0's nearest spare group (28) could not be routed among the counter's wires, so lane 0 uses group 41 |
+| Credit loop | A1's branches on the credit counter's outputs take 0.919 ns of the loop's setup slack at ss (+6.581 to +5.662 ns in the stage's timing) |
+| Spare reach | 732 spares left after A1; spare gates now lie up to 253.4 um from a logic cell, spare flops up to 246.9 um, and 604 um from the 36 tie cells of the macros' unused port in the west gap, whose groups have no flops; a hold fix on a whole port bus needs more delay cells than lie within reach (doc/design_review.rst, P6) |
 | Scan capture through the macros | the macros are deselected in shift only; the cones into their inputs are observed only through the macros (doc/design_review.rst, C1) |
 | Mutant survivors 92, 93, 104, 107 | argued equivalent at the ports and backed by design assertions; no testbench run can show them (doc/verification.rst) |
