@@ -26,7 +26,7 @@ B0_SETTINGS = eco/cmpr_b0.tcl flow/corners.tcl flow/checks.tcl flow/report.tcl f
     $(LAYOUT_STEPS) $(B0_SDC) constraints/cmpr_electrical.sdc /opt/signoff/sdc.tcl \
     $(ECO_KIT)/$(MACRO).lib $(ECO_KIT)/$(MACRO).lef
 
-.PHONY: b0 b0-inputs b0-gds b0-picture b0-signoff-full b0-signoff b0-checks b0-eco-check b0-clock-skew b0-budgets b0-mutants \
+.PHONY: b0 b0-inputs b0-gds b0-picture b0-signoff-full b0-signoff b0-checks b0-eco-check b0-clock-skew b0-mutants \
     b0-scan-shift b0-fpcheck
 
 b0: $(B0)/$(TOP).def
@@ -74,11 +74,10 @@ b0-signoff-full: $(B0)/$(TOP).def $(B0)/$(TOP).gds
 	    -D start=$(START_FOLDER) $(B0_SIGNOFF_FLAGS) 2>&1 | tee $(B0)/signoff.log
 
 # Own checks: changed instances, clock network, macros and pins against the
-# start and against A0, the clock insertion delay and skew of B0, and the B0
-# port budgets, which
-# the sign-off's constraint check cannot bind (the locked A0 entries for the
-# same ports match first)
-b0-checks: b0-eco-check b0-clock-skew b0-budgets b0-scan-shift b0-fpcheck
+# start and against A0, the clock insertion delay and skew of B0, scan shift
+# and the floorplan. The sign-off's own constraint check holds the B0 port
+# budgets, since cmpr_b0 includes only its own limits.
+b0-checks: b0-eco-check b0-clock-skew b0-scan-shift b0-fpcheck
 
 # Scan shift through every chain of B0's netlist
 b0-scan-shift: $(B0)/$(TOP).def
@@ -100,13 +99,6 @@ b0-fpcheck: $(B0)/$(TOP).def
 	done
 	diff $(B0_CHECKS)/fpcheck/a0.txt $(B0_CHECKS)/fpcheck/b0.txt && \
 	    echo "b0-fpcheck: PASS, $$(wc -l < $(B0_CHECKS)/fpcheck/b0.txt) results as on A0's final layout, the pin line aside"
-
-B0_BUDGET_LIBS = $(SLOW_LIB) $(ECO_KIT)/$(MACRO).lib
-b0-budgets: $(B0)/$(TOP).def
-	@mkdir -p $(B0_CHECKS)
-	CHECK_NETLIST=$(B0)/$(TOP).v CHECK_SDC=$(B0_SDC) CHECK_LIBS="$(B0_BUDGET_LIBS)" CHECK_WRITTEN=$(B0_CHECKS)/budgets.sdc \
-	    sta -no_splash -exit scripts/b0_budget_check.tcl 2>&1 | tee $(B0_CHECKS)/budgets.log; \
-	    test $${PIPESTATUS[0]} -eq 0
 
 $(B0_CHECKS)/inventory.sha: FORCE | b0-inputs
 	@scripts/stamp.sh $@ $(ECO_FROM)/$(TOP).odb scripts/eco_check.tcl $(B0_WORDS)
@@ -145,14 +137,6 @@ endef
 b0-mutants: $(B0)/$(TOP).def $(B0_CHECKS)/start.inventory
 	$(call b0_mutant,clock_size,clock cell .* resized)
 	$(call b0_mutant,pin_place,pin .* outside the east third)
-	@echo "== b0 mutant a0_budgets"
-	@sed -e 's/-max 6.25/-max 5.0/' -e 's/-max 6.8/-max 5.6/' $(B0_SDC) > $(B0_CHECKS)/a0_budgets.sdc
-	@status=0; CHECK_NETLIST=$(B0)/$(TOP).v CHECK_SDC=$(B0_CHECKS)/a0_budgets.sdc CHECK_LIBS="$(B0_BUDGET_LIBS)" \
-	    CHECK_WRITTEN=$(B0_CHECKS)/a0_budgets_written.sdc sta -no_splash -exit \
-	    scripts/b0_budget_check.tcl > $(B0_CHECKS)/mutant_a0_budgets.log 2>&1 || status=$$?; \
-	    grep 'budget: \(FAIL\|PASS\)' $(B0_CHECKS)/mutant_a0_budgets.log; \
-	    test $$status -eq 1 && grep -q 'budget: ERROR lane0_valid output delay 5' $(B0_CHECKS)/mutant_a0_budgets.log
-	@echo "b0 mutant a0_budgets: caught"
 
 # B0 after A0 in make signoff: its whole sign-off, own checks, the checks
 # seen to fail, and its hand-off views, all made even where one fails

@@ -1,4 +1,4 @@
-include = "signoff/cmpr.limits.toml"
+include = "signoff/cmpr_b0.limits.toml"
 name = "cmpr_b0"
 
 # From release 1.3 the change order runs on stepping A1, whose masks of the
@@ -39,10 +39,6 @@ sdc = ["constraints/b0/cmpr_func_b0.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cmpr_shift.sdc"]
-
-# The B0 port budgets stand in constraints/b0/cmpr_func_b0.sdc alone. Entries
-# of [[timing.port]] here bind nothing, because the included limits' entries
-# for the same ports match first (runs/14).
 
 # The change order moves pins and adds buffers on A1's signed-off layout
 [frozen]
