@@ -10,9 +10,12 @@ TOOL_VERSIONS := $(subst $(space),_,$(strip \
     $(shell $(LAYOUT_TOOL) -version 2>&1 | head -1) \
     $(shell $(EQUIVALENCE_TOOL) --version 2>&1 | head -1)))
 
-# Synthesis: $(SYNTHESIZE) FILE_LIST SDC OUT_FOLDER
+# Synthesis: $(SYNTHESIZE) FILE_LIST SDC OUT_FOLDER. gatesyn lets an SDC
+# file read only below its own folder, /opt/signoff and DESIGN_HOME, so
+# DESIGN_HOME names the project's root for constraints in a folder of their
+# own that source the shared electrical constraints.
 SYNTHESIZE = THREADS=$(THREADS) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(MACRO_VIEWS)/$(MACRO).lib \
-    TECH_LEF=$(TECH_LEF) $(SYNTHESIS_TOOL) tools/synth.tcl
+    TECH_LEF=$(TECH_LEF) DESIGN_HOME=$(CURDIR) $(SYNTHESIS_TOOL) tools/synth.tcl
 
 # Layout stage: $(LAYOUT) SCRIPT, with the stage's inputs in the environment;
 # the stage scripts source the router's own steps from LAYOUT_PROCS
