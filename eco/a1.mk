@@ -164,3 +164,16 @@ a1-masks-mutant:
 	    grep '^masks: FAIL' $(A1_OWN)/masks/mutant.log; \
 	    test $$status -eq 1 && grep -q 'masks: FAIL met3 is held but differs' $(A1_OWN)/masks/mutant.log
 	@echo "masks: mutant caught"
+
+# Picture of the A1 change over A0's layout, and its reduced copy for the documents
+.PHONY: a1-picture
+a1-picture: $(A1)/pictures/changes.png
+	convert $< -resize 800x -colors 64 doc/images/$(TOP)_a1_changes.png
+
+$(A1)/pictures/changes.png: $(A1_FINAL)/$(TOP).def $(A1_FINAL)/changed_nets.txt $(A1_FINAL)/used_spares.txt scripts/a1_picture.tcl
+	@mkdir -p $(A1)/pictures
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	    MACRO_LEF=$(A1)/kit/$(MACRO).lef LAYOUT_DEF=$(A1_FINAL)/$(TOP).def \
+	    CHANGED_NETS=$(A1_FINAL)/changed_nets.txt USED_SPARES=$(A1_FINAL)/used_spares.txt \
+	    OUT=$@ OUT_ZOOM=$(A1)/pictures/changes_zoom.png \
+	    openroad -gui -exit scripts/a1_picture.tcl 2>&1 | grep "picture:\|ERROR"

@@ -71,10 +71,15 @@ foreach instance $cells {
     incr spare_count
 }
 set utilization [expr {($synthesized_area + $spare_area) / $row_area}]
-verdict [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
-    [format "starting utilization %.1f%% (%.0f um2 of cells and %.0f um2 of %d spares over %.0f um2 of open rows), target %.0f%%, bounds %.1f%% to %.1f%%" \
-        [expr {100 * $utilization}] $synthesized_area $spare_area $spare_count $row_area [expr {100 * $utilization_target}] \
-        [expr {100 * $utilization_min}] [expr {100 * $utilization_max}]]
+set utilization_text [format "starting utilization %.1f%% (%.0f um2 of cells and %.0f um2 of %d spares over %.0f um2 of open rows)" \
+    [expr {100 * $utilization}] $synthesized_area $spare_area $spare_count $row_area]
+if {[info exists utilization_target]} {
+    verdict [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
+        [format "%s, target %.0f%%, bounds %.1f%% to %.1f%%" $utilization_text [expr {100 * $utilization_target}] \
+            [expr {100 * $utilization_min}] [expr {100 * $utilization_max}]]
+} else {
+    puts "fpcheck: note  $utilization_text, measured in a given outline"
+}
 puts [format "fpcheck: note  placed utilization %.1f%% (cells and taps over open rows)" \
     [expr {100 * ($cell_area + $tap_area) / $row_area}]]
 puts [format "fpcheck: note  sign-off utilization %.1f%% (cells, taps and macros over the core of %.0f um2)" \
@@ -131,14 +136,28 @@ foreach instance $cells {
         break
     }
 }
+
+# The fences hold the units during placement only, and the later repairs move
+# cells across their edges, so a routed layout's shares are noted, not judged
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
 foreach {pattern region} $region_units {
     if {![dict exists $unit_totals $pattern]} {
         verdict 0 "units $pattern: no cell matches"
         continue
     }
     set share [expr {double([dict get $unit_inside $pattern]) / [dict get $unit_totals $pattern]}]
-    verdict [expr {$share >= 0.95}] [format "units %s: %.1f%% of %d cells in %s" \
-        $pattern [expr {100 * $share}] [dict get $unit_totals $pattern] $region]
+    set text [format "units %s: %.1f%% of %d cells in %s" $pattern [expr {100 * $share}] [dict get $unit_totals $pattern] $region]
+    if {$routed} {
+        puts "fpcheck: note  $text, judged at placement only"
+    } else {
+        verdict [expr {$share >= 0.95}] $text
+    }
 }
 
 # Keep-outs: no row and no cell in the blocked gaps or beside a macro
@@ -230,9 +249,11 @@ lassign $region_box(strip_north) - north_y0 - north_y1
 lassign $blocked_box(middle_gap) - middle_y0 - middle_y1
 set sides [list $pins_west left $h1_y0 $h1_y1 $pins_east right $north_y0 $north_y1 \
     $pins_south bottom $strip_x0 $core_x1 $pins_clock right $middle_y0 $middle_y1]
+if {![info exists pins_north]} { set pins_north {} }
+lappend sides $pins_north top [expr {[microns [$die xMax]] * 2 / 3}] [microns [$die xMax]]
 set tech [[ord::get_db] getTech]
 set top_signal [$tech findLayer [lindex [split $signal_layers -] 1]]
-set pin_sides {left 0 right 0 bottom 0}
+set pin_sides {left 0 right 0 bottom 0 top 0}
 set signal_ports 0
 set misplaced {}
 foreach term [$block getBTerms] {
@@ -261,6 +282,7 @@ foreach term [$block getBTerms] {
                 left { set placed [expr {[$shape xMin] == [$die xMin] && $y >= $low && $y <= $high}] }
                 right { set placed [expr {[$shape xMax] == [$die xMax] && $y >= $low && $y <= $high}] }
                 bottom { set placed [expr {[$shape yMin] == [$die yMin] && $x >= $low && $x <= $high}] }
+                top { set placed [expr {[$shape yMax] == [$die yMax] && $x >= $low && $x <= $high}] }
                 default { set placed 0 }
             }
             if {!$placed || [$layer getRoutingLevel] > [$top_signal getRoutingLevel]} {
@@ -271,10 +293,11 @@ foreach term [$block getBTerms] {
         }
     }
 }
-set placed_pins [expr {[dict get $pin_sides left] + [dict get $pin_sides right] + [dict get $pin_sides bottom]}]
+set placed_pins [tcl::mathop::+ {*}[dict values $pin_sides]]
+set north_text [expr {[llength $pins_north] ? ", [dict get $pin_sides top] north in the east third" : ""}]
 verdict [expr {[llength $misplaced] == 0 && $placed_pins == $signal_ports}] \
     "pins: [dict get $pin_sides left] west at H1, [dict get $pin_sides right] east at the north end and the middle gap,\
- [dict get $pin_sides bottom] south below the strip, of $signal_ports; supply pins on $top_strap_layer[expr {[llength $misplaced] ? "; misplaced: [lrange $misplaced 0 9]" : ""}]"
+ [dict get $pin_sides bottom] south below the strip$north_text, of $signal_ports; supply pins on $top_strap_layer[expr {[llength $misplaced] ? "; misplaced: [lrange $misplaced 0 9]" : ""}]"
 
 # Routing layers of the settings
 verdict [expr {[lindex [split $signal_layers -] 1] eq "met4" && [lindex [split $clock_layers -] 1] eq "met4" && $top_strap_layer eq "met5"}] \
