@@ -13,8 +13,23 @@ set sdc [setting CLOCK_SDC constraints/cmpr_func.sdc]
 set clock_name [setting CLOCK_NAME clk]
 set limit_mode [setting CLOCK_LIMITS specification]
 set report [setting CLOCK_REPORT build/ownchecks/skew/insertion.rpt]
+set corner [setting CLOCK_CORNER ss_100C_1v60]
+set port_reference [setting CLOCK_PORT_REFERENCE ""]
+set port_window [setting CLOCK_PORT_WINDOW 0.3]
 if {$limit_mode ni {specification below}} {
     puts "clock: CLOCK_LIMITS must be specification or below, not $limit_mode"
+    exit 2
+}
+if {$corner ni {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}} {
+    puts "clock: CLOCK_CORNER must be ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95, not $corner"
+    exit 2
+}
+if {$port_reference ne "" && ![string is double -strict $port_reference]} {
+    puts "clock: CLOCK_PORT_REFERENCE must be a mean arrival in ns, not $port_reference"
+    exit 2
+}
+if {![string is double -strict $port_window] || $port_window < 0} {
+    puts "clock: CLOCK_PORT_WINDOW must be a width in ns, not $port_window"
     exit 2
 }
 if {![file exists $layout]} {
@@ -22,20 +37,26 @@ if {![file exists $layout]} {
     exit 1
 }
 
-# Slow corner views, where the kit keeps them
+# Views of the corner, where the kit keeps them. The line store macro has a
+# typical view only, which stands in at every corner.
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set macro_views $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $macro_views/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set cell_library $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+read_liberty $cell_library
 read_liberty $macro_views/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+puts "clock: corner $corner, cells from [file tail $cell_library], line store macro from its TT view"
 
 puts "clock: reading $layout"
 read_def $layout
 read_sdc $sdc
 if {$parasitics ne ""} {
     puts "clock: reading $parasitics"
+    if {[string first $corner [file tail $parasitics]] < 0} {
+        puts "clock: note, $parasitics does not name corner $corner"
+    }
     read_spef $parasitics
 } else {
     source $platform/setRC.tcl
@@ -147,17 +168,41 @@ if {$count > 0} {
         puts "clock: limits set 1 ps below the measured figures"
     }
 
+    # The insertion and skew limits are specified at the slow corner, so
+    # elsewhere the figures are reported and left unjudged.
+    set judged [expr {$corner eq "ss_100C_1v60" || $limit_mode eq "below"}]
+    if {!$judged} {
+        puts [format "clock: insertion limit %.3f ns and skew limit %.3f ns apply at ss_100C_1v60, not judged at %s" \
+            $max_insertion $max_skew $corner]
+    }
+
     puts [format "clock: insertion max %.3f ns at %s" $latest $latest_pin]
     puts [format "clock: insertion min %.3f ns at %s" $earliest $earliest_pin]
     puts [format "clock: skew %.3f ns, mean arrival %.3f ns over %d pins" $skew $mean $count]
     puts [format "clock: port registers %d (%d input, %d output), mean arrival %.3f ns" \
         $port_count $inputs [expr {$port_count - $inputs}] $port_mean]
     puts "clock: every pin's arrival in $report"
-    if {$latest > $max_insertion} {
+    if {$judged && $latest > $max_insertion} {
         lappend errors [format "insertion delay %.3f ns is above %.3f ns" $latest $max_insertion]
     }
-    if {$skew > $max_skew} {
+    if {$judged && $skew > $max_skew} {
         lappend errors [format "skew %.3f ns is above %.3f ns" $skew $max_skew]
+    }
+
+    # Compare the port registers' mean arrival with the reference layout's
+    if {$port_count > 0} {
+        puts [format "clock: port mean %s %.3f" $corner $port_mean]
+    }
+    if {$port_count > 0 && $port_reference ne ""} {
+        # Round to the picosecond of the logged figures to avoid a verdict that
+        # the printed numbers do not show
+        set difference [expr {round(([format %.3f $port_mean] - $port_reference) * 1000) / 1000.0}]
+        puts [format "clock: port mean arrival %.3f ns against reference %.3f ns, difference %+.3f ns, window %.3f ns" \
+            $port_mean $port_reference $difference $port_window]
+        if {abs($difference) > $port_window} {
+            lappend errors [format "port mean arrival %.3f ns is %+.3f ns from the reference %.3f ns, outside the %.3f ns window" \
+                $port_mean $difference $port_reference $port_window]
+        }
     }
 }
 

@@ -432,6 +432,161 @@ foreach {group selection} $groups {
     dict set holds $group $entry
 }
 
+# Clock limits of the macro
+
+# Read the clk0 pulse width and period limits from the macro's Liberty view.
+# They are typical figures like its arcs, so they are derated below.
+set handle [open $kit/$macro.lib]
+set text [read $handle]
+close $handle
+if {![regexp -indices {\n\s*pin\s*\(\s*"?clk0"?\s*\)\s*\{} $text opening]} {
+    fail "no clk0 pin in $kit/$macro.lib"
+}
+set depth 0
+foreach brace [regexp -all -inline -indices -start [lindex $opening 1] {[{}]} $text] {
+    set at [lindex $brace 0]
+    incr depth [expr {[string index $text $at] eq "\{" ? 1 : -1}]
+    if {!$depth} break
+}
+set clock_body [string range $text [lindex $opening 1] $at]
+set clock_limits {}
+foreach group [lrange [split [regsub -all {\mtiming\s*\(\s*\)\s*\{} $clock_body \x01] \x01] 1 end] {
+    if {![regexp {timing_type\s*:\s*"?(\w+)"?} $group -> type]} continue
+    foreach edge {rise fall} {
+        set pattern [string map [list EDGE $edge] {EDGE_constraint\s*\([^)]*\)\s*\{[^\}]*values\s*\(([^)]*)\)}]
+        if {[regexp $pattern $group -> values]} {
+            set numbers [regexp -all -inline {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} $values]
+            if {[llength $numbers]} {
+                dict set clock_limits $type $edge [tcl::mathfunc::max {*}$numbers]
+            }
+        }
+    }
+}
+foreach {type edge label} {min_pulse_width rise "pulse width high" min_pulse_width fall "pulse width low" \
+    minimum_period rise "minimum period" minimum_period fall "minimum period"} {
+    if {![dict exists $clock_limits $type $edge]} {
+        fail "no $label ($type ${edge}_constraint) on clk0 in $kit/$macro.lib"
+    }
+}
+set limit_high [dict get $clock_limits min_pulse_width rise]
+set limit_low [dict get $clock_limits min_pulse_width fall]
+set limit_period [expr {max([dict get $clock_limits minimum_period rise], [dict get $clock_limits minimum_period fall])}]
+puts [format "sram: clk0 limits of %s at tt: pulse width high %.3f ns, low %.3f ns, period %.3f ns" \
+    $macro $limit_high $limit_low $limit_period]
+
+# Clock at the macro pins
+
+# Measure the high and low time of each clock at every clk0 pin from its
+# rise and fall arrivals at ss. Both edges take the same cells, so early is
+# compared with early and late with late, and the smaller difference is kept.
+# That leaves out the reconvergence pessimism, as the timer's own check does.
+puts "sram: measuring clk0 rise and fall arrivals at ss on [llength $read_from] macros"
+set clock_pins {}
+set clock_periods {}
+foreach pin $read_from {
+    set name [get_full_name $pin]
+    with_output_to_variable text [list report_arrival -scene ss -digits 6 $pin]
+    set arrivals {}
+    foreach line [split $text \n] {
+        if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} [string trim $line] -> clock mark rise_early rise_late fall_early fall_late]} continue
+        if {$mark eq "^"} {
+            dict set arrivals $clock rise [list $rise_early $rise_late]
+        } else {
+            dict set arrivals $clock fall [list $fall_early $fall_late]
+        }
+    }
+    if {![dict size $arrivals]} {
+        fail "no clock arrival at $name"
+    }
+    dict for {clock edges} $arrivals {
+        foreach edge {rise fall} {
+            if {![dict exists $edges $edge] || ![string is double -strict [lindex [dict get $edges $edge] 0]]
+                || ![string is double -strict [lindex [dict get $edges $edge] 1]]} {
+                fail "no $edge arrival of clock $clock at $name"
+            }
+        }
+        set period [get_property [get_clocks $clock] period]
+        if {![string is double -strict $period] || $period <= 0} {
+            fail "no period for clock $clock in $sdc"
+        }
+        dict set clock_periods $clock $period
+        lassign [dict get $edges rise] rise_early rise_late
+        lassign [dict get $edges fall] fall_early fall_late
+        set high [expr {min($fall_early - $rise_early, $fall_late - $rise_late)}]
+        set low [expr {$period + min($rise_early - $fall_early, $rise_late - $fall_late)}]
+        dict set clock_pins $name $clock [list $rise_early $rise_late $fall_early $fall_late $high $low]
+    }
+}
+
+# Compare the figures with the timer's own pulse width and period checks,
+# which also read the limits from the macro's view
+foreach pin $read_from {
+    set name [get_full_name $pin]
+    set net [get_nets -of_objects $pin]
+    set checks {}
+    foreach type {-min_pulse_width -min_period} {
+        with_output_to_variable text [list report_check_types $type -net $net -scenes ss -digits 6 -no_line_splits -max_count 10]
+        foreach line [split $text \n] {
+            set words [regexp -all -inline {\S+} $line]
+            if {[lindex $words 0] ne $name} continue
+            if {$type eq "-min_period"} {
+                dict set checks period [lrange $words 1 2]
+            } elseif {[lindex $words 1] in {(high) (low)}} {
+                dict set checks [string trim [lindex $words 1] ()] [lrange $words 2 3]
+            }
+        }
+    }
+    set measured [dict values [dict get $clock_pins $name]]
+    set high [tcl::mathfunc::min {*}[lmap entry $measured { lindex $entry 4 }]]
+    set low [tcl::mathfunc::min {*}[lmap entry $measured { lindex $entry 5 }]]
+    foreach {side limit own} [list high $limit_high $high low $limit_low $low] {
+        if {![dict exists $checks $side]} {
+            fail "no $side pulse width check from the timer at $name"
+        }
+        lassign [dict get $checks $side] required actual
+        if {abs($required - $limit) > 0.0005 || abs($actual - $own) > 0.0005} {
+            fail [format "%s %s pulse width: the timer has %.4f ns against %.4f ns required, this script %.4f ns against %.4f ns" \
+                $name $side $actual $required $own $limit]
+        }
+    }
+    if {![dict exists $checks period]} {
+        fail "no minimum period check from the timer at $name"
+    }
+    lassign [dict get $checks period] period required
+    if {abs($required - $limit_period) > 0.0005} {
+        fail [format "%s minimum period: the timer has %.4f ns, the view %.4f ns" $name $required $limit_period]
+    }
+}
+
+# Keep the worst high and low time over the macros and clocks
+set worst_high {}
+set worst_low {}
+dict for {name clocks} $clock_pins {
+    dict for {clock entry} $clocks {
+        lassign $entry - - - - high low
+        if {![llength $worst_high] || $high < [lindex $worst_high 0]} {
+            set worst_high [list $high $name $clock]
+        }
+        if {![llength $worst_low] || $low < [lindex $worst_low 0]} {
+            set worst_low [list $low $name $clock]
+        }
+    }
+}
+set worst_period [tcl::mathfunc::min {*}[dict values $clock_periods]]
+puts [format "sram: clock %s at clk0, period %.3f ns: worst high %.3f ns (%s), worst low %.3f ns (%s)" \
+    [join [dict keys $clock_periods] ", "] $worst_period [lindex $worst_high 0] [lindex $worst_high 1] \
+    [lindex $worst_low 0] [lindex $worst_low 1]]
+
+# Derate the limits like the read arc, by the estimate and by the bound
+set clock_cases [list estimate $derate bound $bound]
+set clock_slacks {}
+foreach {case factor} $clock_cases {
+    dict set clock_slacks $case [list \
+        [expr {[lindex $worst_high 0] - $factor * $limit_high}] \
+        [expr {[lindex $worst_low 0] - $factor * $limit_low}] \
+        [expr {$worst_period - $factor * $limit_period}]]
+}
+
 # Write the summary
 set report $out/sram_ss_estimate.rpt
 set handle [open $report w]
@@ -495,6 +650,36 @@ foreach {group selection} $groups {
         puts $handle [format "%-8s hold  %7s ns  %s -> %s" "" [format %.3f $slack] $start $end]
     }
 }
+puts $handle ""
+puts $handle "## Clock at the macros' clk0 pins at ss, ns"
+dict for {clock period} $clock_periods {
+    set waveform [lmap edge [[get_clocks $clock] waveform] { format %.3f [sta::time_sta_ui $edge] }]
+    puts $handle [format "clock %s, period %.3f, waveform %s" $clock $period [join $waveform " "]]
+}
+puts $handle [format "clk0 limits at tt: pulse width high %.3f, low %.3f, minimum period %.3f" $limit_high $limit_low $limit_period]
+puts $handle ""
+puts $handle [format "%-46s %-6s %10s %10s %10s %10s %8s %8s" macro clock "rise early" "rise late" "fall early" "fall late" high low]
+dict for {name clocks} $clock_pins {
+    dict for {clock entry} $clocks {
+        puts $handle [format "%-46s %-6s %10.3f %10.3f %10.3f %10.3f %8.3f %8.3f" $name $clock {*}$entry]
+    }
+}
+puts $handle ""
+set header [format "%-10s %9s %8s" check measured tt]
+foreach {case factor} $clock_cases {
+    append header [format " %8s %8s" [format x%.2f $factor] slack]
+}
+puts $handle $header
+foreach {check measured limit} [list "high time" [lindex $worst_high 0] $limit_high \
+    "low time" [lindex $worst_low 0] $limit_low period $worst_period $limit_period] index {0 1 2} {
+    set row [format "%-10s %9.3f %8.3f" $check $measured $limit]
+    foreach {case factor} $clock_cases {
+        append row [format " %8.3f %8.3f" [expr {$factor * $limit}] [lindex [dict get $clock_slacks $case] $index]]
+    }
+    puts $handle $row
+}
+puts $handle [format "worst high time at %s, worst low time at %s" [lindex $worst_high 1] [lindex $worst_low 1]]
+puts $handle [format "The x%.2f figures are an open item and are not judged." $bound]
 close $handle
 
 # Write the worst read and write paths in full
@@ -506,7 +691,7 @@ report_checks -scene ss -path_delay min -from $read_from -digits 3 >> $paths
 report_checks -scene ss -path_delay min -to $write_pins -digits 3 >> $paths
 
 # Print the worst read and write slack of each case
-set violated 0
+set failures {}
 dict for {case setting} $cases {
     set read_entry [dict get $results $case read]
     set write_entry {}
@@ -519,12 +704,35 @@ dict for {case setting} $cases {
     puts [format "sram: %-24s worst read slack %.3f ns, worst write slack %.3f ns (%s)" \
         [lindex $setting 2] [lindex $read_entry 0] [lindex $write_entry 0] [lindex $write_entry 3]]
     if {$case eq "estimate" && ([lindex $read_entry 0] < 0 || [lindex $write_entry 0] < 0)} {
-        set violated 1
+        lappend failures "a macro path misses setup at ss with the estimated derate"
     }
 }
+
+# Print the clk0 slack of each derate
+foreach {case factor} $clock_cases {
+    lassign [dict get $clock_slacks $case] high_slack low_slack period_slack
+    puts [format "sram: %-24s high time slack %.3f ns, low time slack %.3f ns, period slack %.3f ns%s" \
+        [format "clk0 limits x%.2f" $factor] $high_slack $low_slack $period_slack \
+        [expr {$case eq "bound" ? " (open item, not judged)" : ""}]]
+}
+lassign [dict get $clock_slacks estimate] high_slack low_slack period_slack
+foreach {check slack measured limit where} [list "high time" $high_slack [lindex $worst_high 0] $limit_high [lindex $worst_high 1] \
+    "low time" $low_slack [lindex $worst_low 0] $limit_low [lindex $worst_low 1]] {
+    if {$slack < 0} {
+        lappend failures [format "clk0 %s %.3f ns at %s is short of the minimum pulse width x%.2f (%.3f ns)" \
+            $check $measured $where $derate [expr {$derate * $limit}]]
+    }
+}
+if {$period_slack < 0} {
+    lappend failures [format "clock period %.3f ns is short of the clk0 minimum period x%.2f (%.3f ns)" \
+        $worst_period $derate [expr {$derate * $limit_period}]]
+}
+
 puts "sram: report in $report, paths in $paths"
-if {$violated} {
-    puts "sram: FAIL, a macro path misses setup at ss with the estimated derate"
+foreach message $failures {
+    puts "sram: FAIL, $message"
+}
+if {[llength $failures]} {
     exit 1
 }
 puts "sram: PASS, as an estimate"
