@@ -24,8 +24,10 @@ include tools/tools.mk
 # Layout stages
 FLOW_SDC := constraints/$(TOP)_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_SETTINGS := flow/$(TOP)/config.tcl flow/libraries.tcl flow/checks.tcl flow/geometry.tcl flow/report.tcl
-LAYOUT_ENV = BLOCK_CONFIG=flow/$(TOP)/config.tcl MACRO_VIEWS=$(MACRO_VIEWS) FLOW_SDC=$(FLOW_SDC)
+BLOCK_CONFIG := flow/$(TOP)/config.tcl
+BLOCK_SETTINGS := $(BLOCK_CONFIG)
+FLOW_SETTINGS := $(BLOCK_SETTINGS) flow/libraries.tcl flow/checks.tcl flow/geometry.tcl flow/report.tcl
+LAYOUT_ENV = BLOCK_CONFIG=$(BLOCK_CONFIG) MACRO_VIEWS=$(MACRO_VIEWS) FLOW_SDC=$(FLOW_SDC)
 STAMP_WORDS = =$(TOOL_VERSIONS) =threads_$(THREADS) =$(PLATFORM) =$(SLOW_LIB)
 
 # Run one layout stage: $(call layout_stage,NAME,INPUT)
@@ -92,13 +94,15 @@ $(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha
 	@touch $@
 
 # Sign-off's early checks on the placed layout, in a report folder of their own
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+EARLY_OUT := build/signoff/early
 early: $(BUILD)/place/$(TOP).odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out $(EARLY_OUT)
 
 # Floorplan and scan targets of the placed layout
 fpcheck: $(BUILD)/place/$(TOP).odb
 	@mkdir -p $(BUILD)/fpcheck
-	BLOCK_CONFIG=flow/$(TOP)/config.tcl MACRO_VIEWS=$(MACRO_VIEWS) CHECK_IN=$(BUILD)/place/$(TOP).odb \
+	BLOCK_CONFIG=$(BLOCK_CONFIG) MACRO_VIEWS=$(MACRO_VIEWS) CHECK_IN=$(BUILD)/place/$(TOP).odb \
 	    CHECK_CELLS=$(BUILD)/scan_swap/units.rpt CHECK_NAMES=$(BUILD)/scan_swap/instances.txt $(LAYOUT) scripts/fpcheck.tcl 2>&1 | tee $(BUILD)/fpcheck/log.txt
 
 # Pictures of the placed layout
@@ -129,7 +133,7 @@ bench-sim:
 	tools/bench_sim.sh
 
 # The README's test command
-ci: bench-checks a1-bench-checks bench-sim ci-flow
+ci: bench-checks a1-bench-checks bench-sim ci-flow grade-ci
 
 # Own checks: four-state reset run, scan shift through every chain of the
 # final netlist, and clock insertion, skew and spare cells on the final layout
@@ -147,7 +151,8 @@ scan-shift-final: $(BUILD)/final/$(TOP).def
 
 clock-skew: $(BUILD)/final/$(TOP).def
 	@mkdir -p $(OWN)/skew
-	CLOCK_DEF=$(BUILD)/final/$(TOP).def CLOCK_SPEF=$(BUILD)/final/$(TOP).ss_100C_1v60.spef CLOCK_REPORT=$(OWN)/skew/insertion.rpt \
+	CLOCK_DEF=$(BUILD)/final/$(TOP).def CLOCK_SPEF=$(BUILD)/final/$(TOP).ss_100C_1v60.spef CLOCK_SDC=$(FLOW_SDC) \
+	    CLOCK_REPORT=$(OWN)/skew/insertion.rpt \
 	    openroad -no_splash -no_init -exit -threads 4 scripts/clock_skew.tcl 2>&1 | tee $(OWN)/skew/log.txt
 
 # Spare groups, their ties and scan links, and their reach
@@ -218,3 +223,5 @@ include eco/b0.mk
 include eco/metal.mk
 include eco/a1.mk
 include flow/sram_estimate.mk
+include flow/clock_arrival.mk
+include flow/cmpr_100.mk

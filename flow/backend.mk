@@ -76,12 +76,13 @@ $(BUILD)/final/routed.png: $(BUILD)/final/$(TOP).def flow/picture.tcl
 # writing the record; one such run at a time
 signoff-full: $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	@if pgrep -f "[s]ignoff run .*--out $(SIGNOFF_OUT)" > /dev/null; then echo "signoff-full: a run into $(SIGNOFF_OUT) is active"; exit 1; fi
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/final/signoff.log
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/final/signoff.log
 
 # From a clean checkout to GDS, the whole sign-off, the own checks and the
-# hand-off views of A0, then the same for stepping A1 in metal on A0, and
-# for the B0 change order on A1; each step is made even where an earlier one
-# fails
+# hand-off views of A0, then the same for stepping A1 in metal on A0, for
+# the B0 change order on A1 and for the 100 MHz grade from the RTL; each step
+# is made even where an earlier one fails
 signoff:
 	status=0; $(MAKE) signoff-full || status=$$?; $(MAKE) own-checks || status=1; \
-	    $(MAKE) handoff || status=1; $(MAKE) a1-signoff || status=1; $(MAKE) b0-signoff || status=1; exit $$status
+	    $(MAKE) handoff || status=1; $(MAKE) a1-signoff || status=1; $(MAKE) b0-signoff || status=1; \
+	    $(MAKE) grade-signoff || status=1; exit $$status

@@ -112,9 +112,40 @@ foreach name $fence_names {
     odb::dbBox_create $region $x0 $y0 $x1 $y1
     set group($name) [odb::dbGroup_create $region $name]
 }
+# Find the gates between each listed input and its first registers, which
+# the name patterns cannot tell from the rest of their unit
+set cone_region [dict create]
+if {[info exists region_input_cones]} {
+    foreach {region patterns} $region_input_cones {
+        set nets [lmap port [get_ports $patterns] {[$block findBTerm [get_full_name $port]] getNet}]
+        for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach term [$net getITerms] {
+                    set instance [$term getInst]
+                    if {![$term isInputSignal] || [[$instance getMaster] isSequential]} continue
+                    if {[dict exists $cone_region [$instance getName]]} continue
+                    dict set cone_region [$instance getName] $region
+                    foreach output [$instance getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    puts "floorplan: [dict size $cone_region] gates of the listed inputs go with their port registers"
+}
+
 set fenced [dict create]
 foreach instance [$block getInsts] {
     if {[[$instance getMaster] isBlock]} continue
+    if {[dict exists $cone_region [$instance getName]]} {
+        set region [dict get $cone_region [$instance getName]]
+        $group($region) addInst $instance
+        dict incr fenced $region
+        continue
+    }
     set name [string map {\\ {}} [$instance getName]]
     foreach {pattern region} $region_units {
         if {[string match $pattern $name]} {
@@ -128,15 +159,28 @@ dict for {region count} $fenced {
     puts "floorplan: $count instances fenced into $region"
 }
 
-# Pins on their edges
-lassign $region_box(h1) - h1_y0 - h1_y1
-lassign $region_box(strip_north) - north_y0 - north_y1
-set_io_pin_constraint -pin_names [get_ports $pins_west] -region "left:$h1_y0-$h1_y1"
-set_io_pin_constraint -pin_names [get_ports $pins_east] -region "right:$north_y0-$north_y1"
-set_io_pin_constraint -pin_names [get_ports $pins_south] -region "bottom:$strip_x0-$core_x1"
-lassign $blocked_box(middle_gap) - middle_y0 - middle_y1
-set_io_pin_constraint -pin_names [get_ports $pins_clock] -region "right:$middle_y0-$middle_y1"
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Pins on their edges, or where a pin plan puts each of them
+if {[info exists pin_plan]} {
+    source $pin_plan
+    set tech [[ord::get_db] getTech]
+    foreach {name layer x0 y0 x1 y1} $pin_plan_boxes {
+        set term [$block findBTerm $name]
+        if {$term eq "NULL"} { error "floorplan: the pin plan names $name, which is no port" }
+        set pin [odb::dbBPin_create $term]
+        odb::dbBox_create $pin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+        $pin setPlacementStatus PLACED
+    }
+    puts "floorplan: [expr {[llength $pin_plan_boxes] / 6}] pins laid by $pin_plan"
+} else {
+    lassign $region_box(h1) - h1_y0 - h1_y1
+    lassign $region_box(strip_north) - north_y0 - north_y1
+    set_io_pin_constraint -pin_names [get_ports $pins_west] -region "left:$h1_y0-$h1_y1"
+    set_io_pin_constraint -pin_names [get_ports $pins_east] -region "right:$north_y0-$north_y1"
+    set_io_pin_constraint -pin_names [get_ports $pins_south] -region "bottom:$strip_x0-$core_x1"
+    lassign $blocked_box(middle_gap) - middle_y0 - middle_y1
+    set_io_pin_constraint -pin_names [get_ports $pins_clock] -region "right:$middle_y0-$middle_y1"
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 # Cells, flops and area by unit
 report_units $out/units.rpt

@@ -6,7 +6,7 @@ HANDOFF_FROM := $(BUILD)/final
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_WORDS = =$(TOOL_VERSIONS) =threads_$(HANDOFF_THREADS) =$(PLATFORM)
-HANDOFF_SETTINGS := flow/$(TOP)/config.tcl flow/checks.tcl $(SDC_FILES) /opt/signoff/sdc.tcl \
+HANDOFF_SETTINGS := $(BLOCK_SETTINGS) flow/checks.tcl $(SDC_FILES) /opt/signoff/sdc.tcl \
     $(MACRO_VIEWS)/$(MACRO).lib $(MACRO_VIEWS)/$(MACRO).lef
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
@@ -64,7 +64,7 @@ $(HANDOFF_RUN)/sdc_checked: $(HANDOFF)/$(TOP).sdc
 
 # Abstract, grid straps and the constraints of the timing models
 $(HANDOFF_RUN)/views/inputs.sha: FORCE | handoff-inputs
-	@scripts/stamp.sh $@ $(HANDOFF_FROM)/$(TOP).odb flow/handoff.tcl flow/$(TOP)/config.tcl $(SDC_FILES) $(HANDOFF_WORDS)
+	@scripts/stamp.sh $@ $(HANDOFF_FROM)/$(TOP).odb flow/handoff.tcl $(BLOCK_SETTINGS) $(SDC_FILES) $(HANDOFF_WORDS)
 $(HANDOFF)/$(TOP).lef $(HANDOFF_RUN)/straps.txt $(HANDOFF_MODEL_SDC) &: $(HANDOFF_RUN)/views/inputs.sha
 	$(call handoff_session,views,handoff,HANDOFF_STEP=views)
 
@@ -88,7 +88,7 @@ $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_RUN)/copies/inputs.sha
 # Abstract and models read back in a fresh session
 $(HANDOFF_RUN)/check/inputs.sha: FORCE | $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBS)
 	@scripts/stamp.sh $@ $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF_RUN)/straps.txt $(HANDOFF_FROM)/$(TOP).def \
-	    flow/handoff.tcl flow/$(TOP)/config.tcl $(TECH_LEF) $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(HANDOFF_WORDS)
+	    flow/handoff.tcl $(BLOCK_SETTINGS) $(TECH_LEF) $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(HANDOFF_WORDS)
 $(HANDOFF_RUN)/checked: $(HANDOFF_RUN)/check/inputs.sha
 	$(call handoff_session,check,handoff,HANDOFF_STEP=check)
 	@touch $@

@@ -86,6 +86,8 @@ report_stage routed
 report_ports a0
 
 # Time the same layout against the B0 port budgets
-read_checked_sdc $b0_budget_sdc
-report_ports b0
+if {[info exists b0_budget_sdc]} {
+    read_checked_sdc $b0_budget_sdc
+    report_ports b0
+}
 puts "place: done in [expr {[clock seconds] - $started}] s"

@@ -15,6 +15,22 @@ cmpr,setup_slack_ns,1.76107
 cmpr,synth_cells,29771
 cmpr,timed_endpoints,54510
 cmpr,wire_length_um,2.61941e+06
+cmpr_100,bench_cycles,32446
+cmpr_100,bench_drain_cycles,175
+cmpr_100,bench_lost_samples,0
+cmpr_100,bench_samples_per_cycle,2
+cmpr_100,cell_area_um2,549138
+cmpr_100,core_area_um2,3.56734e+06
+cmpr_100,die_area_um2,3.60531e+06
+cmpr_100,excepted_endpoints,0
+cmpr_100,exceptions,2
+cmpr_100,hold_slack_ns,0.092896
+cmpr_100,period_ns,10
+cmpr_100,power_mw,89.7348
+cmpr_100,setup_slack_ns,1.09651
+cmpr_100,synth_cells,31073
+cmpr_100,timed_endpoints,54522
+cmpr_100,wire_length_um,2.87609e+06
 cmpr_a1,bench_cycles,32446
 cmpr_a1,bench_drain_cycles,175
 cmpr_a1,bench_lost_samples,0
