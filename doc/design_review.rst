@@ -490,13 +490,86 @@ trials rather than from the review.
        D net stands for send.
      - equiv on A1.
 
+Release 1.4 the 100 MHz grade
+-----------------------------
+
+Release 1.4 adds a part for 12.5 MS/s transducers: A1's function built from
+the RTL at 10 ns (level ``cmpr_100``), in A0's outline and on B0's pins. The
+plan of the grade was reviewed against the requirements alone, and rows G1
+to G5 are that review's findings, which the plan took in before the flow was
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - Budgets taken as B0's share of a shorter period (5.0, 5.44 and
+       5.0 ns) assume that the whole of the top's side scales with the clock.
+       B0's routes to the serializer beside the cable pads do not, so the top
+       would be about 0.25 ns short on the credits and lanes. The sample
+       bus already takes about 5.0 ns from its pin to its register in B0,
+       against 4.375 ns left at a 5.25 ns budget.
+     - high
+     - The grade's budgets are A0's scaled by 10/12.5 plus B0's route
+       growth: 5.25 ns on the sample bus, 5.68 ns on the credits and
+       5.25 ns on the lanes, with reset and scan kept at 5.0 ns. The sample
+       bus path is traced to its cause before anything is resized.
+     - The grade's sign-off at its locked budgets; the sample bus path
+       before and after (runs/27).
+   * - G2
+     - The budgets count from the mean clock arrival at the port registers,
+       and the top balances its own port flops to B0's (2.88 ns at ss). A
+       new tree can land 0.4 ns away, and the sign-off cannot see it,
+       because its reference moves with the grade's own mean.
+     - medium
+     - The grade's mean arrival at its port registers stays within 0.3 ns
+       of B0's at ss, tt and ff, measured by the same script on both.
+     - ``make grade-arrival`` on the grade's final layout.
+   * - G3
+     - The macro's clock limits (pulse width 0.978 ns, period 1.956 ns,
+       typical only) derated by the library's worst ss/tt ratio of 5.43
+       need 5.31 ns of high and low time against a 5 ns half period, while
+       the sign-off derates the macro by 10% only.
+     - medium
+     - The SRAM estimate derates the pulse width and period as it derates
+       the read arc, measures the clock's high and low times at every
+       macro pin, judges the design's ratio and reports the worst ratio as
+       an open item.
+     - ``make grade-sram`` (``make sram-ss-estimate`` on the grade's final
+       layout).
+   * - G4
+     - If ``cmpr_b0`` includes ``cmpr.limits.toml`` as well as its own
+       limits, A0's port entries match first and bind again, and a B0 SDC
+       that slips back to A0's figures passes. Releases up to 1.3 hold no
+       copy of the new locked files, so the lock check fails on their
+       commits.
+     - medium
+     - ``cmpr_b0`` includes only ``cmpr_b0.limits.toml``. Releases up to
+       1.3 are rebuilt from their commits without the lock folder beside
+       the clone, as their records were.
+     - B0's whole sign-off under its own limits (runs/26).
+   * - G5
+     - The grade is judged by the locked bench with A1's bench patch, but
+       the patch was an ordinary project file, so an edit that eased a
+       latency or credit check would pass both the lock and the bench.
+     - medium
+     - ``eco/a1/bench.patch`` is locked with the bench.
+     - The sign-off's lock check in CI and in every whole sign-off.
+
 Results
 -------
 
 Every test and run of rows R1 to F2 was run on the layout of run 10, and
 those of rows C1 to C7 on the layout of run 17, those of rows S1 to P9
 on the layout of run 20 and its rehearsal in run 21, and those of rows A1 to
-E6 on A1's layout of run 23 and B0's of run 24. The bench runs
+E6 on A1's layout of run 23 and B0's of run 24, and those of rows G1 to G5
+on the grade's layout of run 28 and B0's of run 26. The bench runs
 are those of ``design.json``; the whole sign-off is the one recorded in
 ``runs/signoff.csv``.
 
@@ -690,3 +763,35 @@ are those of ``design.json``; the whole sign-off is the one recorded in
    * - E6
      - equiv passes on A1 with the lane flop's D net as the send.
      - A1's sign-off, run 23
+   * - G1
+     - The grade signs off at 5.25, 5.68 and 5.25 ns. The sample bus path
+       in B0 ran from the pin to a reset gate fenced into the strip and back
+       (4.36 ns of 6.25); with the gate fenced beside its register it is
+       one gate, +3.609 ns at placement and +2.363 ns on the final layout at
+       5.25 ns.
+     - runs/27, runs/28
+   * - G2
+     - The port registers' mean arrival is 3.127, 1.717 and 1.129 ns at ss,
+       tt and ff, against B0's 2.882, 1.603 and 1.061 ns: +0.245, +0.114 and
+       +0.068 ns, within 0.3 ns. The check fails on a reference 0.5 ns away
+       either side.
+     - ``make grade-arrival``, ``make clock-arrival-mutant``, run 28
+   * - G3
+     - At the design's ratio of 1.95 the read path keeps +2.472 ns and the
+       clk0 high time, low time and period +2.800, +3.142 and +6.186 ns over
+       the derated limits. At the library's worst ratio of 5.43 they miss by
+       0.604, 0.261 and 0.621 ns, which is listed open. The check fails at a
+       4 ns clock.
+     - ``make grade-sram``, ``make grade-sram-mutant``, run 28
+   * - G4
+     - ``cmpr_b0`` includes only its own limits; B0's whole sign-off passes
+       under ``--release`` with 31 checks, the constraint check holding its
+       SDC to 6.25, 6.8 and 6.25 ns.
+     - run 26
+   * - G5
+     - The lock check passes with ``eco/a1/bench.patch`` locked (3 of 3
+       items) in the whole sign-offs of runs 26 and 28. In a clone without
+       the lock folder beside it the check has nothing to compare and says
+       so (N/A).
+     - runs 26 and 28
+

@@ -39,6 +39,16 @@ views of 1.3 equal those of 1.2.
      - A1's final database
      - as A1
      - A1's, and B0's own pin moves and buffers
+   * - 100 MHz grade
+     - A1's RTL, at 10 ns
+     - as A1
+     - all, a new set
+
+Release 1.4 adds the 100 MHz grade, a part for 12.5 MS/s transducers. It
+carries A1's function and is built again from the RTL on every mask, at
+10 ns, in A0's slot and on B0's pins; its budgets and views are its own
+(see 100 MHz grade below). A0, A1 and B0 of 1.4 equal those of 1.3, and B0
+is now signed off against its own locked budgets.
 
 Release 1.2 replaced release 1.1. Its A0 is the revision whose base layers
 go to masks first, and its B0 is the change order run on that A0. 1.2 has the
@@ -171,6 +181,10 @@ views. Every spare is fixed. The centres of the groups are:
    * - ``spare_43``, ``spare_44``
      - strip, north end, in the framer
      - x 1,530.5, y 1,735.2 and 1,765.2
+
+``doc/images/cmpr_a1_changes.png`` shows A1's change: its 38 changed nets in
+yellow over A0's layout, which A1 keeps, and the 17 spares that it uses
+ringed in cyan (``make a1-picture``).
 
 A metal-only change is a list of edits run by ``make metal
 METAL_EDITS=eco/NAME.tcl`` on A0's final database (``eco/metal.tcl``). The
@@ -411,3 +425,81 @@ The block's share of the lane and credit paths shrinks by 1.25 ns and 1.2 ns,
 which its slack covers (runs/14). The clock,
 the insertion delay and the skew are those of A0, so the serializer's port
 flops are balanced to the same arrival.
+
+100 MHz grade
+-------------
+
+The grade is the slice run at 100 MHz, still eight cycles a sample and two
+samples a cycle, so the lanes carry 32 bits a cycle and the serializer takes
+3.2 Gb/s from each slice. It sits in the same slot of the chip's floorplan
+as A0 and B0, with A0's die (1,634.38 x 2,205.92 um), A0's macro places and
+B0's 86 pins, shape for shape (``flow/cmpr_100/pins.tcl``, checked against
+B0's DEF by ``make grade-pins``). ``make handoff-100`` writes the same views
+as ``make handoff`` into ``build/cmpr_100/handoff/``, from the grade's
+constraints (``constraints/cmpr_100/cmpr_func.sdc``), with the same checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Budget at 10 ns
+     - Slack at ss (run 28, flow)
+   * - ``smp_valid``, ``smp_data``
+     - B0's: west, at the first horizontal channel
+     - input delay 5.25 ns
+     - +2.363 ns
+   * - ``credit0``, ``credit1``
+     - B0's: north edge over the east strip
+     - input delay 5.68 ns
+     - +2.070 ns
+   * - ``lane0_*``, ``lane1_*``
+     - B0's: north edge over the east strip
+     - output delay 5.25 ns
+     - +1.766 ns
+   * - ``rst_n``, ``scan_*``
+     - B0's: south, below the east strip
+     - 5.0 ns in functional mode
+     -
+
+The budgets are A0's scaled by 10/12.5 plus B0's longer routes to the
+serializer, which do not scale. They count from the mean clock arrival at
+the port registers, and that arrival is within 0.3 ns of B0's at every
+corner, so one top clock plan serves both parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - B0 (ns)
+     - 100 MHz grade (ns)
+   * - ss_100C_1v60
+     - 2.882
+     - 3.127
+   * - tt_025C_1v80
+     - 1.603
+     - 1.717
+   * - ff_n40C_1v95
+     - 1.061
+     - 1.129
+
+What the top must supply at 10 ns:
+
+* Clock: 10 ns at the east pin, with the setup uncertainty of 375 ps and the
+  hold uncertainty of 50 ps that the budgets assume.
+* Sample bus: every bit settled at the west pins within 5.25 ns of the port
+  registers' mean arrival, and held until it.
+* Credits: each pulse settled at its north pin within 5.68 ns of that
+  arrival, and held until it.
+* Lanes: a path of at most 5.25 ns, the serializer's setup included, from the
+  north pins to the serializer's port flops, and a hold requirement at those
+  flops of at most that arrival.
+* Every input driven no weaker than ``sky130_fd_sc_hd__buf_2``, and at most
+  10 fF on each output.
+
+The grade's models give 3.917 to 5.231 ns from the clock pin to the lanes at
+ss, 2.097 to 2.733 ns at tt and 1.371 to 1.749 ns at ff (run 28). The SRAM
+timing of the grade rests on the design's own ss/tt ratio; at the library's
+worst ratio the macros' clock pulse width and period do not fit 10 ns, which
+stays open (README).
+

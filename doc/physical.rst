@@ -159,6 +159,22 @@ Regions
      - no cells; side pins, clock branches to the SRAMs and tie-off routes
      - blocked
 
+The regions are fences of the placement stage only. They are released
+before the repairs, so that buffers go beside their loads, and the clock
+tree stage then moves some cells across their edges. In A0 of 1.2 and 1.3 it
+moved 8 of the 29 sample bus port registers out of the 30 um west end of H1
+(72.4% left in it), and the floorplan check, which judged each unit's share
+of its region on any layout, failed that item on A0's and A1's final
+layouts. The check now judges the shares on a placed layout and only notes
+them on a routed one.
+
+The units are fenced by their cells' names. A gate that synthesis places
+between a port and its register carries the unit's generic cell name and
+falls to the catch-all pattern: A0's reset gate on ``smp_valid`` was fenced
+into the strip, about 1,400 um from its register. The 100 MHz grade fences
+every gate between a listed input and its first registers with those
+registers (``region_input_cones``); A0, A1 and B0 keep their layouts.
+
 Spare cells
 -----------
 
@@ -427,3 +443,39 @@ On the workload at tt the slice draws 79.0 mW in release 1.1 (108.9 mW in
 macros' own Liberty power is 2.9 mW, since each macro is now clocked only on
 the cycles in which it is selected (17.8 mW before). Registers draw 12.5 mW,
 the clock tree 7.6 mW and the logic 7.9 mW (run 17).
+
+100 MHz grade
+-------------
+
+The grade is built in A0's outline with A0's macro places, gaps, channels
+and regions, so its starting utilization is measured rather than set. Its
+netlist, synthesized at 10 ns, has 482,029 um2 of cells with scan flops
+(A0: 474,196 um2), which with the spares gives 45.4% at the start. The
+coders grew by about 3,000 um2 each, so the regions start at H1 49.5%, H2
+50.7%, strip 46.7% and north end 33.3%. The grade holds its channels to 52%
+rather than A0's 50%, and the north end to 40% as before; the first global
+route after placement has no overflow, and the detailed route leaves no
+marker (runs/27, runs/28). The pins are B0's, laid from the pin plan in
+``flow/cmpr_100/pins.tcl``, so the lane and credit port registers sit in the
+strip's north end below their pins, from y = 1,471 um up.
+
+The clock tree is built with A0's settings. At ss it gives 3.304 ns of
+insertion delay and 0.340 ns of skew over 12,958 clock pins, and the port
+registers' mean arrival is 3.127 ns, 0.245 ns after B0's. The clock's high
+time at the SRAM pins is 4.707 ns at worst and its low time 5.049 ns, since
+the tree and the macro gates take about 0.3 ns off the high half.
+
+At 10 ns a stage has about 8.4 ns for logic at ss after the setup
+uncertainty and a scan flop's clock-to-output and setup, and about 8.0 ns
+once the 5% derates are taken. The
+worst paths at sign-off keep +1.097 ns, in the predictor's pair sums. The
+two one-cycle loops keep +2.163 ns (the packer's fill level) and +1.723 ns
+(the credit counters), and carry no hold repair cell. The SRAM read data
+leaves about 5 ns minus the macro's clock-to-output to the capture flops,
+and the read path keeps +2.472 ns with the macro derated by the design's
+ss/tt ratio of 1.95 (``make grade-sram``).
+
+The grade draws 89.74 mW on the workload at tt against A0's 79.65 mW: the
+registers, the clock tree and the logic scale with the clock, while the
+specified 48 mW of the SRAMs does not.
+

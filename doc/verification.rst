@@ -265,6 +265,29 @@ block of length 1 holding residual 377, where k = 7 and k = 8 tie at 9 bits
 and the change makes k = 8 win. Without the length bound or the zeros the
 checker also finds a difference, as it did on the bare coder.
 
+The 100 MHz grade
+-----------------
+
+The grade (``cmpr_100``) is judged by the same bench as A1: the locked
+``tb/`` with ``eco/a1/bench.patch``, which is locked from release 1.4, so
+that no edit of the patch can ease a latency or credit check for the grade.
+Its design description is A1's, so its twelve runs, coverage, mutants and
+gate-level runs are A1's on the grade's netlist. The bench's clock period
+does not change what it checks, but the power check runs the workload at the
+signed-off period, so the grade's sign-off configuration passes
+``+period_ns=10`` to the workload run.
+
+``make grade-checks`` adds the grade's own checks on its final layout: the
+port registers' mean clock arrival against B0's at ss, tt and ff (the clock
+script with ``CLOCK_CORNER`` and ``CLOCK_PORT_REFERENCE``, ``make
+clock-arrival``), the SRAM estimate with the macro's clock pulse width and
+period derated like its read arc, the pin plan against B0's DEF, and the
+worst path of each timing class with no hold repair cell on the packer's
+fill level or the credit counters (``scripts/path_classes.tcl``). ``make
+grade-mutants`` shows the last three failing on bad inputs: the arrival
+check on a reference 0.5 ns away either side, the SRAM estimate at a 4 ns
+clock, and the path check on the sample bus, which does carry hold cells.
+
 Own checks
 ----------
 

@@ -23,3 +23,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 20-spares-and-clock,b0,0.878,0.000,0.089,0,0,530360
 23-stepping-a1,a1,1.628,0.000,0.089,,0,530090
 24-b0-on-a1,b0,0.878,0.000,0.089,0,0,530380
+26-b0-own-limits,b0,0.878,0.000,0.089,0,0,530380
+27-grade-first-placement,place,-0.388,-0.661,0.149,0,,512847
+28-grade-signoff,grade,1.097,0.000,0.093,12,0,549138

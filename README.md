@@ -12,8 +12,11 @@ scan.
 <img src="doc/images/cmpr_routed.png" width="400" alt="cmpr routed: two columns of four SRAMs, channels H1 and H2, the east strip">
 
 The picture is the routed A0 block of release 1.2 (run 20), reduced from
-`make picture` by `make readme-picture`. A1 differs from it only in a few
-hundred um2 of met1 to met3 wire near the strip's north end.
+`make picture` by `make readme-picture`. A1 differs from it only in the 38
+nets on met1 to met3 near the strip's north end that
+`doc/images/cmpr_a1_changes.png` shows in yellow over A0's layout, with the
+17 spares that A1 uses ringed in cyan (`make a1-picture`, drawn by
+`scripts/a1_picture.tcl` from A1's final database).
 
 **Status: release 1.3, declared on commit 08398e4.** Release 1.3 keeps A0
 of release 1.2 and adds stepping A1, a change of function made in metal
@@ -31,67 +34,88 @@ with the record check on all three; every own check passed, the checks seen
 to fail failed, and the three levels' hand-off views were built (runs/25).
 A0 is 1.2's A0, and the released testbench passes on it unchanged.
 
+**Release 1.4, in progress.** Release 1.4 adds the 100 MHz grade
+(`cmpr_100`), A1's function built again from the RTL at 10 ns in A0's
+outline on B0's pins, and signs off B0 under its own locked limits
+(`signoff/cmpr_b0.limits.toml`), which the sign-off's constraint and slack
+checks now hold B0 to (runs/26). The grade's whole sign-off gave SIGNOFF PASS
+with 29 checks and the record written (runs/28), and its own checks pass; a
+clean `make signoff` of all four levels has not yet been run on one commit,
+so release 1.4 is not declared.
+
 Release 1.2 stays buildable from commit fcd85bf, where `make signoff` gave
 SIGNOFF PASS for A0 and B0 under `--release` (runs/22), release 1.1 from
 commit 461bb56 (runs/19), and release 1.0 from commit 9a56c4f (runs/16).
+The lock gained `signoff/cmpr_b0.limits.toml` and
+`signoff/cmpr_100.limits.toml` with release 1.4, so releases up to 1.3 are
+rebuilt from their commits without the lock folder beside the clone, as
+their records were.
 
 **RTL changes after the freeze.** The RTL freeze of 1.0 was declared on
 commit 3b65a92. Release 1.1 changes the RTL for power, for the reason given
 by 1.0's power report (runs/17): 82d99af adds the clock gates, 6d3715f keeps
 each gated bank in its own generate block so that the sign-off's RTL reader
 can compare it, and f411587 adds one assertion. Releases 1.2 and 1.3 change
-nothing in `rtl/` and `tb/`. A1's RTL and bench changes are the patches
-`eco/a1/rtl.patch` and `eco/a1/bench.patch`, which make applies to a copy
-(`make a1-src`). Each plan was reviewed against the requirements before it
+nothing in `rtl/` and `tb/`, and neither does 1.4. A1's RTL and bench
+changes are the patches `eco/a1/rtl.patch` and `eco/a1/bench.patch`, which
+make applies to a copy (`make a1-src`); the bench patch is locked with the
+bench from 1.4. The 100 MHz grade is built from that copy and has no RTL
+patch of its own. Each plan was reviewed against the requirements before it
 was built on (doc/design_review.rst: C1 to C7, S1 to S5 and P1 to P9, A1 to
-A5 and E1 to E6).
+A5 and E1 to E6, G1 to G5).
 
 ## Targets and results
 
 Every figure names the run that gave it. The whole sign-offs of A0 (run 20),
-A1 (run 23) and B0 on A1 (run 24) are recorded in `runs/signoff.csv`.
+A1 (run 23), B0 on A1 (run 24, signed off again under its own limits in
+run 26 with no figure moved) and the 100 MHz grade (run 28, commit 3f2aed3)
+are recorded in `runs/signoff.csv`. The grade's targets differ from A0's
+where its column says so; they are locked in `signoff/cmpr_100.limits.toml`.
 
-| Target | Specification | A0 (run 20) | A1 (run 23) | B0 on A1 (run 24) |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | 29 checks | 30 checks, `[frozen]` included | 30 checks, `[frozen]` included |
-| Status word S3[1:0] | A1: `credit_overflow` of lanes 1 and 0 | 0 | the flags, 14 of 14 mutants of their logic killed (`make a1-mutants`) | as A1 |
-| Power on the workload at tt | at most 90.0 mW (sign-off goal) | 79.65 mW | 79.67 mW | 79.84 mW |
-| Clock, functional | 12.5 ns, setup uncertainty 375 ps, hold 50 ps | setup +1.761 ns at ss, hold +0.089 ns at ff, TNS 0 | setup +1.628 ns at ss, hold +0.089 ns at ff, TNS 0 | setup +0.878 ns at ss (the sample bus at its 6.25 ns budget), hold +0.089 ns at ff, TNS 0 |
-| Credit loop, counter to counter | one cycle | +6.581 ns at ss (stage's timing) | +5.662 ns at ss | not measured apart |
-| Clock, scan shift | 50 ns | setup +22.184 ns at ss, hold +0.089 ns at ff | the same paths | +22.184 ns |
-| Sample bus input delay | A0 5.0 ns, B0 6.25 ns, west pins | +2.030 ns at ss at 5.0 ns (flow's final report) | as A0 | +0.878 ns at ss at 6.25 ns (sign-off) |
-| Credit input delay | A0 5.6 ns, B0 6.8 ns | +4.327 ns at ss at 5.6 ns | as A0 | +2.487 ns at ss, north pins (flow) |
-| Lane output delay | A0 5.0 ns, B0 6.25 ns | +5.335 ns at ss at 5.0 ns | as A0 | +3.587 ns at ss, north pins (flow) |
-| Lane and credit pins | A0 east edge, B0 east third of the north edge | east edge at the north end | A0's (frozen) | 38 pins from x 1,459.80 to 1,619.78 um |
-| Insertion delay | at most 3.5 ns | 3.078 ns at ss (`make clock-skew`) | 3.079 ns (`make a1-clock-skew`) | 3.079 ns (`make b0-clock-skew`) |
-| Skew | within 0.6 ns | 0.390 ns over 12,956 clock pins | 0.390 ns | 0.390 ns |
-| Clock-pin slew at tt | at most 150 ps | 127.8 ps | 127.8 ps | 127.8 ps |
-| Outline | about 1.3:1 at 45% starting utilization; die 3,559,000 to 3,625,000 um2 | die 1,634.4 x 2,205.9 um (1.350:1, 3,605,310 um2), 44.7% at the start with the spares (`make fpcheck`) | A0's (frozen) | A0's (frozen) |
-| Cells | about 34,000 (ceiling 68,000) | 29,771 synthesized, 35,438 placed with the spares, 12,948 flops, 530,090 um2 | A0's 135,548 instances with fillers and taps, the same places; 17 spares used | A1's and 39 added |
-| Masks against A0 | A1: metal only, via3 to met5 held | | mcon, met1, via, met2, via2, met3 changed; nwell to li1 and via3 to met5 the same (`make a1-masks`, sign-off `[frozen] layers`); 38 nets rerouted | A1's and B0's own |
-| Change order | at most 3% of the start's instances changed, no clock change | | | 39 added (36 lane buffers, an antenna buffer, 2 router diodes), 0 resized, moved or removed, 0.110% of 35,446; clock network unchanged against A1 and against A0 (`make b0-checks`) |
-| Spare cells | about 40 groups, about 200 um from every cell | 45 groups, 749 cells; every logic cell within 198.5 um of each spare gate type, delay cell and diode, and within 231 um of a spare flop but for the west gap's 36 tie cells | 732 left; gates and delay cells within 253.4 um, diodes within 193.9 um, flops within 246.9 um but for the west gap's tie cells (`make a1-spare-report`) | A1's |
-| Routing | no overflow, met1 to met4 | global route 3 gcell edges over the router's reserve; 0 router, DRC and antenna markers, LVS clean | new wires on met1 to met3 alone; 0 markers, LVS clean | 0 markers, LVS clean |
-| SRAM paths at ss, macro derated by the design's ss/tt ratio (2.00) | estimate | worst read +3.024 ns, write +7.615 ns; +1.433 ns read at the library's worst ratio 5.43 (`make sram-ss-estimate`) | not run (A0's paths) | not run |
-| Throughput | 2.0 samples a cycle, none lost | 2.000, 0 lost | the same | the same |
-| Static IR drop | within 2% per rail | 0.032%, fed over the block's met5 supply pins | 0.032% | the same grid |
-| Coverage | 90% of lines and branches | 100% lines (812), 99.4% branches (329 of 331) | 100% lines (817), 99.4% branches (331 of 333) | A1's RTL and bench |
-| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 80% (16 of 20); survivors 92, 93, 104 and 107 stand behind design assertions | 100%, 80%, the same four survivors | as A1 |
+| Target | Specification | A0 (run 20) | A1 (run 23) | B0 on A1 (run 24) | 100 MHz grade (run 28) |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at every level | 29 checks | 30 checks, `[frozen]` included | 30 checks, `[frozen]` included | 29 checks |
+| Status word S3[1:0] | A1: `credit_overflow` of lanes 1 and 0 | 0 | the flags, 14 of 14 mutants of their logic killed (`make a1-mutants`) | as A1 | as A1 |
+| Power on the workload at tt | at most 90.0 mW (sign-off goal); grade at most 100 mW | 79.65 mW | 79.67 mW | 79.84 mW | 89.74 mW (goal at most 100 mW) |
+| Clock, functional | 12.5 ns, setup uncertainty 375 ps, hold 50 ps; grade 10 ns | setup +1.761 ns at ss, hold +0.089 ns at ff, TNS 0 | setup +1.628 ns at ss, hold +0.089 ns at ff, TNS 0 | setup +0.878 ns at ss (the sample bus at its 6.25 ns budget), hold +0.089 ns at ff, TNS 0 | 10 ns, same uncertainty: setup +1.097 ns at ss, hold +0.093 ns at ff, TNS 0 |
+| Credit loop, counter to counter | one cycle | +6.581 ns at ss (stage's timing) | +5.662 ns at ss | not measured apart | +1.723 ns at ss (flow), no hold cell on the loop (`make grade-paths`) |
+| Clock, scan shift | 50 ns | setup +22.184 ns at ss, hold +0.089 ns at ff | the same paths | +22.184 ns | +22.837 ns |
+| Sample bus input delay | A0 5.0 ns, B0 6.25 ns, grade 5.25 ns, west pins | +2.030 ns at ss at 5.0 ns (flow's final report) | as A0 | +0.878 ns at ss at 6.25 ns (sign-off) | +2.363 ns at ss at 5.25 ns (flow); one gate from pin to register |
+| Credit input delay | A0 5.6 ns, B0 6.8 ns, grade 5.68 ns | +4.327 ns at ss at 5.6 ns | as A0 | +2.487 ns at ss, north pins (flow) | +2.070 ns at ss at 5.68 ns (flow) |
+| Lane output delay | A0 5.0 ns, B0 6.25 ns, grade 5.25 ns | +5.335 ns at ss at 5.0 ns | as A0 | +3.587 ns at ss, north pins (flow) | +1.766 ns at ss at 5.25 ns (flow) |
+| Lane and credit pins | A0 east edge, B0 and grade east third of the north edge | east edge at the north end | A0's (frozen) | 38 pins from x 1,459.80 to 1,619.78 um | B0's places, from `flow/cmpr_100/pins.tcl` (`make grade-pins`) |
+| Insertion delay | at most 3.5 ns | 3.078 ns at ss (`make clock-skew`) | 3.079 ns (`make a1-clock-skew`) | 3.079 ns (`make b0-clock-skew`) | 3.304 ns (`make grade-clock-skew`) |
+| Skew | within 0.6 ns | 0.390 ns over 12,956 clock pins | 0.390 ns | 0.390 ns | 0.340 ns over 12,958 clock pins |
+| Port registers' mean clock arrival | grade within 0.3 ns of B0's at ss, tt and ff | 2.877 ns at ss | 2.880 ns | 2.882 ns at ss, 1.603 at tt, 1.061 at ff | 3.127 ns (+0.245), 1.717 (+0.114), 1.129 (+0.068), PASS (`make grade-arrival`) |
+| Clock-pin slew at tt | at most 150 ps | 127.8 ps | 127.8 ps | 127.8 ps | 128.3 ps |
+| Outline | about 1.3:1 at 45% starting utilization; die 3,559,000 to 3,625,000 um2; grade A0's die | die 1,634.4 x 2,205.9 um (1.350:1, 3,605,310 um2), 44.7% at the start with the spares (`make fpcheck`) | A0's (frozen) | A0's (frozen) | A0's die; 45.4% at the start, measured (`make grade-fpcheck`) |
+| Cells | about 34,000 (ceiling 68,000) | 29,771 synthesized, 35,438 placed with the spares, 12,948 flops, 530,090 um2 | A0's 135,548 instances with fillers and taps, the same places; 17 spares used | A1's and 39 added | 31,073 synthesized, 37,293 placed with the spares, 12,950 flops, 549,138 um2 |
+| Masks against A0 | A1: metal only, via3 to met5 held | | mcon, met1, via, met2, via2, met3 changed; nwell to li1 and via3 to met5 the same (`make a1-masks`, sign-off `[frozen] layers`); 38 nets rerouted | A1's and B0's own | all, a new set |
+| Change order | at most 3% of the start's instances changed, no clock change | | | 39 added (36 lane buffers, an antenna buffer, 2 router diodes), 0 resized, moved or removed, 0.110% of 35,446; clock network unchanged against A1 and against A0 (`make b0-checks`) | |
+| Spare cells | about 40 groups, about 200 um from every cell | 45 groups, 749 cells; every logic cell within 198.5 um of each spare gate type, delay cell and diode, and within 231 um of a spare flop but for the west gap's 36 tie cells | 732 left; gates and delay cells within 253.4 um, diodes within 193.9 um, flops within 246.9 um but for the west gap's tie cells (`make a1-spare-report`) | A1's | A0's 45 groups, 749 cells; gates and delay cells within A0's reach, diodes 194.1 um, flops 253.4 um but for the west gap's tie cells (`make grade-spare-report`) |
+| Routing | no overflow, met1 to met4 | global route 3 gcell edges over the router's reserve; 0 router, DRC and antenna markers, LVS clean | new wires on met1 to met3 alone; 0 markers, LVS clean | 0 markers, LVS clean | global route after the tree 12 gcell edges over the reserve by one track; 0 markers, LVS clean |
+| SRAM paths and clk0 limits at ss, macro derated by the design's ss/tt ratio | estimate | worst read +3.024 ns, write +7.615 ns; +1.433 ns read at the library's worst ratio 5.43 (`make sram-ss-estimate`) | not run (A0's paths) | not run | read +2.472 ns, write +3.206 ns at the design's 1.95; clk0 high and low time +2.800 and +3.142 ns over the derated pulse width; at the worst ratio 5.43 read +1.061 ns, but clk0 high time -0.604 ns, low -0.261 ns, period -0.621 ns (open) (`make grade-sram`) |
+| Throughput | 2.0 samples a cycle, none lost | 2.000, 0 lost | the same | the same | 2.000, 0 lost |
+| Static IR drop | within 2% per rail | 0.032%, fed over the block's met5 supply pins | 0.032% | the same grid | 0.035% |
+| Coverage | 90% of lines and branches | 100% lines (812), 99.4% branches (329 of 331) | 100% lines (817), 99.4% branches (331 of 333) | A1's RTL and bench | A1's RTL and bench: 100% lines, 99.4% branches |
+| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 80% (16 of 20); survivors 92, 93, 104 and 107 stand behind design assertions | 100%, 80%, the same four survivors | as A1 | 100%, 80%, the same four survivors |
 
 Power by class at tt on the workload, from the sign-off's figures. The
 sign-off's `macro_power_mw` holds the specification's 6 mW for each SRAM
 and the macros' own Liberty power.
 
-| Class | 1.0 (run 12) | 1.1 A0 (run 17) | 1.2 A0 (run 20) |
-|---|---|---|---|
-| SRAM, Liberty power and 8 x 6 mW as specified | 65.83 mW | 50.95 mW | 50.95 mW |
-| Sequential | 24.24 mW | 12.55 mW | 12.79 mW |
-| Clock tree | 10.72 mW | 7.60 mW | 8.00 mW |
-| Combinational | 8.13 mW | 7.90 mW | 7.91 mW |
-| Total | 108.93 mW | 78.99 mW | 79.65 mW |
+| Class | 1.0 (run 12) | 1.1 A0 (run 17) | 1.2 A0 (run 20) | 100 MHz grade (run 28) |
+|---|---|---|---|---|
+| SRAM, Liberty power and 8 x 6 mW as specified | 65.83 mW | 50.95 mW | 50.95 mW | 51.65 mW |
+| Sequential | 24.24 mW | 12.55 mW | 12.79 mW | 16.12 mW |
+| Clock tree | 10.72 mW | 7.60 mW | 8.00 mW | 11.41 mW |
+| Combinational | 8.13 mW | 7.90 mW | 7.91 mW | 10.56 mW |
+| Total | 108.93 mW | 78.99 mW | 79.65 mW | 89.74 mW |
 
 Every setup and hold figure by mode and corner is in `runs/signoff.csv`;
-A1's stage, trial, rehearsal and masks are in `runs/23-stepping-a1.rst`.
+A1's stage, trial, rehearsal and masks are in `runs/23-stepping-a1.rst`, and
+the grade's worst path of each class before and after, against A1 and B0, in
+runs/27 and runs/28.
 
 ## Using the repository
 
@@ -106,7 +130,8 @@ patches), the twelve testbench runs in the simulator in four states (`make
 bench-sim`), then the flow through global placement with its own checks:
 synthesis, floorplan, scan swap, power grid, placement with scan stitching,
 equivalence of the placed netlist with the RTL, the sign-off command's early
-checks on the placed DEF, and the floorplan check.
+checks on the placed DEF, and the floorplan check, for A0 and then for the
+100 MHz grade (`make grade-ci`).
 
     make signoff
 
@@ -119,13 +144,20 @@ on A0's final database, and its GDS) and runs its whole sign-off
 (`signoff/cmpr_a1.toml`), own checks, mutants and hand-off views, and then
 B0 from A1's final database (`make b0`, the change order in
 `eco/cmpr_b0.tcl`) with its whole sign-off (`signoff/cmpr_b0.toml`), own
-checks and hand-off views. The sign-offs run under `--release`, which
-compares the figures with `runs/signoff.csv` and refuses an open item. After
-a change of a layout, write the record with `make signoff-full
-SIGNOFF_FLAGS=--record`, `make a1-signoff-full A1_SIGNOFF_FLAGS=--record` and
-`make b0-signoff-full B0_SIGNOFF_FLAGS=--record`. Each stage saves its
+checks and hand-off views, and last the 100 MHz grade from A1's patched RTL
+(`make grade-signoff`: its synthesis and layout at 10 ns, whole sign-off
+with `signoff/cmpr_100.toml`, own checks, the checks seen to fail and
+hand-off views). The sign-offs run under `--release`, which compares the
+figures with `runs/signoff.csv` and refuses an open item. After a change of
+a layout, write the record with `make signoff-full SIGNOFF_FLAGS=--record`,
+`make a1-signoff-full A1_SIGNOFF_FLAGS=--record`, `make b0-signoff-full
+B0_SIGNOFF_FLAGS=--record` and `make grade-signoff-full
+GRADE_SIGNOFF_FLAGS=--record`. The grade runs the flow's own stages in a make
+of its own with its folder, RTL list, constraints and settings
+(`flow/cmpr_100.mk`): `make grade-STAGE` runs any stage or check of the flow
+on it, such as `grade-place`, `grade-final` or `grade-gds`. Each stage saves its
 database and DEF under `build/cmpr/` (A1 under `build/cmpr_a1/`, B0 under
-`build/cmpr_b0/`), and make restarts from the first stage whose inputs
+`build/cmpr_b0/`, the grade under `build/cmpr_100/`), and make restarts from the first stage whose inputs
 changed; the A1 and B0 targets never rebuild the level they start from. The
 other targets are `synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
 `groute`, `route`, `final`, `gds`, `picture`, `equivalence`, `early`,
@@ -134,7 +166,8 @@ and `handoff-b0` (abstract LEF, a timing model per corner, netlist, SPEF, SDC
 and GDS for chip integration, described in `doc/integration.rst`),
 `handoff-mutants`, `a1-src`, `a1-synth`, `a1`, `a1-checks`, `a1-mutants`,
 `a1-spare-report-mutants`, `a1-masks`, `a1-masks-mutant`, `b0`, `b0-gds`,
-`b0-checks` (with `b0-budgets`), `b0-mutants`, `spare-report`,
+`b0-checks`, `b0-mutants`, `a1-picture`, `grade-checks`, `grade-mutants`,
+`handoff-100`, `clock-arrival`, `spare-report`,
 `spare-report-mutants`, `metal`, `metal-gds` and `metal-signoff` (the
 metal-only stage with the flop rehearsal, its GDS and the sign-off's checks
 of it), `invariant-mutants`, `survivor-proofs`, `survivor-proofs-mutants`,
@@ -154,23 +187,24 @@ do. `make own-mutants` shows each of them failing on a bad input.
 | Insertion delay at most 3.5 ns and skew within 0.6 ns at every register and SRAM clock pin, slow corner | `make clock-skew`, `make a1-clock-skew`, `make b0-clock-skew` | A0 3.078 ns, 0.390 ns; A1 and B0 3.079 ns, 0.390 ns; PASS (runs/25) |
 | Scan shift through all eight chains of the final netlist | `make scan-shift-final` | 12,948 flops on 8 chains, the spare flops included, 384 bits back after exactly the chain length, PASS (runs/25) |
 | Four-state run: no control output unknown after reset | `make fourstate` | PASS (runs/25) |
-| Floorplan: utilization by the specification's formula within 44.5% to 46%, spares counted, region densities, keep-outs, gaps, pin sides, orientations, chains, layers | `make fpcheck` | 44.7%, PASS on the placed design (run 20) |
+| Floorplan: utilization by the specification's formula within 44.5% to 46%, spares counted, region densities, keep-outs, gaps, pin sides, orientations, chains, layers | `make fpcheck` | 44.7%, PASS on the placed design (run 20). On a routed layout the units' shares of their regions are noted, not judged, because the fences hold only during placement: the tree stage moves 8 of A0's 29 sample bus registers out of the 30 um west region (72.4% left in it), which failed that item on A0's and A1's final layouts up to 1.3 (runs/25) |
 | Spare cells: every group complete and fixed, ties, clock, scan links, and the reach of each type | `make spare-report` | 45 groups, 749 spares, 2,162 pins as planned, PASS (run 20) |
 | Schedule properties behind mutant survivors 92, 93, 104 and 107 (`a_trailer_held`, `a_emit_reloaded`, `a_pair_held`), and `a_position`, `a_channel0_single` | every bench run; `make invariant-mutants` | hold on all twelve runs; each fires on an RTL copy that breaks it (doc/verification.rst) |
 | Survivor 14 of release 1.0: the coder's cone from the copy to the choice of k equal with and without the change | `make survivor-proofs` | proved equivalent by the equivalence checker in 3 s, PASS; closed |
 | B0 against its start (A1) and against A0: added, resized and moved instances (at most 3%), no change to a clock buffer or gate, SRAMs and west and south pins in place, moved pins in the east third of the north edge; scan shift; floorplan check against A0's final results but for the moved pins | `make b0-checks` | 39 added, 0.110% of 35,446, 0 clock changes against both, PASS (runs/24, runs/25) |
-| B0 port budgets in the B0 functional constraints: 6.25 ns on the sample bus, 6.8 ns on the credits, 6.25 ns on the lanes | `make b0-budgets` (part of `make b0-checks`) | 67 ports at their budgets, PASS; fails on a copy with the A0 figures (`make b0-mutants`) |
 | A1: scan shift, four-state reset run of A1's RTL, insertion and skew, spares used and left, floorplan check against A0's final results | `make a1-checks` | 12,948 flops on 8 chains with the used spare flops, PASS; fourstate PASS; 3.079 ns, 0.390 ns; 17 used, 732 left, PASS; 73 results as on A0, PASS (runs/23) |
 | A1's masks against A0's, by XOR of every drawn layer of the GDS | `make a1-masks` | mcon to met3 changed; nwell, diff, tap, poly, licon, li1 and via3 to met5 the same, PASS; the same check with met3 held fails (`make a1-masks-mutant`) |
 | A1's flag logic against the bench | `make a1-mutants` | 14 of 14 mutants killed, PASS |
+| Grade: insertion and skew, the port registers' mean arrival within 0.3 ns of B0's at ss, tt and ff, scan shift, four-state run of A1's RTL, floorplan with the starting utilization measured and each region's density (at most 52%), spares, the SRAM estimate with the macro's clock limits, the pin plan against B0's DEF, no hold cell on the one-cycle loops | `make grade-checks` | 3.304 ns, 0.340 ns; +0.245, +0.114, +0.068 ns; 12,950 flops; PASS; 45.4%, H2 50.7%; 749 spares; read +2.472 ns and clk0 limits met at the design's ratio; 86 pins; 0 hold cells; all PASS (runs/28) |
 
 `make own-mutants` shows the A0 checks, the spare check, the schedule
 assertions and the survivor proof failing on bad inputs, `make
 a1-spare-report-mutants` and `make a1-masks-mutant` the spare check on wrong
 used lists and the mask comparison on a held met3, `make b0-mutants` the B0
-check on a resized clock buffer and on a lane pin outside the east third and
-the budget check on the A0 figures, and `make handoff-mutants` the hand-off
-checks on four planted faults.
+check on a resized clock buffer and on a lane pin outside the east third,
+`make grade-mutants` the grade's path check on a class with hold cells, its
+SRAM estimate at a 4 ns clock and the arrival check on a reference 0.5 ns
+away, and `make handoff-mutants` the hand-off checks on four planted faults.
 
 ## Tools
 
@@ -188,7 +222,7 @@ Verilator, KLayout, ImageMagick (for `make readme-picture`) and Rumur (for
 | doc/interface.rst | ports, budgets, cycle rules, outcomes where requests meet |
 | doc/microarchitecture.rst | the RTL units and the signals between them |
 | doc/physical.rst | outline, regions, clocking, timing budget, routing, power |
-| doc/integration.rst | what the top-level owner must provide, for A0, A1 and B0, and the hand-off views |
+| doc/integration.rst | what the top-level owner must provide, for A0, A1, B0 and the 100 MHz grade, and the hand-off views |
 | doc/design_review.rst | the review's failing cases, fixes, covering tests and their results |
 | doc/verification.rst | the testbench, its runs and the own checks |
 | doc/link_model.rst | the Murphi models of the lane protocol and their findings |
@@ -198,7 +232,10 @@ Verilator, KLayout, ImageMagick (for `make readme-picture`) and Rumur (for
 
 | Item | State |
 |---|---|
-| B0 port budgets in the sign-off | the sign-off's constraint check binds the locked A0 figures in B0 too, because the first matching `[[timing.port]]` entry binds. The B0 budgets are held by `constraints/b0/cmpr_func_b0.sdc` and checked by the project's `make b0-budgets` (runs/14) |
+| Grade: SRAM clock limits at the library's worst ratio | derated by the library's worst ss/tt ratio of 5.43, the macro's pulse width and period need 5.31 ns and 10.62 ns; the clock reaches the macros with 4.707 ns high, 5.049 ns low and a 10 ns period, so these figures miss by 0.604, 0.261 and 0.621 ns. The grade's SRAM timing rests on the design's ratio of 1.95, where every figure holds (runs/28) |
+| Grade: mean clock arrival | the port registers' mean arrival is 0.245 ns later than B0's at ss, within the 0.3 ns window; a rebuilt tree must be measured again |
+| Grade: channel density | H2 starts at 50.7% in A0's outline, above A0's 50% planning figure; the grade holds its channels to 52%, and the route is clean |
+| Grade: global route | after the tree and repairs, 12 gcell edges over the router's reserve by one track each, 11 of them where the framer meets the strip (A0: 3); the detailed route leaves no marker |
 | SRAM timing and power | the macro has a typical-only Liberty view, so every path that touches it and the macros' power are estimates at ss and ff; `make sram-ss-estimate` shows the read path keeping +3.024 ns on 1.2's layout with the macro slowed by the design's own ss/tt ratio of 2.00, and +1.433 ns at the library's worst ratio |
 | IR drop | computed with the block's met5 supply pins as ideal sources; the drop of the chip's grid above them comes on top |
 | Outline ratio and utilization | 1.350:1 against "about 1.3:1", and 44.7% at the start with the spares against 45%: H1 needed one 6.9 um step for its spares, and the strip was widened until the height was within 1.35 times the width (`doc/physical.rst`) |
