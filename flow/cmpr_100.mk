@@ -19,7 +19,7 @@ GRADE_VARIABLES = BUILD=$(GRADE) RTL_LIST=$(GRADE_SRC)/$(TOP).f FLOW_SDC=$(GRADE
     SIGNOFF_FLAGS="$(GRADE_SIGNOFF_FLAGS)" OWN=$(GRADE_OWN)
 
 .PHONY: grade-src grade-ci grade-checks grade-pins grade-fourstate grade-arrival grade-spare-report grade-sram \
-    grade-paths grade-paths-mutant grade-sram-mutant grade-mutants grade-signoff handoff-100
+    grade-paths grade-paths-mutant grade-sram-mutant grade-mutants grade-readme-picture grade-signoff handoff-100
 
 # The RTL list of A1's patched copy, from the project's root
 grade-src: $(GRADE_SRC)/$(TOP).f
@@ -93,6 +93,10 @@ grade-sram-mutant:
 # the spares, the SRAM estimate and the pin plan
 grade-checks: grade-scan-shift-final grade-clock-skew grade-arrival grade-fourstate grade-fpcheck grade-spare-report \
     grade-sram grade-pins grade-paths
+
+# The grade's routed picture, reduced for the documents
+grade-readme-picture: grade-picture
+	convert $(GRADE)/final/routed.png -resize 400x -colors 64 doc/images/$(TOP)_100_routed.png
 
 # Hand-off views of the grade
 handoff-100: grade-handoff

@@ -17,6 +17,8 @@ nets on met1 to met3 near the strip's north end that
 `doc/images/cmpr_a1_changes.png` shows in yellow over A0's layout, with the
 17 spares that A1 uses ringed in cyan (`make a1-picture`, drawn by
 `scripts/a1_picture.tcl` from A1's final database).
+`doc/images/cmpr_100_routed.png` is the routed 100 MHz grade of run 28 in
+the same outline (`make grade-readme-picture`).
 
 **Status: release 1.3, declared on commit 08398e4.** Release 1.3 keeps A0
 of release 1.2 and adds stepping A1, a change of function made in metal
