@@ -20,32 +20,22 @@ nets on met1 to met3 near the strip's north end that
 `doc/images/cmpr_100_routed.png` is the routed 100 MHz grade of run 28 in
 the same outline (`make grade-readme-picture`).
 
-**Status: release 1.3, declared on commit 08398e4.** Release 1.3 keeps A0
-of release 1.2 and adds stepping A1, a change of function made in metal
-alone on A0's base layers: status word S3 reports a credit overflow flag per
-lane in bits [1:0] (`doc/specification.rst`, Status frames). A1 wires 17 of
-A0's 749 spare cells and moves two constant snapshot registers' data pins,
-with no cell added, removed, resized or moved, and changes six masks (mcon,
-met1, via, met2, via2, met3); the base layers and via3 to met5 are A0's
-(runs/23). B0 of 1.3 is the change order run on A1's database, so it
-carries the flags (runs/24). `make signoff` from a clean clone of 08398e4,
-with an empty build folder and an empty home, gave **SIGNOFF PASS** under
-`--release` for A0 (`cmpr`, 29 checks), A1 (`cmpr_a1`, 30 checks, the
-`[frozen]` table with via3 to met5 included) and B0 (`cmpr_b0`, 30 checks),
-with the record check on all three; every own check passed, the checks seen
-to fail failed, and the three levels' hand-off views were built (runs/25).
-A0 is 1.2's A0, and the released testbench passes on it unchanged.
-
-**Release 1.4, in progress.** Release 1.4 adds the 100 MHz grade
-(`cmpr_100`), A1's function built again from the RTL at 10 ns in A0's
-outline on B0's pins, and signs off B0 under its own locked limits
+**Status: release 1.4, declared on commit b4a397a.** Release 1.4 adds the
+100 MHz grade (`cmpr_100`): A1's function built again from the RTL at 10 ns,
+in A0's outline on B0's pins, for 12.5 MS/s transducers (runs/27, runs/28).
+It also signs off B0 under its own locked limits
 (`signoff/cmpr_b0.limits.toml`), which the sign-off's constraint and slack
-checks now hold B0 to (runs/26). The grade's whole sign-off gave SIGNOFF PASS
-with 29 checks and the record written (runs/28), and its own checks pass; a
-clean `make signoff` of all four levels has not yet been run on one commit,
-so release 1.4 is not declared.
+checks now hold B0 to (runs/26). A0, A1 and B0 are those of release 1.3,
+rebuilt byte for byte. `make signoff` from a clean clone of b4a397a, with an
+empty build folder and an empty home, gave **SIGNOFF PASS** under
+`--release` for A0 (`cmpr`, 29 checks), A1 (`cmpr_a1`, 30 checks), B0
+(`cmpr_b0`, 30 checks) and the grade (`cmpr_100`, 29 checks), with the
+record check on all four; every own check passed, the checks seen to fail
+failed, and the four levels' hand-off views were built (runs/29). What
+stays open is listed under Open items; nothing is on a pending list.
 
-Release 1.2 stays buildable from commit fcd85bf, where `make signoff` gave
+Release 1.3 (A0, stepping A1 in metal, B0 on A1) stays buildable from
+commit 08398e4 (runs/25). Release 1.2 stays buildable from commit fcd85bf, where `make signoff` gave
 SIGNOFF PASS for A0 and B0 under `--release` (runs/22), release 1.1 from
 commit 461bb56 (runs/19), and release 1.0 from commit 9a56c4f (runs/16).
 The lock gained `signoff/cmpr_b0.limits.toml` and
