@@ -8,6 +8,7 @@ SEED=1
 THREADS=4
 MUTANT=0
 SOURCE_RTL=rtl
+MACRO=sky130_sram_2kbyte_1rw1r_32x512_8
 
 # Read the options
 for word in "$@"; do
@@ -16,6 +17,7 @@ for word in "$@"; do
         --mutant) MUTANT=1 ;;
         --source=*) SOURCE_RTL=${word#--source=}/rtl ;;
         --build=*) BUILD=${word#--build=} ;;
+        --macro=*) MACRO=${word#--macro=} ;;
         *) echo "fourstate: unknown option $word" >&2; exit 2 ;;
     esac
 done
@@ -29,11 +31,11 @@ if ! command -v poppy > /dev/null; then
     exit 2
 fi
 KIT_CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-KIT_SRAM=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+KIT_SRAM=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/$MACRO.v
 mkdir -p "$BUILD"
 
 # Quiet the macro model in a run-time copy
-SRAM_MODEL=$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SRAM_MODEL=$BUILD/$MACRO.v
 sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' "$KIT_SRAM" > "$SRAM_MODEL"
 if ! grep -q 'parameter VERBOSE = 0 ;' "$SRAM_MODEL"; then
     echo "fourstate: could not quiet the macro model" >&2
