@@ -16,5 +16,5 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Derate the line store macros twice as much, since they have a typical view only
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*_1rw1r_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*_1rw1r_*]

@@ -79,3 +79,14 @@ set spare_box(h2_east_half) [list $east_x $row_top(3) $strip_x0 $row_y(4)]
 set spare_box(strip) $region_box(strip)
 set spare_box(strip_north) $region_box(strip_north)
 set spare_box(west) $region_box(west)
+
+# Split the boxes listed in spare_box_halves into west and east halves, for
+# a box too wide for one line of groups to reach its edges
+if {[info exists spare_box_halves]} {
+    foreach name $spare_box_halves {
+        lassign $spare_box($name) x0 y0 x1 y1
+        set middle [snap_up [expr {($x0 + $x1) / 2.0}] $site_width $core_x0]
+        set spare_box(${name}_west) [list $x0 $y0 $middle $y1]
+        set spare_box(${name}_east) [list $middle $y0 $x1 $y1]
+    }
+}

@@ -17,5 +17,5 @@ sram-ss-estimate:
 	done
 	@mkdir -p $(SRAM_OUT)
 	SRAM_LAYOUT=$(SRAM_FINAL)/$(TOP).def SRAM_SLOW_SPEF=$(SRAM_FINAL)/$(TOP).ss_100C_1v60.spef \
-	    SRAM_TYPICAL_SPEF=$(SRAM_FINAL)/$(TOP).tt_025C_1v80.spef SRAM_KIT=$(SRAM_KIT) SRAM_SDC=$(SRAM_SDC) SRAM_OUT=$(SRAM_OUT) \
+	    SRAM_TYPICAL_SPEF=$(SRAM_FINAL)/$(TOP).tt_025C_1v80.spef SRAM_KIT=$(SRAM_KIT) SRAM_MACRO=$(MACRO) SRAM_SDC=$(SRAM_SDC) SRAM_OUT=$(SRAM_OUT) \
 	    openroad -no_splash -no_init -exit -threads 4 scripts/sram_ss_estimate.tcl 2>&1 | tee $(SRAM_OUT)/log.txt

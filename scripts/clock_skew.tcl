@@ -41,12 +41,13 @@ if {![file exists $layout]} {
 # typical view only, which stands in at every corner.
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set macro_views $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set macro [expr {[info exists ::env(CLOCK_MACRO)] ? $::env(CLOCK_MACRO) : "sky130_sram_2kbyte_1rw1r_32x512_8"}]
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $macro_views/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+read_lef $macro_views/lef/$macro.lef
 set cell_library $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 read_liberty $cell_library
-read_liberty $macro_views/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+read_liberty $macro_views/lib/${macro}_TT_1p8V_25C.lib
 puts "clock: corner $corner, cells from [file tail $cell_library], line store macro from its TT view"
 
 puts "clock: reading $layout"

@@ -2,7 +2,7 @@
 # Run-time views of the line store macro
 set -eu
 
-name=sky130_sram_2kbyte_1rw1r_32x512_8
+name=${2:-sky130_sram_2kbyte_1rw1r_32x512_8}
 views=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros
 out=$1
 mkdir -p "$out"

@@ -19,7 +19,8 @@ set kit [setting PATHS_KIT build/cmpr/kit]
 set report [setting PATHS_REPORT build/paths/classes.rpt]
 set label [setting PATHS_LABEL layout]
 set loops [setting PATHS_LOOPS ""]
-foreach file [list $layout $sdc $kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib {*}[expr {$parasitics eq "" ? {} : [list $parasitics]}]] {
+set macro [setting PATHS_MACRO sky130_sram_2kbyte_1rw1r_32x512_8]
+foreach file [list $layout $sdc $kit/$macro.lib {*}[expr {$parasitics eq "" ? {} : [list $parasitics]}]] {
     if {![file isfile $file]} { fail "$file is missing" }
 }
 
@@ -27,9 +28,9 @@ foreach file [list $layout $sdc $kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib {*}[e
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+read_lef $kit/$macro.lef
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+read_liberty $kit/$macro.lib
 puts "paths: reading $layout"
 read_def $layout
 

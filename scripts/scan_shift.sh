@@ -9,12 +9,14 @@ THREADS=4
 SEED=1
 MUTANT=none
 TRACE_ONLY=0
+MACRO=sky130_sram_2kbyte_1rw1r_32x512_8
 
 # Read the options
 for word in "$@"; do
     case "$word" in
         --netlist=*) NETLIST=${word#--netlist=} ;;
         --seed=*) SEED=${word#--seed=} ;;
+        --macro=*) MACRO=${word#--macro=} ;;
         --trace-only) TRACE_ONLY=1 ;;
         --mutant=cut|--mutant=skip|--mutant=length) MUTANT=${word#--mutant=} ;;
         *) echo "scan: unknown option $word" >&2; exit 2 ;;
@@ -32,7 +34,7 @@ if [ ! -f "$NETLIST" ]; then
     exit 1
 fi
 KIT_CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-KIT_SRAM=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+KIT_SRAM=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/$MACRO.v
 
 # Work on a copy, so that a flow run beside this one cannot change it
 RUN=$BUILD/$(basename "$(dirname "$NETLIST")")
@@ -50,7 +52,7 @@ echo "scan: checking a copy of $NETLIST in $RUN"
 
 # Trace the chains: $1 is the folder with cmpr.v
 trace() {
-    SCAN_NETLIST=$1/cmpr.v SCAN_REPORT=$1/chains.rpt SCAN_ORDER=$1/order.txt \
+    SCAN_MACRO=$MACRO SCAN_NETLIST=$1/cmpr.v SCAN_REPORT=$1/chains.rpt SCAN_ORDER=$1/order.txt \
         openroad -no_splash -no_init -exit -threads $THREADS scripts/scan_shift.tcl > "$1/trace.log" 2>&1
     local status=$?
     grep '^scan:' "$1/trace.log"
@@ -101,7 +103,7 @@ trace_status=$?
 shift_status=0
 if [ $TRACE_ONLY -eq 0 ] && [ "$MUTANT" != skip ]; then
     echo "== shift"
-    SRAM_MODEL=$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v
+    SRAM_MODEL=$BUILD/$MACRO.v
     sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' "$KIT_SRAM" > "$SRAM_MODEL"
     if ! grep -q 'parameter VERBOSE = 0 ;' "$SRAM_MODEL"; then
         echo "scan: could not quiet the macro model" >&2

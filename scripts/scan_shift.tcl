@@ -13,9 +13,10 @@ set platform $::env(FLOW_HOME)/platforms/sky130hd
 set macro_views $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $macro_views/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+set macro [expr {[info exists ::env(SCAN_MACRO)] ? $::env(SCAN_MACRO) : "sky130_sram_2kbyte_1rw1r_32x512_8"}]
+read_lef $macro_views/lef/$macro.lef
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $macro_views/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+read_liberty $macro_views/lib/${macro}_TT_1p8V_25C.lib
 
 puts "scan: reading $netlist"
 read_verilog $netlist

@@ -19,7 +19,7 @@ set kit [setting SRAM_KIT build/cmpr/kit]
 set sdc [setting SRAM_SDC constraints/cmpr_func.sdc]
 set out [setting SRAM_OUT build/sram_estimate]
 
-set macro sky130_sram_2kbyte_1rw1r_32x512_8
+set macro [setting SRAM_MACRO sky130_sram_2kbyte_1rw1r_32x512_8]
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_libraries $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set slow_lib $cell_libraries/sky130_fd_sc_hd__ss_100C_1v60.lib
