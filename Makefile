@@ -52,7 +52,7 @@ MACRO_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 $(MACRO_VIEWS)/inputs.sha: FORCE
 	@scripts/stamp.sh $@ scripts/macro_views.sh $(MACRO_KIT)/lef/$(MACRO).lef $(MACRO_KIT)/lib/$(MACRO)_TT_1p8V_25C.lib
 $(MACRO_VIEWS)/$(MACRO).lib: $(MACRO_VIEWS)/inputs.sha
-	scripts/macro_views.sh $(MACRO_VIEWS)
+	scripts/macro_views.sh $(MACRO_VIEWS) $(MACRO)
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: FORCE | $(MACRO_VIEWS)/$(MACRO).lib
@@ -147,16 +147,16 @@ scan-shift: $(BUILD)/place/$(TOP).odb
 	scripts/scan_shift.sh --netlist=$(BUILD)/place/$(TOP).v
 
 scan-shift-final: $(BUILD)/final/$(TOP).def
-	scripts/scan_shift.sh --netlist=$(BUILD)/final/$(TOP).v
+	scripts/scan_shift.sh --netlist=$(BUILD)/final/$(TOP).v --macro=$(MACRO)
 
 clock-skew: $(BUILD)/final/$(TOP).def
 	@mkdir -p $(OWN)/skew
-	CLOCK_DEF=$(BUILD)/final/$(TOP).def CLOCK_SPEF=$(BUILD)/final/$(TOP).ss_100C_1v60.spef CLOCK_SDC=$(FLOW_SDC) \
+	CLOCK_DEF=$(BUILD)/final/$(TOP).def CLOCK_SPEF=$(BUILD)/final/$(TOP).ss_100C_1v60.spef CLOCK_SDC=$(FLOW_SDC) CLOCK_MACRO=$(MACRO) \
 	    CLOCK_REPORT=$(OWN)/skew/insertion.rpt \
 	    openroad -no_splash -no_init -exit -threads 4 scripts/clock_skew.tcl 2>&1 | tee $(OWN)/skew/log.txt
 
 # Spare groups, their ties and scan links, and their reach
-SPARE_CHECK = scripts/spare_report.py --placed $(BUILD)/place/$(TOP).def --macro-views $(MACRO_VIEWS)
+SPARE_CHECK = scripts/spare_report.py --placed $(BUILD)/place/$(TOP).def --macro-views $(MACRO_VIEWS) --config $(BLOCK_CONFIG)
 spare-report: $(BUILD)/final/$(TOP).def
 	@mkdir -p $(OWN)/spares
 	$(SPARE_CHECK) --def $< --report $(OWN)/spares/report.txt 2>&1 | tee $(OWN)/spares/log.txt
@@ -225,3 +225,4 @@ include eco/a1.mk
 include flow/sram_estimate.mk
 include flow/clock_arrival.mk
 include flow/cmpr_100.mk
+include flow/cmpr_384.mk

@@ -584,3 +584,49 @@ Scan
 ``scan_in[i]`` to ``scan_out[i]``. The RTL drives ``scan_out`` low; the chains
 are stitched after placement. During shift the SRAM wrappers hold the chip
 select and write enable inactive, and every clock gate is open.
+
+384-sample derivative
+---------------------
+
+The derivative ``cmpr_384`` serves probes whose firings hold at most 384
+samples a channel. Its function is that of stepping A1, with the credit
+overflow flags in S3[1:0], and with a smaller line store. Everything in this
+specification holds for it except the items in the table below. In particular
+``GAP_MIN``, ``DRAIN_MAX``, the frame formats, the latencies and the
+throughput of two samples a cycle are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 and A1
+     - Derivative
+   * - ``MAX_LENGTH``
+     - 768
+     - 384
+   * - ``LENGTH`` reset value
+     - 768
+     - 384
+   * - legal ``LENGTH`` write
+     - even, 2 to 768
+     - even, 2 to 384
+   * - beats in a firing of ``MAX_LENGTH``
+     - 6,144
+     - 3,072
+   * - line store macro
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+   * - words of channel k in SRAM k mod 8
+     - 0 to 255 (k < 8), 256 to 511 (k >= 8)
+     - 0 to 127 (k < 8), 128 to 255 (k >= 8)
+
+A ``LENGTH`` write is judged on all 16 bits of the write data. A write that
+is odd, below 2 or above 384 is ignored and counted in ``protocol_errors``,
+as every illegal write is, so 386, 768 and 770 are ignored, and 770 is never
+taken as 258. The ``LENGTH`` field of the frame header and of S0 keeps its
+10 bits.
+
+The line store holds three samples a word and uses port 0 of each macro
+only. Port 1 is tied off. The access schedule and the valid-depth rules of
+*Valid depth* are those of release 1.2, so v_c is at most 384 and a depth
+at or past v_c reads as 0.

@@ -1,0 +1,51 @@
+# Iolaus-CMPR 384-sample derivative settings
+
+# A0's macro arrangement, power grid, scan and spare cells
+source flow/cmpr/config.tcl
+
+# Line store macro, from the run-time views that the make flow writes
+set macro_master sky130_sram_1kbyte_1rw1r_32x256_8
+set macro_lef $::env(MACRO_VIEWS)/$macro_master.lef
+set macro_lib $::env(MACRO_VIEWS)/$macro_master.lib
+
+# Floorplan: the outline is derived in the physical notes for 45% at about
+# 1.3:1. Each channel holds seven of its lane's residual chains with the
+# local block selection, and the strip the rest of both coders.
+set strip_width 427.0
+set channel_height_h1 140.0
+set channel_height_h2 140.0
+set strip_north_length 265.0
+
+# Regions, the first matching pattern deciding
+set region_units {
+    {u_ingress.port_*} h1_west
+    {u_linestore.u_sram\[[0-3]\].*} h1
+    {u_linestore.request_*\[[0-3]\]*} h1
+    {u_linestore.g_region\[0\].*} h1
+    {u_linestore.u_group0.*} h1
+    {u_rice0.g_channel\[[0-6]\].*} h1
+    {u_rice0.u_local.*} h1
+    {u_linestore.u_sram\[[4-7]\].*} h2
+    {u_linestore.request_*\[[4-7]\]*} h2
+    {u_linestore.g_region\[1\].*} h2
+    {u_linestore.u_group1.*} h2
+    {u_rice1.g_channel\[[0-6]\].*} h2
+    {u_rice1.u_local.*} h2
+    {u_framer.*} strip_north
+    {u_*} strip
+}
+
+# Fence the sample bus's input gates with its port registers, which the
+# name patterns would put in the strip
+set region_input_cones {h1_west {smp_valid smp_data*}}
+
+# The derivative's constraints are A0's budgets, with no B0 to plan for
+unset b0_budget_sdc
+
+# Spare groups: the strip is too wide for one line of groups to reach its
+# edges within 200 um, so it takes two
+set spare_box_halves {strip}
+set spare_grid {
+    h1_west_half 4 h1_east_half 4 h2_west_half 4 h2_east_half 4
+    strip_west 6 strip_east 6 strip_north 3 west 8
+}
