@@ -27,7 +27,13 @@ def main():
             sys.exit(f"d384_design: {path} is not in {a1_folder}")
         return folder + "/" + path[len(prefix):]
 
-    design["files"] = [moved(path) for path in design["files"]]
+    # Take the RTL files from the copy's own list, which adds the local
+    # block selection to A1's
+    with open(f"{folder}/rtl/cmpr.f") as handle:
+        listed = [line.split("//")[0].strip() for line in handle]
+    design["files"] = [f"{folder}/{path}" for path in listed if path]
+    if any(not path.startswith(f"{folder}/rtl/") for path in design["files"]):
+        sys.exit(f"d384_design: {folder}/rtl/cmpr.f names a file outside rtl/")
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
     if design["macros"] != [MACRO_A1]:
