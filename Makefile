@@ -133,7 +133,7 @@ bench-sim:
 	tools/bench_sim.sh
 
 # The README's test command
-ci: bench-checks a1-bench-checks bench-sim ci-flow grade-ci
+ci: bench-checks a1-bench-checks bench-sim ci-flow grade-ci d384-ci
 
 # Own checks: four-state reset run, scan shift through every chain of the
 # final netlist, and clock insertion, skew and spare cells on the final layout

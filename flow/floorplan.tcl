@@ -159,6 +159,37 @@ dict for {region count} $fenced {
     puts "floorplan: $count instances fenced into $region"
 }
 
+# Fence the gates that synthesis took out of a unit to the top, which have
+# no unit in their names, with the one region whose cells they connect to.
+# Left free, they sit between regions and stretch their nets across the die.
+if {[info exists region_follow_top] && $region_follow_top} {
+    set followed 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set changed 0
+        foreach instance [$block getInsts] {
+            if {[$instance getGroup] ne "NULL" || [[$instance getMaster] isBlock]} continue
+            if {[string first . [$instance getName]] >= 0} continue
+            set regions {}
+            foreach term [$instance getITerms] {
+                set net [$term getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach other [$net getITerms] {
+                    set neighbour [[$other getInst] getGroup]
+                    if {$neighbour ne "NULL"} { lappend regions [$neighbour getName] }
+                }
+            }
+            set regions [lsort -unique $regions]
+            if {[llength $regions] == 1} {
+                $group([lindex $regions 0]) addInst $instance
+                incr followed
+                incr changed
+            }
+        }
+        if {$changed == 0} break
+    }
+    puts "floorplan: $followed top-level gates fenced with the one region they connect to"
+}
+
 # Pins on their edges, or where a pin plan puts each of them
 if {[info exists pin_plan]} {
     source $pin_plan

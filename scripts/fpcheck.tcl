@@ -223,7 +223,7 @@ foreach instance $macros {
     set column [expr {[$box xMin] + [$box xMax] < [$die xMax] ? "west" : "east"}]
     set allowed [expr {$column eq "west" ? {MY R180} : {R0 MX}}]
     set orientation [$instance getOrient]
-    set side_pin [[$instance findITerm clk0] getBBox]
+    set side_pin [[$instance findITerm csb0] getBBox]
     set side_x [microns [expr {([$side_pin xMin] + [$side_pin xMax]) / 2}]]
     set gap_side [expr {$column eq "west" ? [microns [$box xMax]] : [microns [$box xMin]]}]
     set edge_pin [[$instance findITerm {din0[0]}] getBBox]

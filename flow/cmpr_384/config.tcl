@@ -11,10 +11,14 @@ set macro_lib $::env(MACRO_VIEWS)/$macro_master.lib
 # Floorplan: the outline is derived in the physical notes for 45% at about
 # 1.3:1. Each channel holds seven of its lane's residual chains with the
 # local block selection, and the strip the rest of both coders.
-set strip_width 427.0
+set strip_width 417.0
 set channel_height_h1 140.0
 set channel_height_h2 140.0
 set strip_north_length 265.0
+
+# The north end's 40% keeps room for A0's I/O change order; the derivative
+# has none planned, so it starts at up to 45%
+set strip_north_density_limit 0.45
 
 # Regions, the first matching pattern deciding
 set region_units {
@@ -49,3 +53,7 @@ set spare_grid {
     h1_west_half 4 h1_east_half 4 h2_west_half 4 h2_east_half 4
     strip_west 6 strip_east 6 strip_north 3 west 8
 }
+
+# Synthesis takes about a hundred of the framer's gates to the top, with no
+# unit in their names; fence each with the one region it connects to
+set region_follow_top 1
