@@ -562,6 +562,130 @@ run.
      - ``eco/a1/bench.patch`` is locked with the bench.
      - The sign-off's lock check in CI and in every whole sign-off.
 
+Release 1.5 the 384-sample derivative
+-------------------------------------
+
+Release 1.5 adds a lower-cost part for firings of at most 384 samples a
+channel: A1's function with ``MAX_LENGTH`` 384 on eight 1 KB line store
+macros, in an outline of its own (level ``cmpr_384``). The plan of the
+derivative was reviewed against the requirements alone, and rows M1 to M3
+are that review's findings, which the plan took in before the flow was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - With A0's margins and gaps, 1.3:1 gives a strip of about 417 um and
+       channels of about 134 to 145 um. With both coders in the strip it
+       starts near 59% against the 50% region limit, and a wider strip
+       drops the utilization to about 40%.
+     - high
+     - The region allocation is derived before placement: each channel
+       keeps seven of its lane's sixteen residual chains, each with its own
+       clock gate, and a local selection, which brings the channels to
+       about 40% and the strip to about 48%.
+     - The derivative's floorplan check on its first placement (44.5% to
+       46%, height over width 1.25 to 1.35, every region at 50% or less);
+       the first global route with no overflow.
+   * - M2
+     - If the bench patch changes only ``MAX_LENGTH``, the locked bench's
+       literal lengths become illegal writes that the RTL and the model
+       both ignore and count, so the length cases quietly shrink, and the
+       model check's decoder refuses lengths above ``MAX_LENGTH``.
+     - medium
+     - Each literal length is mapped into the derivative's range (768 to
+       ``MAX_LENGTH``, 500 to 300), the bench fails when a write it means to
+       be legal is refused, and the hunks are listed below with their
+       intent.
+     - The derivative's length and register runs log firings of 384, 300,
+       384 and 2 samples and bubbles inside a 384-sample firing, with no
+       unplanned protocol error.
+   * - M3
+     - The derivative's bench patch is an ordinary project file, so a later
+       edit that eases a latency or credit check in it passes both the lock
+       and the bench.
+     - medium
+     - ``eco/d384/bench.patch`` is locked with the bench at release 1.5.
+     - The lock check in CI on the released patch.
+
+The bench patch ``eco/d384/bench.patch`` applies after A1's bench patch.
+Its hunks, with their intent:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Hunk
+     - Intent
+   * - ``cmpr_model_pkg.sv`` @@ -5
+     - ``MAX_LENGTH`` and ``RESET_LENGTH`` 384; the model's arrays, the
+       decoder's header check and the beat counts follow from them.
+   * - ``cmpr_tb.sv`` @@ -939 (receive)
+     - Check the header's ``LENGTH`` field against the model when the word
+       arrives, since a frame cut by a reset is never compared.
+   * - @@ -1226
+     - ``write_length``: a write the bench means to be legal fails the bench
+       if the model counts a protocol error for it or does not take the
+       value; ``protocol_events`` reads the count.
+   * - @@ -1298
+     - ``expect_length``: a firing has the expected ``LENGTH`` and all of its
+       8·``LENGTH`` beats.
+   * - @@ -1359 (``fire_short``)
+     - The write that keeps ``LENGTH`` goes through ``write_length``.
+   * - @@ -1405 (model self-check)
+     - The round-trip lengths 768, 500, 768, 2, 36 become ``MAX_LENGTH``,
+       300, ``MAX_LENGTH``, 2, 36.
+   * - @@ -1524 (workload)
+     - Every firing is ``MAX_LENGTH`` long and each later one is accepted
+       exactly ``GAP_MIN`` after the previous end: full-rate 384-sample
+       firings at the minimum gap, with throughput and lost samples
+       reported as before.
+   * - @@ -1591, -1657, -1676 (resets)
+     - The round's ``LENGTH`` and both writes of 2 use ``write_length``; the
+       write of 16 inside the reset window stays as it was.
+   * - @@ -1692, -1744, -1780 (starvation)
+     - The writes of 256, 2 and 6 use ``write_length``.
+   * - @@ -1825 (descriptors)
+     - The write of 2 uses ``write_length``.
+   * - @@ -1930 (lengths)
+     - 768, 500, 768 becomes 384 from reset with no write (the reset
+       value), then 300, ``MAX_LENGTH`` and 2, each checked complete by
+       ``expect_length``; the writes of 64 use ``write_length``.
+   * - @@ -2003 (lengths)
+     - The pause case's write uses ``write_length``; the bubbles case writes
+       ``MAX_LENGTH``, checks 384 samples in 3,072 beats, and fails without
+       a bubble.
+   * - @@ -2020
+     - ``check_length_status``: a status frame's S0 ``LENGTH`` and S2
+       ``protocol_errors`` against exact values.
+   * - @@ -2020 (registers)
+     - The status requests are checked exactly: 384 and 0 errors at reset,
+       100 and 10 errors after the illegal list (unchanged), 384 after the
+       write of the legal maximum (mapped from 768). Writes of 386, 768 and
+       770 each raise ``protocol_errors`` by one and leave ``LENGTH`` at
+       384, and a full 384-sample firing follows.
+   * - @@ -2066, -2082, -2091, -2100, -2129 (registers)
+     - The writes of 32, 2, 32, 2 and 40 use ``write_length``.
+   * - @@ -2154 (history)
+     - The write of 96 uses ``write_length``.
+   * - @@ -2217 (short)
+     - The write that ends a firing, 768, becomes
+       ``write_length(MAX_LENGTH)``.
+   * - @@ -2263 (random)
+     - The writes of 2 to 64 use ``write_length``; the random writes to
+       addresses 0 to 3 stay as they were.
+   * - @@ -2367 (overflow)
+     - The write of 32 uses ``write_length``.
+
+No check is removed or eased: the illegal list and every latency and credit
+check are unchanged.
+
 Results
 -------
 
@@ -569,7 +693,8 @@ Every test and run of rows R1 to F2 was run on the layout of run 10, and
 those of rows C1 to C7 on the layout of run 17, those of rows S1 to P9
 on the layout of run 20 and its rehearsal in run 21, and those of rows A1 to
 E6 on A1's layout of run 23 and B0's of run 24, and those of rows G1 to G5
-on the grade's layout of run 28 and B0's of run 26. The bench runs
+on the grade's layout of run 28 and B0's of run 26, and those of rows M1
+to M3 on the derivative's layouts of runs 30 and 31. The bench runs
 are those of ``design.json``; the whole sign-off is the one recorded in
 ``runs/signoff.csv``.
 
@@ -795,3 +920,26 @@ are those of ``design.json``; the whole sign-off is the one recorded in
        so (N/A).
      - runs 26 and 28
 
+   * - M1
+     - The derivative's first placement with channels of 140.7 um and a
+       417 um strip starts at 44.5% (44.53%), height over width 1.310,
+       H1 42.3%, H2 39.6%, strip 48.7%, north end 40.8%, and its global
+       route is 8 gcell edges over the router's reserve. Channels of 126.9
+       and 133.8 um failed on horizontal routing (299 and 2,080 edges),
+       not on density. After the tree the route is 556 edges over, and the
+       detailed route leaves no marker (listed open).
+     - runs/30, runs/31
+   * - M2
+     - The lengths run logs firings of 384 (the reset value), 300, 384 and
+       2 samples and a 384-sample firing of 3,072 beats over 4,344 cycles
+       with bubbles; the registers run logs 386, 768 and 770 refused with
+       ``protocol_errors`` at 11, 12 and 13. No intended-legal write was
+       refused. In scratch runs outside the make flow, the bench failed on
+       the release 1.2 RTL, on a 9-bit length compare and with the unmapped
+       500 put back.
+     - ``make d384-function``, the sign-off's bench in run 31
+   * - M3
+     - ``eco/d384/bench.patch`` is final for release 1.5; the lock check in
+       the whole sign-off of run 31 compared 3 of 3 locked files, which do
+       not yet hold it. Open until the release.
+     - run 31

@@ -503,3 +503,49 @@ timing of the grade rests on the design's own ss/tt ratio; at the library's
 worst ratio the macros' clock pulse width and period do not fit 10 ns, which
 stays open (README).
 
+
+384-sample derivative
+---------------------
+
+The derivative (``cmpr_384``) is a slice for a chip of its own, for probes
+whose firings hold at most 384 samples a channel. It keeps A1's ports,
+function and latencies, with ``LENGTH`` from 2 to 384 and 384 at reset
+(doc/specification.rst, 384-sample derivative). Its die is 1,468.32 by
+1,923.04 um (2,823,638 um2, 78.3% of A0's), with eight
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. Its pins are on A0's sides and
+its budgets are A0's (``constraints/cmpr_384/cmpr_func.sdc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Budget at 12.5 ns
+     - Slack at ss (run 31, flow)
+   * - ``smp_valid``, ``smp_data``
+     - west edge, y 517.1 to 555.2 um, at H1
+     - input delay 5.0 ns
+     - +4.951 ns
+   * - ``credit0``, ``credit1``
+     - east edge, y 1,655.5 and 1,738.4 um
+     - input delay 5.6 ns
+     - +4.219 ns
+   * - ``lane0_*``, ``lane1_*``
+     - east edge, y 1,700.3 to 1,847.2 um, at the north end
+     - output delay 5.0 ns
+     - +5.362 ns
+   * - ``rst_n``, ``scan_*``
+     - south edge, x 1,047.2 to 1,463.0 um, below the strip
+     - 5.0 ns in functional mode
+     -
+   * - ``clk``
+     - east edge at the middle gap
+     -
+     -
+
+The budgets count from the mean clock arrival at the port registers, 3.047
+ns at ss on run 31's layout (A0: 2.877 ns). ``make handoff-384`` writes the
+same views as ``make handoff`` into ``build/cmpr_384/handoff/``, from the
+derivative's constraints and with the same checks. The supply pins are the
+met5 straps, as in A0, and the static drop inside the slice is 0.031%.
+Release 1.5 is not declared yet, so these views are not released.

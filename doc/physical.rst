@@ -479,3 +479,89 @@ The grade draws 89.74 mW on the workload at tt against A0's 79.65 mW: the
 registers, the clock tree and the logic scale with the clock, while the
 specified 48 mW of the SRAMs does not.
 
+
+384-sample derivative
+---------------------
+
+The derivative (level ``cmpr_384``) places eight
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros of 479.78 by 397.5 um in two
+columns of four, with A0's orientations, gaps and margins. Its outline is
+its own. The macro's clk0 sits on its south edge 29.4 um from its west
+corner, so with the west column mirrored every macro's clock pin lies at the
+column gap, beside its channel.
+
+Region allocation
+~~~~~~~~~~~~~~~~~
+
+The 1 KB macros leave channels about 1,000 um long, so a channel can no
+longer hold a whole coder. With both coders in the strip, the strip would
+start near 59%. Each coder therefore keeps seven of its sixteen residual
+chains (channels 0 to 6, each about 5,300 um2 with its own clock gate) in
+its lane's channel, with the local block selection (``u_local``, about
+4,000 um2), and the strip holds the rest. Only the selected 200-bit block
+leaves the channel. Synthesis takes about a hundred of the framer's gates
+to the top, with no unit in their names, so the floorplan fences each such
+gate with the one region that its cells connect to.
+
+The derivative's netlist covers 473,891 um2 with scan flops (A0: 474,196
+um2), 29,788 cells after synthesis, and the spares add
+749 cells of 6,988 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivative
+     - Derivation
+   * - die
+     - 1,468.3 x 1,923.0 um, 2,823,540 um2 (A0: 3,605,310 um2)
+     - core plus A0's margins of 4.6 um and 5.44 um
+   * - channels H1 and H2
+     - 140.7 um high each, 42.3% and 39.6%
+     - four macros' wrappers, the write data and read group, seven chains of
+       the lane's coder and the local selection
+   * - strip
+     - 417.0 um wide, 48.7%
+     - the rest of both coders, the predictor, line store control, packer
+       and registers
+   * - north end
+     - 265 um of the strip, 40.8%
+     - the framer
+   * - column gap, west gap
+     - 65.3 um, 16.9 um
+     - the macros' side edges on the 6.9 um routing grid
+   * - rows open to placement
+     - 1,079,993 um2
+     - core less macros, halos, column gap and blocked gaps
+   * - starting utilization
+     - 44.5% (44.53%)
+     - the specification's formula, within 44.5% to 46%
+   * - aspect
+     - 1.310
+     - height over width, within 1.25 to 1.35
+
+The channel height is set by routing, not by density. At 126.9 um H2
+started at 45.5%, but the first global route left 299 gcell edges over the
+router's reserve there, most of them horizontal, because the seven chains'
+1,400 outputs run along the channel to the local selection. At 133.8 um the
+channels routed with 13 and then, after a placement change elsewhere, with
+2,080 edges over. At 140.7 um each channel starts near 40% and the first
+global route leaves 8 edges over. The strip was then narrowed from 427 um
+to 417 um to bring the utilization back into its bounds, which puts it at
+48.7%. The north end's 40% limit in A0 keeps room for the B0 change order;
+the derivative has none, so its north end may start at 45% (runs/30).
+
+The central spine between two macro columns was not tried, because the
+first arrangement passed the floorplan check on density and routed with 8
+gcell edges over at the first global route.
+
+Clock and timing
+~~~~~~~~~~~~~~~~
+
+The tree is built with A0's settings. The macros' clock gates stay the
+last stage of each macro branch. The critical class at the first global
+route is the coder's request to copy path: the request register in the
+strip drives the local selection in the channel, whose block word returns
+to the window multiplexer in the strip, about 1 mm each way. Repair after
+the tree and at global route brings the final layout to +0.531 ns at ss
+in the flow's own timing (runs/30).

@@ -159,3 +159,8 @@ handoff-384: d384-handoff
 d384-signoff:
 	status=0; $(MAKE) d384-gds || status=1; $(MAKE) d384-signoff-full || status=1; \
 	    $(MAKE) d384-checks || status=1; $(MAKE) d384-mutants || status=1; $(MAKE) handoff-384 || status=1; exit $$status
+
+# The derivative's placed picture, reduced for its run record
+.PHONY: d384-placed-picture
+d384-placed-picture: d384-pictures
+	convert $(D384)/pictures/placed.png -resize 400x -colors 64 doc/images/$(TOP)_384_placed.png

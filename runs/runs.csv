@@ -26,3 +26,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 26-b0-own-limits,b0,0.878,0.000,0.089,0,0,530380
 27-grade-first-placement,place,-0.388,-0.661,0.149,0,,512847
 28-grade-signoff,grade,1.097,0.000,0.093,12,0,549138
+30-d384-first-placement,place,-0.970,-6.786,0.146,8,,502636
+31-d384-signoff,d384,0.670,0.000,0.088,556,0,535320
