@@ -452,3 +452,28 @@ estimates. The router's own estimate of the same layout leads the wires
 around the macros and gives 3.086 to 3.297 ns with a skew of 0.211 ns, also
 within the limits. The figures that decide come from a run with
 ``CLOCK_SPEF`` on the routed layout, which has not been made yet.
+
+384-sample derivative
+---------------------
+
+The derivative's bench is the locked bench with A1's patch and then
+``eco/d384/bench.patch``, applied to a copy by ``make d384-src``. The patch
+sets the model's ``MAX_LENGTH`` and reset value to 384 and maps every
+literal length into the derivative's range, so that a change of length
+between long firings, bubbles inside a full firing and a write of the
+legal maximum are still tested. Every write that the bench means to be
+legal goes through ``write_length``, which fails the run when the model
+counts a protocol error for it or does not take the value. The registers
+run adds 384 at reset and 386, 768 and 770 refused and counted, and the
+workload runs full-rate 384-sample firings at the minimum gap. Each hunk and
+its intent is listed in doc/design_review.rst (release 1.5). The patch is to
+be locked with the bench at release 1.5.
+
+``make d384-function`` runs the sign-off's design, bench, coverage and
+mutant checks on the copy. In run 31 the bench passed its twelve runs
+(15 items), with 100% of 828 lines and 99.41% of branches covered and 29 of
+30 and 16 of 20 mutants caught. Survivor 9 holds the read capture gate of
+``u_sram[7]`` open: the read register then loads every cycle, but the macro
+model holds dout0 between reads and the word is used only in the cycle
+after its read, so no port shows it. No test that kills it was found, and it
+is listed open. The four control survivors are A1's 92, 93, 104 and 107.
