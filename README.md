@@ -294,7 +294,7 @@ Verilator, KLayout, ImageMagick (for `make readme-picture`) and Rumur (for
 | Scan capture through the macros | the macros are deselected in shift only; the cones into their inputs are observed only through the macros (doc/design_review.rst, C1) |
 | Mutant survivors 92, 93, 104, 107 | argued equivalent at the ports and backed by design assertions; no testbench run can show them (doc/verification.rst) |
 | Release 1.5 | the derivative's layout signed off (runs/31), but no clean `make signoff` of the five levels has run, so 1.5 is not declared; the bench patch `eco/d384/bench.patch` is to be locked with the bench at the release (review row M3) |
-| Earlier levels on the shared files of 1.5 | the electrical constraints' macro derate, the geometry's spare halves, the own checks' macro name and the floorplan check's gap pin changed for the derivative; A0 rebuilt in a clean copy with the first three gave the same synthesis, placed and final DEF, netlist and SPEF byte for byte, and its floorplan check still gives 0 failures. The floorplan's top-gate rule came later and is off in A0's settings. A1, B0 and the grade were not rebuilt yet; the release run will |
+| Earlier levels on the shared files of 1.5 | the electrical constraints' macro derate, the geometry's spare halves, the own checks' macro name and the floorplan check's gap pin changed for the derivative; A0 rebuilt in a clean copy with the first three gave the same synthesis, placed and final DEF, netlist and SPEF byte for byte, and its floorplan check still gives 0 failures. The floorplan's top-gate rule came later and is off in A0's settings; CI on a clean clone of 6b82bec then placed A0 byte for byte as 1.4 did. A1, B0 and the grade were not rebuilt yet; the release run will |
 | Derivative: spare reach | 234.6 to 246.8 um (Manhattan) from a logic cell to each spare gate type against about 200 um: the strip's two lines of six groups are 275 um apart along it and about 104 um from its middle; a scratch placement with nine groups a line and four in the north end gave at most 201.2 um to every gate type and 196.0 um to a spare flop (but for the west gap's macro tie cells), but its first global route read -4.070 ns on the coder's request to copy path (placement of trial e: -0.970 ns), so it was not taken yet. Spare flops reach 523.8 um, at a repair buffer at the west gap's south end, whose groups have no flops |
 | Derivative: global route after the tree | 556 gcell edges over the router's reserve, most of them horizontal in the 140.7 um channels (8 at the first placement); the detailed route leaves no marker |
 | Derivative: setup margin | +0.670 ns at sign-off on the coder's request to copy path, whose block word crosses from the channel to the strip and back (A1: +1.628 ns); at the first global route this path moved from -0.970 to -4.070 ns with a change of the spare grid alone, so it depends on where the placer puts the local selection |
