@@ -85,12 +85,14 @@ d384-paths:
 	    PATHS_LABEL="384-sample derivative" \
 	    openroad -no_splash -no_init -exit -threads 4 scripts/path_classes.tcl 2>&1 | tee $(D384_OWN)/paths/log.txt
 
+# Seen to fail: the credit inputs, which carry hold cells on this layout
+# (the sample bus of run 31 did, that of run 32 does not), named as a loop
 d384-paths-mutant:
 	@mkdir -p $(D384_OWN)/paths
-	status=0; $(D384_PATHS) PATHS_LOOPS=sample_bus PATHS_REPORT=$(D384_OWN)/paths/mutant.rpt \
+	status=0; $(D384_PATHS) PATHS_LOOPS=credits_in PATHS_REPORT=$(D384_OWN)/paths/mutant.rpt \
 	    openroad -no_splash -no_init -exit -threads 4 scripts/path_classes.tcl > $(D384_OWN)/paths/mutant.log 2>&1 || status=$$?; \
 	    grep 'paths: ERROR' $(D384_OWN)/paths/mutant.log; \
-	    test $$status -eq 1 && grep -q 'paths: ERROR sample_bus carries' $(D384_OWN)/paths/mutant.log
+	    test $$status -eq 1 && grep -q 'paths: ERROR credits_in carries' $(D384_OWN)/paths/mutant.log
 	@echo "d384-paths-mutant: caught"
 
 d384-sram:

@@ -47,11 +47,12 @@ set region_input_cones {h1_west {smp_valid smp_data*}}
 unset b0_budget_sdc
 
 # Spare groups: the strip is too wide for one line of groups to reach its
-# edges within 200 um, so it takes two
+# edges within 200 um, so it takes two, each of nine groups, 183 um apart
+# (six, 275 um apart, left cells up to 247 um from a spare of a type)
 set spare_box_halves {strip}
 set spare_grid {
     h1_west_half 4 h1_east_half 4 h2_west_half 4 h2_east_half 4
-    strip_west 6 strip_east 6 strip_north 3 west 8
+    strip_west 9 strip_east 9 strip_north 4 west 8
 }
 
 # Synthesis takes about a hundred of the framer's gates to the top, with no
