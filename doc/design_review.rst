@@ -694,7 +694,7 @@ those of rows C1 to C7 on the layout of run 17, those of rows S1 to P9
 on the layout of run 20 and its rehearsal in run 21, and those of rows A1 to
 E6 on A1's layout of run 23 and B0's of run 24, and those of rows G1 to G5
 on the grade's layout of run 28 and B0's of run 26, and those of rows M1
-to M3 on the derivative's layouts of runs 30 and 31. The bench runs
+to M3 on the derivative's layouts of runs 30, 31 and 32. The bench runs
 are those of ``design.json``; the whole sign-off is the one recorded in
 ``runs/signoff.csv``.
 
@@ -927,8 +927,12 @@ are those of ``design.json``; the whole sign-off is the one recorded in
        route is 8 gcell edges over the router's reserve. Channels of 126.9
        and 133.8 um failed on horizontal routing (299 and 2,080 edges),
        not on density. After the tree the route is 556 edges over, and the
-       detailed route leaves no marker (listed open).
-     - runs/30, runs/31
+       detailed route leaves no marker (listed open). With nine spare
+       groups a line in the strip (run 32) the start is 44.6% (H1 42.2%,
+       H2 39.5%, strip 48.8%, north end 40.9%), the route after the tree is
+       116 edges over (open), every logic cell lies within 201.6 um of each
+       spare gate type, and the sign-off gives +1.327 ns at ss.
+     - runs/30, runs/31, runs/32
    * - M2
      - The lengths run logs firings of 384 (the reset value), 300, 384 and
        2 samples and a 384-sample firing of 3,072 beats over 4,344 cycles

@@ -521,19 +521,19 @@ its budgets are A0's (``constraints/cmpr_384/cmpr_func.sdc``):
    * - Ports
      - Pins
      - Budget at 12.5 ns
-     - Slack at ss (run 31, flow)
+     - Slack at ss (run 32, flow)
    * - ``smp_valid``, ``smp_data``
      - west edge, y 517.1 to 555.2 um, at H1
      - input delay 5.0 ns
-     - +4.951 ns
+     - +4.915 ns
    * - ``credit0``, ``credit1``
      - east edge, y 1,655.5 and 1,738.4 um
      - input delay 5.6 ns
-     - +4.219 ns
+     - +4.972 ns
    * - ``lane0_*``, ``lane1_*``
      - east edge, y 1,700.3 to 1,847.2 um, at the north end
      - output delay 5.0 ns
-     - +5.362 ns
+     - +5.281 ns
    * - ``rst_n``, ``scan_*``
      - south edge, x 1,047.2 to 1,463.0 um, below the strip
      - 5.0 ns in functional mode
@@ -543,8 +543,8 @@ its budgets are A0's (``constraints/cmpr_384/cmpr_func.sdc``):
      -
      -
 
-The budgets count from the mean clock arrival at the port registers, 3.047
-ns at ss on run 31's layout (A0: 2.877 ns). ``make handoff-384`` writes the
+The budgets count from the mean clock arrival at the port registers, 2.875
+ns at ss in the sign-off of run 32 (A0: 2.877 ns). ``make handoff-384`` writes the
 same views as ``make handoff`` into ``build/cmpr_384/handoff/``, from the
 derivative's constraints and with the same checks. The supply pins are the
 met5 straps, as in A0, and the static drop inside the slice is 0.031%.

@@ -504,8 +504,8 @@ to the top, with no unit in their names, so the floorplan fences each such
 gate with the one region that its cells connect to.
 
 The derivative's netlist covers 473,891 um2 with scan flops (A0: 474,196
-um2), 29,788 cells after synthesis, and the spares add
-749 cells of 6,988 um2.
+um2), 29,780 cells after synthesis, and the spares add
+868 cells of 8,153 um2 (run 32; run 31 had 749 of 6,988 um2).
 
 .. list-table::
    :header-rows: 1
@@ -514,18 +514,18 @@ um2), 29,788 cells after synthesis, and the spares add
      - Derivative
      - Derivation
    * - die
-     - 1,468.3 x 1,923.0 um, 2,823,540 um2 (A0: 3,605,310 um2)
+     - 1,468.3 x 1,923.0 um, 2,823,638 um2 (A0: 3,605,310 um2)
      - core plus A0's margins of 4.6 um and 5.44 um
    * - channels H1 and H2
-     - 140.7 um high each, 42.3% and 39.6%
+     - 140.7 um high each, 42.2% and 39.5%
      - four macros' wrappers, the write data and read group, seven chains of
        the lane's coder and the local selection
    * - strip
-     - 417.0 um wide, 48.7%
+     - 417.0 um wide, 48.8%
      - the rest of both coders, the predictor, line store control, packer
        and registers
    * - north end
-     - 265 um of the strip, 40.8%
+     - 265 um of the strip, 40.9%
      - the framer
    * - column gap, west gap
      - 65.3 um, 16.9 um
@@ -534,7 +534,7 @@ um2), 29,788 cells after synthesis, and the spares add
      - 1,079,993 um2
      - core less macros, halos, column gap and blocked gaps
    * - starting utilization
-     - 44.5% (44.53%)
+     - 44.6% with the spares (run 32)
      - the specification's formula, within 44.5% to 46%
    * - aspect
      - 1.310
@@ -548,7 +548,7 @@ channels routed with 13 and then, after a placement change elsewhere, with
 2,080 edges over. At 140.7 um each channel starts near 40% and the first
 global route leaves 8 edges over. The strip was then narrowed from 427 um
 to 417 um to bring the utilization back into its bounds, which puts it at
-48.7%. The north end's 40% limit in A0 keeps room for the B0 change order;
+48.7% (48.8% with run 32's spares). The north end's 40% limit in A0 keeps room for the B0 change order;
 the derivative has none, so its north end may start at 45% (runs/30).
 
 The central spine between two macro columns was not tried, because the
@@ -565,3 +565,16 @@ strip drives the local selection in the channel, whose block word returns
 to the window multiplexer in the strip, about 1 mm each way. Repair after
 the tree and at global route brings the final layout to +0.531 ns at ss
 in the flow's own timing (runs/30).
+
+Spare groups stand on each region's long axis. The strip's spare box is
+split into a west and an east half, each with a line of nine groups 183 um
+apart; the north end has four, each channel half four and the west column
+eight, 52 groups in all. With six a line (run 31) cells midway between two
+groups lay up to 247 um from a spare of a type; with nine, every logic cell
+lies within 201.6 um of each spare gate type, delay cell and diode (run
+32). In run 32 the first global route of the placement stage read -4.070
+ns on the coder's request to copy path, where one net of the local
+selection detoured to 0.495 pF; the repairs after the tree took it to
++0.941 ns at the end of global route and +0.901 ns on the final layout,
+and the sign-off gives +1.327 ns, with 116 gcell edges over the router's
+reserve after the tree (run 31: 556).

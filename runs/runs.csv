@@ -28,3 +28,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 28-grade-signoff,grade,1.097,0.000,0.093,12,0,549138
 30-d384-first-placement,place,-0.970,-6.786,0.146,8,,502636
 31-d384-signoff,d384,0.670,0.000,0.088,556,0,535320
+32-d384-spare-grid,d384,1.327,0.000,0.090,116,0,532344

@@ -35,18 +35,18 @@ cmpr_384,bench_cycles,17117
 cmpr_384,bench_drain_cycles,205
 cmpr_384,bench_lost_samples,0
 cmpr_384,bench_samples_per_cycle,2
-cmpr_384,cell_area_um2,535320
+cmpr_384,cell_area_um2,532344
 cmpr_384,core_area_um2,2.79007e+06
 cmpr_384,die_area_um2,2.82364e+06
 cmpr_384,excepted_endpoints,0
 cmpr_384,exceptions,2
-cmpr_384,hold_slack_ns,0.088305
+cmpr_384,hold_slack_ns,0.089694
 cmpr_384,period_ns,12.5
-cmpr_384,power_mw,78.4406
-cmpr_384,setup_slack_ns,0.669571
+cmpr_384,power_mw,77.8758
+cmpr_384,setup_slack_ns,1.32681
 cmpr_384,synth_cells,29780
-cmpr_384,timed_endpoints,54442
-cmpr_384,wire_length_um,2.74987e+06
+cmpr_384,timed_endpoints,54470
+cmpr_384,wire_length_um,2.59536e+06
 cmpr_a1,bench_cycles,32446
 cmpr_a1,bench_drain_cycles,175
 cmpr_a1,bench_lost_samples,0

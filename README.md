@@ -39,15 +39,17 @@ function with `MAX_LENGTH` 384 on eight 1 KB line store macros
 (`sky130_sram_1kbyte_1rw1r_32x256_8`), in an outline of its own, at A0's
 clock and budgets. Its RTL and bench are the patches `eco/d384/rtl.patch`
 and `eco/d384/bench.patch`, applied after A1's to a copy (`make d384-src`).
-Its layout, built from commit 3623743, passed its whole sign-off
-with the record (**SIGNOFF PASS cmpr_384, 29 checks**, runs/31) and every
+Its layout, built from commit 3623743 and again with a denser
+spare grid in the strip (runs/32), passed its whole sign-off
+with the record (**SIGNOFF PASS cmpr_384, 29 checks**, runs/32) and every
 own check (`make d384-checks`, each seen to fail on a bad input by `make
 d384-mutants`), and its hand-off views were built and checked (`make
 handoff-384`), on a die of 2,823,638 um2 against A0's
 3,605,310 um2 (78.3%). Release 1.5 is not declared: no clean `make signoff`
 of the five levels has run yet, and the derivative's open items are listed
 below. Its first placement and floorplan trials are in runs/30, its
-routing and sign-off in runs/31.
+first routing and sign-off in runs/31, the spare grid's change and the
+sign-off of the present layout in runs/32.
 
 <img src="doc/images/cmpr_384_routed.png" width="300" alt="cmpr_384 routed: two columns of four 1 KB SRAMs, channels H1 and H2, the wide east strip">
 
@@ -121,28 +123,28 @@ and the macros' own Liberty power.
 | Combinational | 8.13 mW | 7.90 mW | 7.91 mW | 10.56 mW |
 | Total | 108.93 mW | 78.99 mW | 79.65 mW | 89.74 mW |
 
-### 384-sample derivative (`cmpr_384`, run 31)
+### 384-sample derivative (`cmpr_384`, run 32)
 
 Its limits are locked in `signoff/cmpr_384.limits.toml`; the figures are
-from the whole sign-off of run 31 and `make d384-checks` on the same layout.
+from the whole sign-off of run 32 and `make d384-checks` on the same layout.
 A column in the table above follows when release 1.5 is declared.
 
-| Target | Specification | Derivative (run 31) |
+| Target | Specification | Derivative (run 32) |
 |---|---|---|
 | Sign-off | SIGNOFF PASS | 29 checks, record written |
 | Function | A1's with `MAX_LENGTH` 384, reset value 384, 386, 768 and 770 refused and counted | bench 15 of 15 with the derivative's bench patch; 100% lines, 99.41% branches; mutants 29 of 30 and 16 of 20 |
-| Clock, functional | 12.5 ns, setup uncertainty 375 ps, hold 50 ps | setup +0.670 ns at ss (coder request to copy), hold +0.088 ns at ff |
-| Clock, scan shift | 50 ns | +23.331 ns |
+| Clock, functional | 12.5 ns, setup uncertainty 375 ps, hold 50 ps | setup +1.327 ns at ss (a read register to `scan_out[5]` at its 5.0 ns budget; coder request to copy +1.661 ns in the path class check), hold +0.090 ns at ff |
+| Clock, scan shift | 50 ns | +23.373 ns |
 | Port budgets | A0's: 5.0, 5.6, 5.0 ns | held by the sign-off's sdc and slack checks; sample bus one gate from pin to register |
-| Power on the workload at tt | at most 90 mW | 78.44 mW (macros 49.93, sequential 12.29, clock 8.38, combinational 7.84) |
+| Power on the workload at tt | at most 90 mW | 77.88 mW (macros 49.93, sequential 12.37, clock 8.39, combinational 7.19) |
 | Static IR drop | within 2% per rail | 0.031% |
-| Outline | 1.25 to 1.35 at 44.5% to 46% at the start, every region at 50% or less; die 2.6 to 3.0 mm2 | 1,468.3 x 1,923.0 um (1.310), 2,823,638 um2; 44.5% (44.53%) with the spares; H1 42.3%, H2 39.6%, strip 48.7%, north end 40.8% (`make d384-fpcheck`) |
-| Insertion, skew | at most 3.5 ns, within 0.6 ns | 3.329 ns, 0.399 ns; SRAM clk0 3.045 to 3.198 ns (`make d384-clock-skew`) |
-| Clock-pin slew at tt | at most 150 ps | 127.66 ps |
-| Cells | ceiling 68,000 | 29,780 synthesized, 36,528 placed, 535,320 um2 |
-| Routing | no overflow, met1 to met4 | 8 gcell edges over the router's reserve at the first placement, 556 after the tree (open); 0 router, DRC and antenna markers, LVS clean |
-| SRAM estimate | design ratio | read +4.233 ns, clk0 high/low/period +4.335/+4.475/+8.918 ns at the ratio 2.00; at the library's worst 5.43: read +2.776 ns, clk0 +1.264/+1.403/+2.775 ns |
-| Spares | about 200 um from every cell | 45 groups, 749 cells; 234.6 to 246.8 um to each gate type (open), 523.8 um to a spare flop |
+| Outline | 1.25 to 1.35 at 44.5% to 46% at the start, every region at 50% or less; die 2.6 to 3.0 mm2 | 1,468.3 x 1,923.0 um (1.310), 2,823,638 um2; 44.6% with the spares; H1 42.2%, H2 39.5%, strip 48.8%, north end 40.9% (`make d384-fpcheck`) |
+| Insertion, skew | at most 3.5 ns, within 0.6 ns | 3.147 ns, 0.390 ns; SRAM clk0 2.893 to 3.134 ns (`make d384-clock-skew`) |
+| Clock-pin slew at tt | at most 150 ps | 130.99 ps |
+| Cells | ceiling 68,000 | 29,780 synthesized, 35,936 placed, 532,344 um2 |
+| Routing | no overflow, met1 to met4 | 1 gcell edge over the router's reserve at the first placement, 116 after the tree (open; run 31: 556); 0 router, DRC and antenna markers, LVS clean |
+| SRAM estimate | design ratio | read +4.241 ns, clk0 high/low/period +4.313/+4.489/+8.936 ns at the ratio 1.99; at the library's worst 5.43: read +2.735 ns, clk0 +1.233/+1.408/+2.775 ns |
+| Spares | about 200 um from every cell | 52 groups, 868 cells; every logic cell within 192.8 to 201.6 um of each spare gate type, delay cell and diode, and within 195.5 um of a spare flop but for the west gap's 24 macro tie cells (519.8 um) |
 | Throughput | 2.0 samples a cycle, none lost | 2.000, 0 lost |
 
 Every setup and hold figure by mode and corner is in `runs/signoff.csv`;
@@ -239,7 +241,7 @@ do. `make own-mutants` shows each of them failing on a bad input.
 
 The derivative's own checks (`make d384-checks`: insertion and skew, scan
 shift, four-state run of its RTL, floorplan, spares, the SRAM estimate with
-the 1 KB macro and the path classes) passed on the layout of run 31, with
+the 1 KB macro and the path classes) passed on the layout of run 32, with
 the figures in its table above; `make d384-mutants` shows each of them
 failing on a bad input.
 
@@ -293,11 +295,10 @@ Verilator, KLayout, ImageMagick (for `make readme-picture`) and Rumur (for
 | Spare reach | 732 spares left after A1; spare gates now lie up to 253.4 um from a logic cell, spare flops up to 246.9 um, and 604 um from the 36 tie cells of the macros' unused port in the west gap, whose groups have no flops; a hold fix on a whole port bus needs more delay cells than lie within reach (doc/design_review.rst, P6) |
 | Scan capture through the macros | the macros are deselected in shift only; the cones into their inputs are observed only through the macros (doc/design_review.rst, C1) |
 | Mutant survivors 92, 93, 104, 107 | argued equivalent at the ports and backed by design assertions; no testbench run can show them (doc/verification.rst) |
-| Release 1.5 | the derivative's layout signed off (runs/31), but no clean `make signoff` of the five levels has run, so 1.5 is not declared; the bench patch `eco/d384/bench.patch` is to be locked with the bench at the release (review row M3) |
+| Release 1.5 | the derivative's layout signed off (runs/32), but no clean `make signoff` of the five levels has run, so 1.5 is not declared; the bench patch `eco/d384/bench.patch` is to be locked with the bench at the release (review row M3) |
 | Earlier levels on the shared files of 1.5 | the electrical constraints' macro derate, the geometry's spare halves, the own checks' macro name and the floorplan check's gap pin changed for the derivative; A0 rebuilt in a clean copy with the first three gave the same synthesis, placed and final DEF, netlist and SPEF byte for byte, and its floorplan check still gives 0 failures. The floorplan's top-gate rule came later and is off in A0's settings; CI on a clean clone of 6b82bec then placed A0 byte for byte as 1.4 did. A1, B0 and the grade were not rebuilt yet; the release run will |
-| Derivative: spare reach | 234.6 to 246.8 um (Manhattan) from a logic cell to each spare gate type against about 200 um: the strip's two lines of six groups are 275 um apart along it and about 104 um from its middle; a scratch placement with nine groups a line and four in the north end gave at most 201.2 um to every gate type and 196.0 um to a spare flop (but for the west gap's macro tie cells), but its first global route read -4.070 ns on the coder's request to copy path (placement of trial e: -0.970 ns), so it was not taken yet. Spare flops reach 523.8 um, at a repair buffer at the west gap's south end, whose groups have no flops |
-| Derivative: global route after the tree | 556 gcell edges over the router's reserve, most of them horizontal in the 140.7 um channels (8 at the first placement); the detailed route leaves no marker |
-| Derivative: setup margin | +0.670 ns at sign-off on the coder's request to copy path, whose block word crosses from the channel to the strip and back (A1: +1.628 ns); at the first global route this path moved from -0.970 to -4.070 ns with a change of the spare grid alone, so it depends on where the placer puts the local selection |
-| Derivative: north end | starts at 40.8%, above A0's 40% rule for B0's buffers; the derivative plans no I/O change order, so its limit is 45% |
+| Derivative: global route after the tree | 116 gcell edges over the router's reserve after the tree and repair, in the 140.7 um channels (run 31: 556; 1 at the first placement); the detailed route leaves no marker (runs/32) |
+| Derivative: placement sensitivity of the coder's request to copy path | its block word crosses from the strip to the channel's local selection and back; at the first global route before the tree it read -0.970 ns in run 31 and -4.070 ns in run 32, where only the spare grid had changed (one net of the selection detoured, 0.495 pF). The repairs after the tree closed it both times, and run 32 ends at +1.327 ns at sign-off (+1.661 ns on this path), but a changed placement must be followed through the tree before it is judged |
+| Derivative: north end | starts at 40.9% (run 32), above A0's 40% rule for B0's buffers; the derivative plans no I/O change order, so its limit is 45% |
 | Derivative: survivor 9 | the read capture gate of `u_sram[7]` held open survives the derivative's bench, because the macro model holds dout0 between reads; no better test was found |
-| Derivative: SRAM clock limits at the worst ratio | hold at the library's worst ratio of 5.43 with +1.264 ns of high time (reported, not judged) |
+| Derivative: SRAM clock limits at the worst ratio | hold at the library's worst ratio of 5.43 with +1.233 ns of high time (reported, not judged; runs/32) |
