@@ -473,7 +473,9 @@ be locked with the bench at release 1.5.
 mutant checks on the copy. In run 31 the bench passed its twelve runs
 (15 items), with 100% of 828 lines and 99.41% of branches covered and 29 of
 30 and 16 of 20 mutants caught. Survivor 9 holds the read capture gate of
-``u_sram[7]`` open: the read register then loads every cycle, but the macro
-model holds dout0 between reads and the word is used only in the cycle
-after its read, so no port shows it. No test that kills it was found, and it
+``u_sram[7]`` open: the read register then loads every cycle. The macro's
+clk0 is gated to the cycles in which it is selected, and its model holds
+dout0 until the next clk0 edge (a write leaves it unknown); the read word
+is used only in the cycle after its capture, so a later load changes no
+value that is used, and no port shows it. No test that kills it was found, and it
 is listed open. The four control survivors are A1's 92, 93, 104 and 107.

@@ -300,5 +300,5 @@ Verilator, KLayout, ImageMagick (for `make readme-picture`) and Rumur (for
 | Derivative: global route after the tree | 116 gcell edges over the router's reserve after the tree and repair, in the 140.7 um channels (run 31: 556; 1 at the first placement); the detailed route leaves no marker (runs/32) |
 | Derivative: placement sensitivity of the coder's request to copy path | its block word crosses from the strip to the channel's local selection and back; at the first global route before the tree it read -0.970 ns in run 31 and -4.070 ns in run 32, where only the spare grid had changed (one net of the selection detoured, 0.495 pF). The repairs after the tree closed it both times, and run 32 ends at +1.327 ns at sign-off (+1.661 ns on this path), but a changed placement must be followed through the tree before it is judged |
 | Derivative: north end | starts at 40.9% (run 32), above A0's 40% rule for B0's buffers; the derivative plans no I/O change order, so its limit is 45% |
-| Derivative: survivor 9 | the read capture gate of `u_sram[7]` held open survives the derivative's bench, because the macro model holds dout0 between reads; no better test was found |
+| Derivative: survivor 9 | the read capture gate of `u_sram[7]` held open survives the derivative's bench, because the read word is used only in the cycle after its capture, and the macro model holds dout0 until its next clk0 edge, so a later load changes no value that is used; no better test was found (doc/verification.rst) |
 | Derivative: SRAM clock limits at the worst ratio | hold at the library's worst ratio of 5.43 with +1.233 ns of high time (reported, not judged; runs/32) |
