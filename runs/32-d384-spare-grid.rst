@@ -10,8 +10,9 @@ a half's edge lay about 104 + 137 = 241 um from the nearest group. Nine
 groups a line (183 um apart) bring that to about 104 + 92 = 196 um, and a
 fourth group in the north end does the same there. This run changes only
 ``spare_grid`` in ``flow/cmpr_384/config.tcl`` (strip_west 9, strip_east
-9, strip_north 4; the channels and the west column keep theirs) and runs
-the flow again from the floorplan (``make d384-final d384-gds``).
+9, strip_north 4; the channels and the west column keep theirs; commit
+febba24) and runs the flow again from the floorplan (``make d384-final
+d384-gds``).
 
 The same settings had been placed once before in a scratch folder, where
 the first global route of the placement stage read -4.070 ns on the
@@ -165,7 +166,11 @@ What is open
 ------------
 
 * The global route after the tree is 116 gcell edges over the router's
-  reserve (run 31: 556); the detailed route leaves no marker.
+  reserve (run 31: 556); the detailed route leaves no marker. The
+  router's congestion report (``build/cmpr_384/groute/congestion.rpt``)
+  lists 78 gcells, 75 of them horizontal in H1 between x 700 and 1,000
+  um, the channel's east end, where the seven chains' outputs meet the
+  local selection on their way to the strip; H2 has 2.
 * The coder's request to copy path crosses from the strip to the channel
   and back; its first-route figure before the tree moves by 3 ns with the
   placement, although every later stage closed with margin.

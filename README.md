@@ -39,7 +39,7 @@ function with `MAX_LENGTH` 384 on eight 1 KB line store macros
 (`sky130_sram_1kbyte_1rw1r_32x256_8`), in an outline of its own, at A0's
 clock and budgets. Its RTL and bench are the patches `eco/d384/rtl.patch`
 and `eco/d384/bench.patch`, applied after A1's to a copy (`make d384-src`).
-Its layout, built from commit 3623743 and again with a denser
+Its layout, built from commit febba24 with a denser
 spare grid in the strip (runs/32), passed its whole sign-off
 with the record (**SIGNOFF PASS cmpr_384, 29 checks**, runs/32) and every
 own check (`make d384-checks`, each seen to fail on a bad input by `make
@@ -297,7 +297,7 @@ Verilator, KLayout, ImageMagick (for `make readme-picture`) and Rumur (for
 | Mutant survivors 92, 93, 104, 107 | argued equivalent at the ports and backed by design assertions; no testbench run can show them (doc/verification.rst) |
 | Release 1.5 | the derivative's layout signed off (runs/32), but no clean `make signoff` of the five levels has run, so 1.5 is not declared; the bench patch `eco/d384/bench.patch` is to be locked with the bench at the release (review row M3) |
 | Earlier levels on the shared files of 1.5 | the electrical constraints' macro derate, the geometry's spare halves, the own checks' macro name and the floorplan check's gap pin changed for the derivative; A0 rebuilt in a clean copy with the first three gave the same synthesis, placed and final DEF, netlist and SPEF byte for byte, and its floorplan check still gives 0 failures. The floorplan's top-gate rule came later and is off in A0's settings; CI on a clean clone of 6b82bec then placed A0 byte for byte as 1.4 did. A1, B0 and the grade were not rebuilt yet; the release run will |
-| Derivative: global route after the tree | 116 gcell edges over the router's reserve after the tree and repair, in the 140.7 um channels (run 31: 556; 1 at the first placement); the detailed route leaves no marker (runs/32) |
+| Derivative: global route after the tree | 116 gcell edges over the router's reserve after the tree and repair (run 31: 556; 1 at the first placement); the router lists 75 of its 78 congested gcells as horizontal in H1's east end (x 700 to 1,000 um), where the seven chains' outputs meet the local selection; the detailed route leaves no marker (runs/32) |
 | Derivative: placement sensitivity of the coder's request to copy path | its block word crosses from the strip to the channel's local selection and back; at the first global route before the tree it read -0.970 ns in run 31 and -4.070 ns in run 32, where only the spare grid had changed (one net of the selection detoured, 0.495 pF). The repairs after the tree closed it both times, and run 32 ends at +1.327 ns at sign-off (+1.661 ns on this path), but a changed placement must be followed through the tree before it is judged |
 | Derivative: north end | starts at 40.9% (run 32), above A0's 40% rule for B0's buffers; the derivative plans no I/O change order, so its limit is 45% |
 | Derivative: survivor 9 | the read capture gate of `u_sram[7]` held open survives the derivative's bench, because the read word is used only in the cycle after its capture, and the macro model holds dout0 until its next clk0 edge, so a later load changes no value that is used; no better test was found (doc/verification.rst) |
