@@ -943,7 +943,8 @@ are those of ``design.json``; the whole sign-off is the one recorded in
        500 put back.
      - ``make d384-function``, the sign-off's bench in run 31
    * - M3
-     - ``eco/d384/bench.patch`` is final for release 1.5; the lock check in
-       the whole sign-off of run 31 compared 3 of 3 locked files, which do
-       not yet hold it. Open until the release.
-     - run 31
+     - ``eco/d384/bench.patch`` is final for release 1.5, as released on
+       commit 46c68e0 (runs/33); the lock check in the whole sign-offs of
+       runs 31 and 32 compared 3 of 3 locked files, which do not yet hold
+       it. Open until the lock holds the patch.
+     - runs 31, 32 and 33

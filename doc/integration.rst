@@ -548,4 +548,5 @@ ns at ss in the sign-off of run 32 (A0: 2.877 ns). ``make handoff-384`` writes t
 same views as ``make handoff`` into ``build/cmpr_384/handoff/``, from the
 derivative's constraints and with the same checks. The supply pins are the
 met5 straps, as in A0, and the static drop inside the slice is 0.031%.
-Release 1.5 is not declared yet, so these views are not released.
+The views are released with release 1.5 on commit 46c68e0, whose clean
+``make signoff`` built and checked them (runs/33).

@@ -20,40 +20,30 @@ nets on met1 to met3 near the strip's north end that
 `doc/images/cmpr_100_routed.png` is the routed 100 MHz grade of run 28 in
 the same outline (`make grade-readme-picture`).
 
-**Status: release 1.4, declared on commit b4a397a.** Release 1.4 adds the
-100 MHz grade (`cmpr_100`): A1's function built again from the RTL at 10 ns,
-in A0's outline on B0's pins, for 12.5 MS/s transducers (runs/27, runs/28).
-It also signs off B0 under its own locked limits
-(`signoff/cmpr_b0.limits.toml`), which the sign-off's constraint and slack
-checks now hold B0 to (runs/26). A0, A1 and B0 are those of release 1.3,
-rebuilt byte for byte. `make signoff` from a clean clone of b4a397a, with an
-empty build folder and an empty home, gave **SIGNOFF PASS** under
-`--release` for A0 (`cmpr`, 29 checks), A1 (`cmpr_a1`, 30 checks), B0
-(`cmpr_b0`, 30 checks) and the grade (`cmpr_100`, 29 checks), with the
-record check on all four; every own check passed, the checks seen to fail
-failed, and the four levels' hand-off views were built (runs/29). What
-stays open is listed under Open items; nothing is on a pending list.
-
-**In progress: release 1.5, the 384-sample derivative (`cmpr_384`).** A1's
-function with `MAX_LENGTH` 384 on eight 1 KB line store macros
-(`sky130_sram_1kbyte_1rw1r_32x256_8`), in an outline of its own, at A0's
-clock and budgets. Its RTL and bench are the patches `eco/d384/rtl.patch`
-and `eco/d384/bench.patch`, applied after A1's to a copy (`make d384-src`).
-Its layout, built from commit febba24 with a denser
-spare grid in the strip (runs/32), passed its whole sign-off
-with the record (**SIGNOFF PASS cmpr_384, 29 checks**, runs/32) and every
-own check (`make d384-checks`, each seen to fail on a bad input by `make
-d384-mutants`), and its hand-off views were built and checked (`make
-handoff-384`), on a die of 2,823,638 um2 against A0's
-3,605,310 um2 (78.3%). Release 1.5 is not declared: no clean `make signoff`
-of the five levels has run yet, and the derivative's open items are listed
-below. Its first placement and floorplan trials are in runs/30, its
-first routing and sign-off in runs/31, the spare grid's change and the
-sign-off of the present layout in runs/32.
+**Status: release 1.5, declared on commit 46c68e0.** Release 1.5 adds the
+384-sample derivative (`cmpr_384`): A1's function with `MAX_LENGTH` 384 on
+eight 1 KB line store macros (`sky130_sram_1kbyte_1rw1r_32x256_8`), in an
+outline of its own, at A0's clock and budgets, for probes whose firings hold
+at most 384 samples a channel. Its RTL and bench are the patches
+`eco/d384/rtl.patch` and `eco/d384/bench.patch`, applied after A1's to a
+copy (`make d384-src`). Its die is 2,823,638 um2, 78.3% of A0's 3,605,310
+um2. A0, A1, B0 and the 100 MHz grade are those of release 1.4, rebuilt
+byte for byte. `make signoff` from a clean clone of 46c68e0, with an empty
+build folder and an empty home, gave **SIGNOFF PASS** under `--release` for
+A0 (`cmpr`, 29 checks), A1 (`cmpr_a1`, 30 checks), B0 (`cmpr_b0`, 30
+checks), the grade (`cmpr_100`, 29 checks) and the derivative (`cmpr_384`,
+29 checks), with the record check on all five; every own check passed, the
+checks seen to fail failed, and the five levels' hand-off views were built
+and checked (runs/33). The derivative's first placement and floorplan
+trials are in runs/30, its first routing and sign-off in runs/31, and the
+spare grid's change and the sign-off of the released layout (built from
+the settings of commit febba24) in runs/32. What stays open is listed under
+Open items; nothing is on a pending list.
 
 <img src="doc/images/cmpr_384_routed.png" width="300" alt="cmpr_384 routed: two columns of four 1 KB SRAMs, channels H1 and H2, the wide east strip">
 
-Release 1.3 (A0, stepping A1 in metal, B0 on A1) stays buildable from
+Release 1.4 (A0, A1, B0 under its own limits, the 100 MHz grade) stays
+buildable from commit b4a397a (runs/29). Release 1.3 (A0, stepping A1 in metal, B0 on A1) stays buildable from
 commit 08398e4 (runs/25). Release 1.2 stays buildable from commit fcd85bf, where `make signoff` gave
 SIGNOFF PASS for A0 and B0 under `--release` (runs/22), release 1.1 from
 commit 461bb56 (runs/19), and release 1.0 from commit 9a56c4f (runs/16).
@@ -71,81 +61,73 @@ nothing in `rtl/` and `tb/`, and neither does 1.4. A1's RTL and bench
 changes are the patches `eco/a1/rtl.patch` and `eco/a1/bench.patch`, which
 make applies to a copy (`make a1-src`); the bench patch is locked with the
 bench from 1.4. The 100 MHz grade is built from that copy and has no RTL
-patch of its own. Each plan was reviewed against the requirements before it
+patch of its own. The derivative's RTL and bench changes are the patches
+`eco/d384/rtl.patch` and `eco/d384/bench.patch`, applied after A1's; the
+bench patch is final in release 1.5, and review row M3 has it locked with
+the bench at this release; the lock on this machine holds the files of 1.4
+(3 of 3 compared), not yet the patch. Each plan was reviewed against the requirements before it
 was built on (doc/design_review.rst: C1 to C7, S1 to S5 and P1 to P9, A1 to
-A5 and E1 to E6, G1 to G5).
+A5 and E1 to E6, G1 to G5, M1 to M3).
 
 ## Targets and results
 
 Every figure names the run that gave it. The whole sign-offs of A0 (run 20),
 A1 (run 23), B0 on A1 (run 24, signed off again under its own limits in
-run 26 with no figure moved) and the 100 MHz grade (run 28, commit 3f2aed3)
-are recorded in `runs/signoff.csv`. The grade's targets differ from A0's
-where its column says so; they are locked in `signoff/cmpr_100.limits.toml`.
+run 26 with no figure moved) and the 100 MHz grade (run 28, commit 3f2aed3),
+and the 384-sample derivative (run 32, layout from commit febba24) are
+recorded in `runs/signoff.csv`. The grade's and the derivative's targets
+differ from A0's where their columns say so; they are locked in
+`signoff/cmpr_100.limits.toml` and `signoff/cmpr_384.limits.toml`.
 
-| Target | Specification | A0 (run 20) | A1 (run 23) | B0 on A1 (run 24) | 100 MHz grade (run 28) |
-|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | 29 checks | 30 checks, `[frozen]` included | 30 checks, `[frozen]` included | 29 checks |
-| Status word S3[1:0] | A1: `credit_overflow` of lanes 1 and 0 | 0 | the flags, 14 of 14 mutants of their logic killed (`make a1-mutants`) | as A1 | as A1 |
-| Power on the workload at tt | at most 90.0 mW (sign-off goal); grade at most 100 mW | 79.65 mW | 79.67 mW | 79.84 mW | 89.74 mW (goal at most 100 mW) |
-| Clock, functional | 12.5 ns, setup uncertainty 375 ps, hold 50 ps; grade 10 ns | setup +1.761 ns at ss, hold +0.089 ns at ff, TNS 0 | setup +1.628 ns at ss, hold +0.089 ns at ff, TNS 0 | setup +0.878 ns at ss (the sample bus at its 6.25 ns budget), hold +0.089 ns at ff, TNS 0 | 10 ns, same uncertainty: setup +1.097 ns at ss, hold +0.093 ns at ff, TNS 0 |
-| Credit loop, counter to counter | one cycle | +6.581 ns at ss (stage's timing) | +5.662 ns at ss | not measured apart | +1.723 ns at ss (flow), no hold cell on the loop (`make grade-paths`) |
-| Clock, scan shift | 50 ns | setup +22.184 ns at ss, hold +0.089 ns at ff | the same paths | +22.184 ns | +22.837 ns |
-| Sample bus input delay | A0 5.0 ns, B0 6.25 ns, grade 5.25 ns, west pins | +2.030 ns at ss at 5.0 ns (flow's final report) | as A0 | +0.878 ns at ss at 6.25 ns (sign-off) | +2.363 ns at ss at 5.25 ns (flow); one gate from pin to register |
-| Credit input delay | A0 5.6 ns, B0 6.8 ns, grade 5.68 ns | +4.327 ns at ss at 5.6 ns | as A0 | +2.487 ns at ss, north pins (flow) | +2.070 ns at ss at 5.68 ns (flow) |
-| Lane output delay | A0 5.0 ns, B0 6.25 ns, grade 5.25 ns | +5.335 ns at ss at 5.0 ns | as A0 | +3.587 ns at ss, north pins (flow) | +1.766 ns at ss at 5.25 ns (flow) |
-| Lane and credit pins | A0 east edge, B0 and grade east third of the north edge | east edge at the north end | A0's (frozen) | 38 pins from x 1,459.80 to 1,619.78 um | B0's places, from `flow/cmpr_100/pins.tcl` (`make grade-pins`) |
-| Insertion delay | at most 3.5 ns | 3.078 ns at ss (`make clock-skew`) | 3.079 ns (`make a1-clock-skew`) | 3.079 ns (`make b0-clock-skew`) | 3.304 ns (`make grade-clock-skew`) |
-| Skew | within 0.6 ns | 0.390 ns over 12,956 clock pins | 0.390 ns | 0.390 ns | 0.340 ns over 12,958 clock pins |
-| Port registers' mean clock arrival | grade within 0.3 ns of B0's at ss, tt and ff | 2.877 ns at ss | 2.880 ns | 2.882 ns at ss, 1.603 at tt, 1.061 at ff | 3.127 ns (+0.245), 1.717 (+0.114), 1.129 (+0.068), PASS (`make grade-arrival`) |
-| Clock-pin slew at tt | at most 150 ps | 127.8 ps | 127.8 ps | 127.8 ps | 128.3 ps |
-| Outline | about 1.3:1 at 45% starting utilization; die 3,559,000 to 3,625,000 um2; grade A0's die | die 1,634.4 x 2,205.9 um (1.350:1, 3,605,310 um2), 44.7% at the start with the spares (`make fpcheck`) | A0's (frozen) | A0's (frozen) | A0's die; 45.4% at the start, measured (`make grade-fpcheck`) |
-| Cells | about 34,000 (ceiling 68,000) | 29,771 synthesized, 35,438 placed with the spares, 12,948 flops, 530,090 um2 | A0's 135,548 instances with fillers and taps, the same places; 17 spares used | A1's and 39 added | 31,073 synthesized, 37,293 placed with the spares, 12,950 flops, 549,138 um2 |
-| Masks against A0 | A1: metal only, via3 to met5 held | | mcon, met1, via, met2, via2, met3 changed; nwell to li1 and via3 to met5 the same (`make a1-masks`, sign-off `[frozen] layers`); 38 nets rerouted | A1's and B0's own | all, a new set |
-| Change order | at most 3% of the start's instances changed, no clock change | | | 39 added (36 lane buffers, an antenna buffer, 2 router diodes), 0 resized, moved or removed, 0.110% of 35,446; clock network unchanged against A1 and against A0 (`make b0-checks`) | |
-| Spare cells | about 40 groups, about 200 um from every cell | 45 groups, 749 cells; every logic cell within 198.5 um of each spare gate type, delay cell and diode, and within 231 um of a spare flop but for the west gap's 36 tie cells | 732 left; gates and delay cells within 253.4 um, diodes within 193.9 um, flops within 246.9 um but for the west gap's tie cells (`make a1-spare-report`) | A1's | A0's 45 groups, 749 cells; gates and delay cells within A0's reach, diodes 194.1 um, flops 253.4 um but for the west gap's tie cells (`make grade-spare-report`) |
-| Routing | no overflow, met1 to met4 | global route 3 gcell edges over the router's reserve; 0 router, DRC and antenna markers, LVS clean | new wires on met1 to met3 alone; 0 markers, LVS clean | 0 markers, LVS clean | global route after the tree 12 gcell edges over the reserve by one track; 0 markers, LVS clean |
-| SRAM paths and clk0 limits at ss, macro derated by the design's ss/tt ratio | estimate | worst read +3.024 ns, write +7.615 ns; +1.433 ns read at the library's worst ratio 5.43 (`make sram-ss-estimate`) | not run (A0's paths) | not run | read +2.472 ns, write +3.206 ns at the design's 1.95; clk0 high and low time +2.800 and +3.142 ns over the derated pulse width; at the worst ratio 5.43 read +1.061 ns, but clk0 high time -0.604 ns, low -0.261 ns, period -0.621 ns (open) (`make grade-sram`) |
-| Throughput | 2.0 samples a cycle, none lost | 2.000, 0 lost | the same | the same | 2.000, 0 lost |
-| Static IR drop | within 2% per rail | 0.032%, fed over the block's met5 supply pins | 0.032% | the same grid | 0.035% |
-| Coverage | 90% of lines and branches | 100% lines (812), 99.4% branches (329 of 331) | 100% lines (817), 99.4% branches (331 of 333) | A1's RTL and bench | A1's RTL and bench: 100% lines, 99.4% branches |
-| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 80% (16 of 20); survivors 92, 93, 104 and 107 stand behind design assertions | 100%, 80%, the same four survivors | as A1 | 100%, 80%, the same four survivors |
+| Target | Specification | A0 (run 20) | A1 (run 23) | B0 on A1 (run 24) | 100 MHz grade (run 28) | 384-sample derivative (run 32) |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at every level | 29 checks | 30 checks, `[frozen]` included | 30 checks, `[frozen]` included | 29 checks | 29 checks |
+| Status word S3[1:0] | A1: `credit_overflow` of lanes 1 and 0 | 0 | the flags, 14 of 14 mutants of their logic killed (`make a1-mutants`) | as A1 | as A1 | as A1 |
+| `LENGTH` | even, 2 to 768, reset value 768; derivative 2 to 384, reset value 384; other writes ignored and counted | 2 to 768, 768 at reset | as A0 | as A0 | as A0 | 2 to 384, 384 at reset; 386, 768 and 770 refused and counted in `protocol_errors` (the derivative's bench patch) |
+| Power on the workload at tt | at most 90.0 mW (sign-off goal); grade at most 100 mW; derivative at most 90 mW | 79.65 mW | 79.67 mW | 79.84 mW | 89.74 mW (goal at most 100 mW) | 77.88 mW |
+| Clock, functional | 12.5 ns, setup uncertainty 375 ps, hold 50 ps; grade 10 ns | setup +1.761 ns at ss, hold +0.089 ns at ff, TNS 0 | setup +1.628 ns at ss, hold +0.089 ns at ff, TNS 0 | setup +0.878 ns at ss (the sample bus at its 6.25 ns budget), hold +0.089 ns at ff, TNS 0 | 10 ns, same uncertainty: setup +1.097 ns at ss, hold +0.093 ns at ff, TNS 0 | setup +1.327 ns at ss, hold +0.090 ns at ff, TNS 0 |
+| Credit loop, counter to counter | one cycle | +6.581 ns at ss (stage's timing) | +5.662 ns at ss | not measured apart | +1.723 ns at ss (flow), no hold cell on the loop (`make grade-paths`) | +5.836 ns at ss, no hold cell on the loop (`make d384-paths`) |
+| Clock, scan shift | 50 ns | setup +22.184 ns at ss, hold +0.089 ns at ff | the same paths | +22.184 ns | +22.837 ns | +23.373 ns |
+| Sample bus input delay | A0 5.0 ns, B0 6.25 ns, grade 5.25 ns, west pins | +2.030 ns at ss at 5.0 ns (flow's final report) | as A0 | +0.878 ns at ss at 6.25 ns (sign-off) | +2.363 ns at ss at 5.25 ns (flow); one gate from pin to register | +4.915 ns at ss at 5.0 ns (flow); one gate from pin to register |
+| Credit input delay | A0 5.6 ns, B0 6.8 ns, grade 5.68 ns | +4.327 ns at ss at 5.6 ns | as A0 | +2.487 ns at ss, north pins (flow) | +2.070 ns at ss at 5.68 ns (flow) | +4.972 ns at ss at 5.6 ns (flow) |
+| Lane output delay | A0 5.0 ns, B0 6.25 ns, grade 5.25 ns | +5.335 ns at ss at 5.0 ns | as A0 | +3.587 ns at ss, north pins (flow) | +1.766 ns at ss at 5.25 ns (flow) | +5.281 ns at ss at 5.0 ns (flow) |
+| Lane and credit pins | A0 east edge, B0 and grade east third of the north edge | east edge at the north end | A0's (frozen) | 38 pins from x 1,459.80 to 1,619.78 um | B0's places, from `flow/cmpr_100/pins.tcl` (`make grade-pins`) | A0's sides: east edge at the north end |
+| Insertion delay | at most 3.5 ns | 3.078 ns at ss (`make clock-skew`) | 3.079 ns (`make a1-clock-skew`) | 3.079 ns (`make b0-clock-skew`) | 3.304 ns (`make grade-clock-skew`) | 3.147 ns; SRAM clk0 2.893 to 3.134 ns (`make d384-clock-skew`) |
+| Skew | within 0.6 ns | 0.390 ns over 12,956 clock pins | 0.390 ns | 0.390 ns | 0.340 ns over 12,958 clock pins | 0.390 ns over 12,961 clock pins |
+| Port registers' mean clock arrival | grade within 0.3 ns of B0's at ss, tt and ff | 2.877 ns at ss | 2.880 ns | 2.882 ns at ss, 1.603 at tt, 1.061 at ff | 3.127 ns (+0.245), 1.717 (+0.114), 1.129 (+0.068), PASS (`make grade-arrival`) | 2.875 ns at ss (sign-off) |
+| Clock-pin slew at tt | at most 150 ps | 127.8 ps | 127.8 ps | 127.8 ps | 128.3 ps | 130.99 ps |
+| Outline | about 1.3:1 at 45% starting utilization; die 3,559,000 to 3,625,000 um2; grade A0's die; derivative 1.25 to 1.35 at 44.5% to 46%, every region at 50% or less, die 2.6 to 3.0 mm2 | die 1,634.4 x 2,205.9 um (1.350:1, 3,605,310 um2), 44.7% at the start with the spares (`make fpcheck`) | A0's (frozen) | A0's (frozen) | A0's die; 45.4% at the start, measured (`make grade-fpcheck`) | 1,468.3 x 1,923.0 um (1.310:1), 2,823,638 um2, 78.3% of A0's die; 44.6% at the start with the spares; H1 42.2%, H2 39.5%, strip 48.8%, north end 40.9% (`make d384-fpcheck`) |
+| Cells | about 34,000 (ceiling 68,000) | 29,771 synthesized, 35,438 placed with the spares, 12,948 flops, 530,090 um2 | A0's 135,548 instances with fillers and taps, the same places; 17 spares used | A1's and 39 added | 31,073 synthesized, 37,293 placed with the spares, 12,950 flops, 549,138 um2 | 29,780 synthesized, 35,936 placed with the spares, 12,953 flops, 532,344 um2 |
+| Masks against A0 | A1: metal only, via3 to met5 held | | mcon, met1, via, met2, via2, met3 changed; nwell to li1 and via3 to met5 the same (`make a1-masks`, sign-off `[frozen] layers`); 38 nets rerouted | A1's and B0's own | all, a new set | all, a new set in its own outline |
+| Change order | at most 3% of the start's instances changed, no clock change | | | 39 added (36 lane buffers, an antenna buffer, 2 router diodes), 0 resized, moved or removed, 0.110% of 35,446; clock network unchanged against A1 and against A0 (`make b0-checks`) | |  |
+| Spare cells | about 40 groups, about 200 um from every cell | 45 groups, 749 cells; every logic cell within 198.5 um of each spare gate type, delay cell and diode, and within 231 um of a spare flop but for the west gap's 36 tie cells | 732 left; gates and delay cells within 253.4 um, diodes within 193.9 um, flops within 246.9 um but for the west gap's tie cells (`make a1-spare-report`) | A1's | A0's 45 groups, 749 cells; gates and delay cells within A0's reach, diodes 194.1 um, flops 253.4 um but for the west gap's tie cells (`make grade-spare-report`) | 52 groups, 868 cells; every logic cell within 201.6 um of each spare gate type, delay cell and diode, and within 195.5 um of a spare flop but for the west gap's 24 macro tie cells (`make d384-spare-report`) |
+| Routing | no overflow, met1 to met4 | global route 3 gcell edges over the router's reserve; 0 router, DRC and antenna markers, LVS clean | new wires on met1 to met3 alone; 0 markers, LVS clean | 0 markers, LVS clean | global route after the tree 12 gcell edges over the reserve by one track; 0 markers, LVS clean | global route after the tree 116 gcell edges over the router's reserve (open); 0 markers, LVS clean |
+| SRAM paths and clk0 limits at ss, macro derated by the design's ss/tt ratio | estimate | worst read +3.024 ns, write +7.615 ns; +1.433 ns read at the library's worst ratio 5.43 (`make sram-ss-estimate`) | not run (A0's paths) | not run | read +2.472 ns, write +3.206 ns at the design's 1.95; clk0 high and low time +2.800 and +3.142 ns over the derated pulse width; at the worst ratio 5.43 read +1.061 ns, but clk0 high time -0.604 ns, low -0.261 ns, period -0.621 ns (open) (`make grade-sram`) | 1 KB macro: read +4.241 ns, write +6.277 ns at the design's 1.99; clk0 high, low and period +4.313, +4.489 and +8.936 ns; at the worst ratio 5.43 read +2.735 ns, clk0 +1.233, +1.408 and +2.775 ns (`make d384-sram`) |
+| Throughput | 2.0 samples a cycle, none lost | 2.000, 0 lost | the same | the same | 2.000, 0 lost | 2.000, 0 lost |
+| Static IR drop | within 2% per rail | 0.032%, fed over the block's met5 supply pins | 0.032% | the same grid | 0.035% | 0.031% |
+| Coverage | 90% of lines and branches | 100% lines (812), 99.4% branches (329 of 331) | 100% lines (817), 99.4% branches (331 of 333) | A1's RTL and bench | A1's RTL and bench: 100% lines, 99.4% branches | the derivative's RTL and bench: 100% lines (828), 99.41% branches (337 of 339) |
+| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 80% (16 of 20); survivors 92, 93, 104 and 107 stand behind design assertions | 100%, 80%, the same four survivors | as A1 | 100%, 80%, the same four survivors | 96.7% (29 of 30), 80% (16 of 20); survivor 9 open, and the same four control survivors |
 
 Power by class at tt on the workload, from the sign-off's figures. The
 sign-off's `macro_power_mw` holds the specification's 6 mW for each SRAM
 and the macros' own Liberty power.
 
-| Class | 1.0 (run 12) | 1.1 A0 (run 17) | 1.2 A0 (run 20) | 100 MHz grade (run 28) |
-|---|---|---|---|---|
-| SRAM, Liberty power and 8 x 6 mW as specified | 65.83 mW | 50.95 mW | 50.95 mW | 51.65 mW |
-| Sequential | 24.24 mW | 12.55 mW | 12.79 mW | 16.12 mW |
-| Clock tree | 10.72 mW | 7.60 mW | 8.00 mW | 11.41 mW |
-| Combinational | 8.13 mW | 7.90 mW | 7.91 mW | 10.56 mW |
-| Total | 108.93 mW | 78.99 mW | 79.65 mW | 89.74 mW |
+| Class | 1.0 (run 12) | 1.1 A0 (run 17) | 1.2 A0 (run 20) | 100 MHz grade (run 28) | 384-sample derivative (run 32) |
+|---|---|---|---|---|---|
+| SRAM, Liberty power and 8 x 6 mW as specified | 65.83 mW | 50.95 mW | 50.95 mW | 51.65 mW | 49.93 mW |
+| Sequential | 24.24 mW | 12.55 mW | 12.79 mW | 16.12 mW | 12.37 mW |
+| Clock tree | 10.72 mW | 7.60 mW | 8.00 mW | 11.41 mW | 8.39 mW |
+| Combinational | 8.13 mW | 7.90 mW | 7.91 mW | 10.56 mW | 7.19 mW |
+| Total | 108.93 mW | 78.99 mW | 79.65 mW | 89.74 mW | 77.88 mW |
 
-### 384-sample derivative (`cmpr_384`, run 32)
-
-Its limits are locked in `signoff/cmpr_384.limits.toml`; the figures are
-from the whole sign-off of run 32 and `make d384-checks` on the same layout.
-A column in the table above follows when release 1.5 is declared.
-
-| Target | Specification | Derivative (run 32) |
-|---|---|---|
-| Sign-off | SIGNOFF PASS | 29 checks, record written |
-| Function | A1's with `MAX_LENGTH` 384, reset value 384, 386, 768 and 770 refused and counted | bench 15 of 15 with the derivative's bench patch; 100% lines, 99.41% branches; mutants 29 of 30 and 16 of 20 |
-| Clock, functional | 12.5 ns, setup uncertainty 375 ps, hold 50 ps | setup +1.327 ns at ss (a read register to `scan_out[5]` at its 5.0 ns budget; coder request to copy +1.661 ns in the path class check), hold +0.090 ns at ff |
-| Clock, scan shift | 50 ns | +23.373 ns |
-| Port budgets | A0's: 5.0, 5.6, 5.0 ns | held by the sign-off's sdc and slack checks; sample bus one gate from pin to register |
-| Power on the workload at tt | at most 90 mW | 77.88 mW (macros 49.93, sequential 12.37, clock 8.39, combinational 7.19) |
-| Static IR drop | within 2% per rail | 0.031% |
-| Outline | 1.25 to 1.35 at 44.5% to 46% at the start, every region at 50% or less; die 2.6 to 3.0 mm2 | 1,468.3 x 1,923.0 um (1.310), 2,823,638 um2; 44.6% with the spares; H1 42.2%, H2 39.5%, strip 48.8%, north end 40.9% (`make d384-fpcheck`) |
-| Insertion, skew | at most 3.5 ns, within 0.6 ns | 3.147 ns, 0.390 ns; SRAM clk0 2.893 to 3.134 ns (`make d384-clock-skew`) |
-| Clock-pin slew at tt | at most 150 ps | 130.99 ps |
-| Cells | ceiling 68,000 | 29,780 synthesized, 35,936 placed, 532,344 um2 |
-| Routing | no overflow, met1 to met4 | 1 gcell edge over the router's reserve at the first placement, 116 after the tree (open; run 31: 556); 0 router, DRC and antenna markers, LVS clean |
-| SRAM estimate | design ratio | read +4.241 ns, clk0 high/low/period +4.313/+4.489/+8.936 ns at the ratio 1.99; at the library's worst 5.43: read +2.735 ns, clk0 +1.233/+1.408/+2.775 ns |
-| Spares | about 200 um from every cell | 52 groups, 868 cells; every logic cell within 192.8 to 201.6 um of each spare gate type, delay cell and diode, and within 195.5 um of a spare flop but for the west gap's 24 macro tie cells (519.8 um) |
-| Throughput | 2.0 samples a cycle, none lost | 2.000, 0 lost |
+The derivative's limits are locked in `signoff/cmpr_384.limits.toml`; its
+column comes from the whole sign-off of run 32 and `make d384-checks` on the
+same layout, which the release run rebuilt byte for byte (runs/33). Its
+bench passed 15 of 15 runs with the derivative's bench patch. Its
+worst setup path at sign-off is a line store read register to `scan_out[5]`
+at its 5.0 ns functional budget; the coder's request to copy path, whose
+block word crosses from the strip to the channel and back, has +1.661 ns
+in the path class check.
 
 Every setup and hold figure by mode and corner is in `runs/signoff.csv`;
 A1's stage, trial, rehearsal and masks are in `runs/23-stepping-a1.rst`, and
@@ -238,12 +220,7 @@ do. `make own-mutants` shows each of them failing on a bad input.
 | A1's masks against A0's, by XOR of every drawn layer of the GDS | `make a1-masks` | mcon to met3 changed; nwell, diff, tap, poly, licon, li1 and via3 to met5 the same, PASS; the same check with met3 held fails (`make a1-masks-mutant`) |
 | A1's flag logic against the bench | `make a1-mutants` | 14 of 14 mutants killed, PASS |
 | Grade: insertion and skew, the port registers' mean arrival within 0.3 ns of B0's at ss, tt and ff, scan shift, four-state run of A1's RTL, floorplan with the starting utilization measured and each region's density (at most 52%), spares, the SRAM estimate with the macro's clock limits, the pin plan against B0's DEF, no hold cell on the one-cycle loops | `make grade-checks` | 3.304 ns, 0.340 ns; +0.245, +0.114, +0.068 ns; 12,950 flops; PASS; 45.4%, H2 50.7%; 749 spares; read +2.472 ns and clk0 limits met at the design's ratio; 86 pins; 0 hold cells; all PASS (runs/28) |
-
-The derivative's own checks (`make d384-checks`: insertion and skew, scan
-shift, four-state run of its RTL, floorplan, spares, the SRAM estimate with
-the 1 KB macro and the path classes) passed on the layout of run 32, with
-the figures in its table above; `make d384-mutants` shows each of them
-failing on a bad input.
+| Derivative: insertion and skew, scan shift through the final netlist, four-state run of its RTL, floorplan (44.5% to 46%, aspect, regions at 50% or less, north end 45%), spares, the SRAM estimate with the 1 KB macro's read arc and clock limits, no hold cell on the one-cycle loops; each seen to fail on a bad input by `make d384-mutants` | `make d384-checks` | 3.147 ns, 0.390 ns; 12,953 flops on 8 chains; PASS; 44.6%, aspect 1.310, strip 48.8%, 0 failed; 52 groups, reach 201.6 um; read +4.241 ns and clk0 limits met at the design's ratio 1.99; 0 hold cells; all PASS (runs/32, again in runs/33) |
 
 `make own-mutants` shows the A0 checks, the spare check, the schedule
 assertions and the survivor proof failing on bad inputs, `make
@@ -295,10 +272,9 @@ Verilator, KLayout, ImageMagick (for `make readme-picture`) and Rumur (for
 | Spare reach | 732 spares left after A1; spare gates now lie up to 253.4 um from a logic cell, spare flops up to 246.9 um, and 604 um from the 36 tie cells of the macros' unused port in the west gap, whose groups have no flops; a hold fix on a whole port bus needs more delay cells than lie within reach (doc/design_review.rst, P6) |
 | Scan capture through the macros | the macros are deselected in shift only; the cones into their inputs are observed only through the macros (doc/design_review.rst, C1) |
 | Mutant survivors 92, 93, 104, 107 | argued equivalent at the ports and backed by design assertions; no testbench run can show them (doc/verification.rst) |
-| Release 1.5 | the derivative's layout signed off (runs/32), but no clean `make signoff` of the five levels has run, so 1.5 is not declared; the bench patch `eco/d384/bench.patch` is to be locked with the bench at the release (review row M3) |
-| Earlier levels on the shared files of 1.5 | the electrical constraints' macro derate, the geometry's spare halves, the own checks' macro name and the floorplan check's gap pin changed for the derivative; A0 rebuilt in a clean copy with the first three gave the same synthesis, placed and final DEF, netlist and SPEF byte for byte, and its floorplan check still gives 0 failures. The floorplan's top-gate rule came later and is off in A0's settings; CI on a clean clone of 6b82bec then placed A0 byte for byte as 1.4 did. A1, B0 and the grade were not rebuilt yet; the release run will |
 | Derivative: global route after the tree | 116 gcell edges over the router's reserve after the tree and repair (run 31: 556; 1 at the first placement); the router lists 75 of its 78 congested gcells as horizontal in H1's east end (x 700 to 1,000 um), where the seven chains' outputs meet the local selection; the detailed route leaves no marker (runs/32) |
 | Derivative: placement sensitivity of the coder's request to copy path | its block word crosses from the strip to the channel's local selection and back; at the first global route before the tree it read -0.970 ns in run 31 and -4.070 ns in run 32, where only the spare grid had changed (one net of the selection detoured, 0.495 pF). The repairs after the tree closed it both times, and run 32 ends at +1.327 ns at sign-off (+1.661 ns on this path), but a changed placement must be followed through the tree before it is judged |
+| Derivative: bench patch in the lock (review row M3) | `eco/d384/bench.patch` is final in release 1.5 (46c68e0); the lock on this machine still holds the files of 1.4 (3 of 3 compared in runs 31 and 32), so until the lock holds the patch, the sign-off's lock check does not guard it |
 | Derivative: north end | starts at 40.9% (run 32), above A0's 40% rule for B0's buffers; the derivative plans no I/O change order, so its limit is 45% |
 | Derivative: survivor 9 | the read capture gate of `u_sram[7]` held open survives the derivative's bench, because the read word is used only in the cycle after its capture, and the macro model holds dout0 until its next clk0 edge, so a later load changes no value that is used; no better test was found (doc/verification.rst) |
 | Derivative: SRAM clock limits at the worst ratio | hold at the library's worst ratio of 5.43 with +1.233 ns of high time (reported, not judged; runs/32) |
