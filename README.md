@@ -57,15 +57,15 @@ commit 3b65a92. Release 1.1 changes the RTL for power, for the reason given
 by 1.0's power report (runs/17): 82d99af adds the clock gates, 6d3715f keeps
 each gated bank in its own generate block so that the sign-off's RTL reader
 can compare it, and f411587 adds one assertion. Releases 1.2 and 1.3 change
-nothing in `rtl/` and `tb/`, and neither does 1.4. A1's RTL and bench
+nothing in `rtl/` and `tb/`, and neither do 1.4 and 1.5. A1's RTL and bench
 changes are the patches `eco/a1/rtl.patch` and `eco/a1/bench.patch`, which
 make applies to a copy (`make a1-src`); the bench patch is locked with the
 bench from 1.4. The 100 MHz grade is built from that copy and has no RTL
 patch of its own. The derivative's RTL and bench changes are the patches
 `eco/d384/rtl.patch` and `eco/d384/bench.patch`, applied after A1's; the
-bench patch is final in release 1.5, and review row M3 has it locked with
-the bench at this release; the lock on this machine holds the files of 1.4
-(3 of 3 compared), not yet the patch. Each plan was reviewed against the requirements before it
+bench patch is final in release 1.5, and review row M3 asks that it be
+locked with the bench at this release; the lock on this machine holds the
+files of 1.4 (3 of 3 compared), not yet the patch. Each plan was reviewed against the requirements before it
 was built on (doc/design_review.rst: C1 to C7, S1 to S5 and P1 to P9, A1 to
 A5 and E1 to E6, G1 to G5, M1 to M3).
 
