@@ -1126,6 +1126,11 @@ are those of ``design.json``; the whole sign-off is the one recorded in
      - Not met. The port registers' mean arrival is 3.618, 2.000 and 1.328 ns
        at ss, tt and ff against B0's 2.882, 1.603 and 1.061 ns: +0.736 and
        +0.397 ns miss the 0.3 ns window, +0.267 ns at ff holds. The insertion
-       delay, 4.027 ns, also misses its 3.5 ns limit. Four trials on the
-       tree did not bring it back (runs/35); listed open.
+       delay, 4.027 ns, also misses its 3.5 ns limit. The trials on the
+       tree (skew bounds, slew aims, pin nets free of the hold, root buffer,
+       cluster size and diameter, buffer spacing, wide clock nets, and clock
+       gates moved and copied by the builder) did not bring it back; the
+       last came nearest at the tree stage but its global route failed in
+       H2 (runs/35). Listed open, and release 1.6 goes on without
+       it.
      - ``make c0-arrival c0-clock-skew``, run 35

@@ -582,7 +582,18 @@ last stage of each macro branch. The self-test opens every macro's gate in
 every cycle of the test, which the tree already balances for. On the layout
 of run 35 the insertion delay reaches 4.027 ns at ss and the port registers'
 mean arrival 3.618 ns, 0.736 ns after B0's; both miss their limits and are
-open (runs/35). The skew is 0.510 ns.
+open (runs/35). The skew is 0.510 ns. The time is lost above the clock
+gates: each unit's earliest gate is reached 0.66 to 0.88 ns later than in
+A0, because the builder puts the tree's first level midway between its two
+children, and the north child sits in H2 at x 1,103 um, so the trunk runs
+380 um north of the clock pin before it turns south and the path to lane
+0's coder gates takes five stages where A0's takes four. The one change
+that brought the tree stage's estimate near the targets, letting the
+builder move and copy the clock gates (mean arrival 2.936 ns against 3.272
+ns at that stage), put the coders' gates and their wires into H2, and the
+first global route failed there; A0's die and utilization leave no tracks
+for it. The trials and their figures are in runs/35, "Further trials on
+the tree stage".
 
 Timing keeps A0's budget at 12.5 ns, with B0's port budgets. The new paths
 are short: the controller's registers drive the line store's request and

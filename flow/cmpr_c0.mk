@@ -258,4 +258,4 @@ handoff-c0: c0-handoff
 # seen to fail and hand-off views, all made even where one fails
 c0-signoff:
 	status=0; $(MAKE) c0-gds || status=1; $(MAKE) c0-signoff-full || status=1; \
-	    $(MAKE) c0-checks || status=1; $(MAKE) c0-mutants || status=1; $(MAKE) handoff-c0 || status=1; exit $$status
+	    $(MAKE) -k c0-checks || status=1; $(MAKE) -k c0-mutants || status=1; $(MAKE) handoff-c0 || status=1; exit $$status

@@ -180,3 +180,67 @@ pF, with the first level beside the pin) and the trunk runs north before it
 turns south; every stage after it sees a slower input slew. Why the builder
 puts the first level there is the lead for the next trial.
 
+
+Further trials on the tree stage
+--------------------------------
+
+The lead above was followed on the placed database of this layout (commit
+80e68b9's flow), each trial a copy of ``flow/cts.tcl`` with one change, run
+through the tree stage at 4 threads and, where it built, through global
+routing. The builder's estimate at the tree stage and the registers' mean
+arrival that the stage prints (``cts: mean register clock arrival``) are
+compared with this layout's 3.067 to 3.190 ns and 3.272 ns.
+
+Where the time goes. With the placement's parasitics at ss, the earliest
+clock gate of each unit is reached 0.66 to 0.88 ns later than in A0 (the
+coders' gates at 1.812 ns against 1.153 ns, the predictor's at 2.493 ns
+against 1.611 ns), and the builder reports the gates' own branches as deep
+as A0's (a gate reached 1,694 ps before its last register; A0: 1,660 ps).
+The path to lane 0's coder gates runs from the root inverter to the first
+level 380 um north, back south through two more levels and a leaf buffer,
+five stages and 1.64 ns; in A0 the path to lane 1's coder gates takes four
+stages and 1.04 ns, with the first level beside the pin. The builder puts
+its first level midway between its two children, and in C0 the north child
+sits in H2 at x 1,103 um, because the north half of the tree reaches west
+along H2 to x 534 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - tree stage estimate
+     - mean arrival
+     - result
+   * - ``-apply_ndr half`` in place of ``root_only``
+     - 3.067 to 3.190 ns
+     - 3.272 ns
+     - the same tree to the picosecond: no net took the rule
+   * - gates not kept (sized and moved by the builder) and
+       ``-clone_clock_gates``
+     - 2.720 to 2.867 ns, path depth 9 to 12
+     - 2.936 ns
+     - the builder moved the coders' gates toward their registers (lane
+       0's mean x from 1,324 to 973 um, lane 1's from 158 to 473 um in H2),
+       copied eight line store gates and sized 95 gates down to
+       sdlclkp_1; the gates' branches fell to 1,384 ps, but the first
+       global route failed (GRT-0116): 6,114 tracks over 115% against
+       5,358, the worst near (566, 1,642) um in H2
+   * - as above, every gate locked in place
+     - 2.896 to 3.010 ns
+     - 3.101 ns
+     - no copies; the locked, resized gates overlapped their neighbours
+       and the stage stopped at its placement check
+   * - as above, lane 1's gates locked in H2, the others free
+     - 2.915 to 3.064 ns
+     - 3.140 ns
+     - eight copies; the stage stopped at its placement check as above
+
+None of these reaches the estimate that the targets need: with C0's growth
+of about 0.45 ns in mean arrival from the tree stage to the final layout,
+an insertion delay of 3.5 ns asks for a mean of about 2.75 ns at the tree
+stage, and the port window for about 2.83 ns. The only change that comes
+near, moving the gates to their registers, adds the gates' own wires to
+H2, which has no tracks left for them in A0's die at A0's utilization;
+neither may change in this stepping. The two targets therefore stay
+missed on this layout, with the causes above, and release 1.6 goes on
+without them.
