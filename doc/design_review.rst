@@ -1131,6 +1131,6 @@ are those of ``design.json``; the whole sign-off is the one recorded in
        cluster size and diameter, buffer spacing, wide clock nets, and clock
        gates moved and copied by the builder) did not bring it back; the
        last came nearest at the tree stage but its global route failed in
-       H2 (runs/35). Listed open, and release 1.6 goes on without
-       it.
+       H2 (runs/35). Listed open; release 1.6 is declared without
+       it (runs/36).
      - ``make c0-arrival c0-clock-skew``, run 35

@@ -632,3 +632,7 @@ Hand-off views
 ``make handoff-c0`` writes the views of ``make handoff`` into
 ``build/cmpr_c0/handoff/`` from C0's constraints, one corner per session,
 with the same checks. The supply pins are the met5 straps, as in A0.
+The views are released with release 1.6 on commit c813713, whose clean
+``make signoff`` built and checked them (runs/36), with C0's clock
+insertion delay and port arrival not signed off (see the budgets at the
+start of this section).

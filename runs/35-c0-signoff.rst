@@ -234,6 +234,15 @@ along H2 to x 534 um.
      - 2.915 to 3.064 ns
      - 3.140 ns
      - eight copies; the stage stopped at its placement check as above
+   * - a trunk by hand: a root buffer at the pin and one buffer for each
+       half of the clock pins, north and south of the pin's height, at
+       (1,400, 1,400) and (1,400, 800) um, the builder run on the two
+       halves' nets (``-clk_nets``)
+     - 3.56 to 6.14 ns, skew 0.94 and 1.26 ns
+     - not read
+     - the builder leaves the nets behind the clock gates unbuilt when it
+       is given nets, so the gated registers had slews up to 5.3 ns; the
+       way does not serve this design
 
 None of these reaches the estimate that the targets need: with C0's growth
 of about 0.45 ns in mean arrival from the tree stage to the final layout,

@@ -20,47 +20,47 @@ nets on met1 to met3 near the strip's north end that
 `doc/images/cmpr_100_routed.png` is the routed 100 MHz grade of run 28 in
 the same outline (`make grade-readme-picture`).
 
-**Status: release 1.5, declared on commit 46c68e0.** Release 1.5 adds the
-384-sample derivative (`cmpr_384`): A1's function with `MAX_LENGTH` 384 on
-eight 1 KB line store macros (`sky130_sram_1kbyte_1rw1r_32x256_8`), in an
-outline of its own, at A0's clock and budgets, for probes whose firings hold
-at most 384 samples a channel. Its RTL and bench are the patches
-`eco/d384/rtl.patch` and `eco/d384/bench.patch`, applied after A1's to a
-copy (`make d384-src`). Its die is 2,823,638 um2, 78.3% of A0's 3,605,310
-um2. A0, A1, B0 and the 100 MHz grade are those of release 1.4, rebuilt
-byte for byte. `make signoff` from a clean clone of 46c68e0, with an empty
-build folder and an empty home, gave **SIGNOFF PASS** under `--release` for
-A0 (`cmpr`, 29 checks), A1 (`cmpr_a1`, 30 checks), B0 (`cmpr_b0`, 30
-checks), the grade (`cmpr_100`, 29 checks) and the derivative (`cmpr_384`,
-29 checks), with the record check on all five; every own check passed, the
-checks seen to fail failed, and the five levels' hand-off views were built
-and checked (runs/33). The derivative's first placement and floorplan
-trials are in runs/30, its first routing and sign-off in runs/31, and the
-spare grid's change and the sign-off of the released layout (built from
-the settings of commit febba24) in runs/32. What stays open is listed under
-Open items; nothing is on a pending list.
-
-<img src="doc/images/cmpr_384_routed.png" width="300" alt="cmpr_384 routed: two columns of four 1 KB SRAMs, channels H1 and H2, the wide east strip">
-
-**Release 1.6 is in progress: stepping C0 (`cmpr_c0`).** C0 is A1's
+**Status: release 1.6, declared on commit c813713, with two of C0's clock
+targets not signed off.** Release 1.6 adds stepping C0 (`cmpr_c0`): A1's
 function with a memory self-test of the eight line store macros (March C-
 over two backgrounds, started by `MEMORY_TEST` at address 2 with the key
 0xA5C, results and a 4-bit signature in S3) and observation flops on the
 macros' input cones, a full-layer stepping in A0's die on B0's pins. Its RTL
 and bench are the patches `eco/c0/rtl.patch` and `eco/c0/bench.patch`,
 applied after A1's to a copy (`make c0-src`); the bench patch was written
-from the specification's C0 section. The layout built from commit 80e68b9
-gave **SIGNOFF PASS** for `cmpr_c0` (29 checks) with the record (runs/35),
-and its own checks pass but two: the clock's insertion delay is 4.027 ns
-against 3.5 ns, and the port registers' mean arrival is 0.736 ns (ss) and
-0.397 ns (tt) after B0's against a 0.3 ns window (review row T5). Both are
-open, and release 1.6 is not declared. First synthesis and placement are
-in runs/34, routing, sign-off and own checks in runs/35. A CI dry run
-(`sh .ci/run` on a clean clone of commit d3097c8, empty home) exited 0 in
-about 12 minutes, and its placed C0 and A0 layouts equal those of runs 34
-and 20 byte for byte.
+from the specification's C0 section. `make signoff` from a clean clone of
+c813713, with an empty build folder and an empty home, gave **SIGNOFF
+PASS** under `--release` for A0 (`cmpr`, 29 checks), A1 (`cmpr_a1`, 30), B0
+(`cmpr_b0`, 30), the grade (`cmpr_100`, 29), the derivative (`cmpr_384`, 29)
+and C0 (`cmpr_c0`, 29), with the record check on all six, and built and
+checked the six levels' hand-off views (runs/36). Every own check passed
+but two of C0's, so `make signoff` exited with status 2: **C0's clock
+insertion delay is 4.027 ns against 3.5 ns, and its port registers' mean
+arrival is 0.736 ns (ss) and 0.397 ns (tt) after B0's against a 0.3 ns
+window (review row T5).** These are not signed off; C0 must not go into
+B0's slot until they are closed, or the top balances its port flops to
+C0's own mean (doc/integration.rst). Their causes and the trials that
+missed them are in runs/35; they are listed under Open items, not in a
+pending list, because the sign-off keeps one list, the locked
+`tb/pending`, which takes only 'tool:' rows. A0, A1, B0, the grade and the
+derivative are those of release 1.5, rebuilt byte for byte, and C0's
+layout is that of run 35 (layout from commit 80e68b9), byte for byte. C0's
+first synthesis and placement are in runs/34, its routing, sign-off, own
+checks and clock trials in runs/35. A CI run on a clean clone of c813713
+(empty home) exited 0 in 11 minutes 18 seconds.
 
 <img src="doc/images/cmpr_c0_routed.png" width="300" alt="cmpr_c0 routed: A0's die, two columns of four SRAMs, channels H1 and H2, the east strip">
+
+Release 1.5 (adding the 384-sample derivative `cmpr_384`: A1's function
+with `MAX_LENGTH` 384 on eight 1 KB line store macros,
+`sky130_sram_1kbyte_1rw1r_32x256_8`, in an outline of its own of 2,823,638
+um2, 78.3% of A0's) stays buildable from commit 46c68e0, where `make
+signoff` gave SIGNOFF PASS under `--release` for five levels (runs/33). Its
+RTL and bench are the patches `eco/d384/rtl.patch` and
+`eco/d384/bench.patch`, applied after A1's (`make d384-src`); its trials and
+sign-offs are in runs/30 to runs/32.
+
+<img src="doc/images/cmpr_384_routed.png" width="300" alt="cmpr_384 routed: two columns of four 1 KB SRAMs, channels H1 and H2, the wide east strip">
 
 Release 1.4 (A0, A1, B0 under its own limits, the 100 MHz grade) stays
 buildable from commit b4a397a (runs/29). Release 1.3 (A0, stepping A1 in metal, B0 on A1) stays buildable from
@@ -77,14 +77,16 @@ commit 3b65a92. Release 1.1 changes the RTL for power, for the reason given
 by 1.0's power report (runs/17): 82d99af adds the clock gates, 6d3715f keeps
 each gated bank in its own generate block so that the sign-off's RTL reader
 can compare it, and f411587 adds one assertion. Releases 1.2 and 1.3 change
-nothing in `rtl/` and `tb/`, and neither do 1.4 and 1.5. A1's RTL and bench
+nothing in `rtl/` and `tb/`, and neither do 1.4, 1.5 and 1.6. A1's RTL and bench
 changes are the patches `eco/a1/rtl.patch` and `eco/a1/bench.patch`, which
 make applies to a copy (`make a1-src`); the bench patch is locked with the
 bench from 1.4. The 100 MHz grade is built from that copy and has no RTL
 patch of its own. The derivative's RTL and bench changes are the patches
 `eco/d384/rtl.patch` and `eco/d384/bench.patch`, applied after A1's; the
 bench patch is final in release 1.5 and is now held in the lock with the
-bench (review row M3; `signoff lock` compares 9 of 9 locked files). Each plan was reviewed against the requirements before it
+bench (review row M3; `signoff lock` compares 9 of 9 locked files). C0's RTL and bench changes are the patches `eco/c0/rtl.patch` and
+`eco/c0/bench.patch`, applied after A1's; the bench patch is final in
+release 1.6. Each plan was reviewed against the requirements before it
 was built on (doc/design_review.rst: C1 to C7, S1 to S5 and P1 to P9, A1 to
 A5 and E1 to E6, G1 to G5, M1 to M3, T1 to T5).
 
@@ -93,10 +95,13 @@ A5 and E1 to E6, G1 to G5, M1 to M3, T1 to T5).
 Every figure names the run that gave it. The whole sign-offs of A0 (run 20),
 A1 (run 23), B0 on A1 (run 24, signed off again under its own limits in
 run 26 with no figure moved) and the 100 MHz grade (run 28, commit 3f2aed3),
-and the 384-sample derivative (run 32, layout from commit febba24) are
-recorded in `runs/signoff.csv`. The grade's and the derivative's targets
+the 384-sample derivative (run 32, layout from commit febba24) and stepping
+C0 (run 35, layout from commit 80e68b9) are recorded in `runs/signoff.csv`;
+release 1.6's clean run (run 36) rebuilt all six byte for byte and passed
+the record check on each. The grade's, the derivative's and C0's targets
 differ from A0's where their columns say so; they are locked in
-`signoff/cmpr_100.limits.toml` and `signoff/cmpr_384.limits.toml`.
+`signoff/cmpr_100.limits.toml`, `signoff/cmpr_384.limits.toml` and
+`signoff/cmpr_c0.limits.toml`.
 
 | Target | Specification | A0 (run 20) | A1 (run 23) | B0 on A1 (run 24) | 100 MHz grade (run 28) | 384-sample derivative (run 32) | Stepping C0 (run 35) |
 |---|---|---|---|---|---|---|---|
@@ -249,7 +254,7 @@ do. `make own-mutants` shows each of them failing on a bad input.
 | A1's flag logic against the bench | `make a1-mutants` | 14 of 14 mutants killed, PASS |
 | Grade: insertion and skew, the port registers' mean arrival within 0.3 ns of B0's at ss, tt and ff, scan shift, four-state run of A1's RTL, floorplan with the starting utilization measured and each region's density (at most 52%), spares, the SRAM estimate with the macro's clock limits, the pin plan against B0's DEF, no hold cell on the one-cycle loops | `make grade-checks` | 3.304 ns, 0.340 ns; +0.245, +0.114, +0.068 ns; 12,950 flops; PASS; 45.4%, H2 50.7%; 749 spares; read +2.472 ns and clk0 limits met at the design's ratio; 86 pins; 0 hold cells; all PASS (runs/28) |
 | Derivative: insertion and skew, scan shift through the final netlist, four-state run of its RTL, floorplan (44.5% to 46%, aspect, regions at 50% or less, north end 45%), spares, the SRAM estimate with the 1 KB macro's read arc and clock limits, no hold cell on the one-cycle loops; each seen to fail on a bad input by `make d384-mutants` | `make d384-checks` | 3.147 ns, 0.390 ns; 12,953 flops on 8 chains; PASS; 44.6%, aspect 1.310, strip 48.8%, 0 failed; 52 groups, reach 201.6 um; read +4.241 ns and clk0 limits met at the design's ratio 1.99; 0 hold cells; all PASS (runs/32, again in runs/33) |
-| C0: insertion and skew, the port registers' mean arrival against B0's at ss, tt and ff, scan shift through the final netlist (observation flops and test bit included), four-state run of C0's RTL, floorplan (A0's die to the database unit, 44.5% to 46%, regions at 50% or less), spares, the SRAM estimate, the pin plan, path classes (no hold cell on the one-cycle loops), observation of the macros' input cones on C0 and on A0, the algorithm test, power and IR during the self-test; each seen to fail by `make c0-mutants` | `make c0-checks` | **4.027 ns (FAIL), 0.510 ns; +0.736 (FAIL), +0.397 (FAIL), +0.267 ns**; 13,077 flops; PASS; 45.6%, all regions within; 749 spares; read +2.858 ns at the design's ratio; 86 pins; 0 hold cells; none unobserved on C0, 328 pins listed on A0; 17 cases PASS; 87.84 mW, 0.052%, PASS (runs/35) |
+| C0: insertion and skew, the port registers' mean arrival against B0's at ss, tt and ff, scan shift through the final netlist (observation flops and test bit included), four-state run of C0's RTL, floorplan (A0's die to the database unit, 44.5% to 46%, regions at 50% or less), spares, the SRAM estimate, the pin plan, path classes (no hold cell on the one-cycle loops), observation of the macros' input cones on C0 and on A0, the algorithm test, power and IR during the self-test; each seen to fail by `make c0-mutants` | `make c0-checks` | **4.027 ns (FAIL), 0.510 ns; +0.736 (FAIL), +0.397 (FAIL), +0.267 ns**; 13,077 flops; PASS; 45.6%, all regions within; 749 spares; read +2.858 ns at the design's ratio; 86 pins; 0 hold cells; none unobserved on C0, 328 pins listed on A0; 17 cases PASS; 87.84 mW, 0.052%, PASS (runs/35, again in runs/36) |
 
 `make own-mutants` shows the A0 checks, the spare check, the schedule
 assertions and the survivor proof failing on bad inputs, `make
@@ -305,7 +310,7 @@ Verilator, KLayout, ImageMagick (for `make readme-picture`) and Rumur (for
 | Derivative: placement sensitivity of the coder's request to copy path | its block word crosses from the strip to the channel's local selection and back; at the first global route before the tree it read -0.970 ns in run 31 and -4.070 ns in run 32, where only the spare grid had changed (one net of the selection detoured, 0.495 pF). The repairs after the tree closed it both times, and run 32 ends at +1.327 ns at sign-off (+1.661 ns on this path), but a changed placement must be followed through the tree before it is judged |
 | Derivative: north end | starts at 40.9% (run 32), above A0's 40% rule for B0's buffers; the derivative plans no I/O change order, so its limit is 45% |
 | Derivative: survivor 9 | the read capture gate of `u_sram[7]` held open survives the derivative's bench, because the read word is used only in the cycle after its capture, and the macro model holds dout0 until its next clk0 edge, so a later load changes no value that is used; no better test was found (doc/verification.rst) |
-| C0: clock insertion delay and port arrival (review row T5) | the insertion delay reaches 4.027 ns at ss against 3.5 ns, and the port registers' mean arrival is 3.618, 2.000 and 1.328 ns at ss, tt and ff, +0.736 and +0.397 ns after B0's at ss and tt against the 0.3 ns window (+0.267 ns at ff holds). The tree is one to two levels deeper than the grade's with A0's settings, and from the tree stage to the final layout the delay grows by 0.5 to 0.9 ns (A0: 0.3 to 0.45 ns). Four trials (no skew on purpose, a looser skew bound, a higher tree slew aim, the pins' nets left free of the observation hold) did not bring it within the limits; the best insertion delay was 3.882 ns. The tree's first level sits 380 um north of the clock pin (A0: beside it), which doubles the root net and slows every later stage; why is not found (runs/35). C0 must not go into B0's slot until this is closed (doc/integration.rst) |
+| C0: clock insertion delay and port arrival (review row T5), not signed off in release 1.6 | the insertion delay reaches 4.027 ns at ss against 3.5 ns, and the port registers' mean arrival is 3.618, 2.000 and 1.328 ns at ss, tt and ff, +0.736 and +0.397 ns after B0's at ss and tt against the 0.3 ns window (+0.267 ns at ff holds; runs/35, again in runs/36). Cause: each unit's earliest clock gate is reached 0.66 to 0.88 ns later than in A0, because the tree's first level sits midway between its two children and the north child lies in H2 at x 1,103 um, so the trunk runs 380 um north of the clock pin before it turns south (five stages to lane 0's coder gates, A0 four). Trials that missed: no skew on purpose, a looser skew bound, a higher tree slew aim, the pins' nets left free of the observation hold (best insertion 3.882 ns), root buffer, cluster size and diameter, buffer spacing, wide clock nets (no change), the builder moving and copying the clock gates (tree-stage mean 2.936 ns against 3.272 ns, but the global route fails in H2), gates locked with copies, and a trunk by hand (runs/35). Closing it needs the coders' gates nearer their registers with tracks for them in H2, which A0's die and utilization do not leave; C0 must not go into B0's slot until it is closed (doc/integration.rst) |
 | C0: global route after the tree | 932 gcell edges over the router's reserve, all on met1 by at most two tracks, in H2 from x 800 to 1,100 um, beside the macro pins (A0: 3); without the observation steps a trial was 640 over; the detailed route leaves 0 markers (runs/34, runs/35) |
 | C0: synthesis at A0's budgets | synthesized at A0's port budgets and signed off at B0's; at B0's budgets the synthesis grew the coders by about 5,400 um2 and the slice started at 46.4%, over its 46% bound (doc/physical.rst) |
 | C0: survivors outside the sign-off's draw | in two more mutant draws a mutant of the signature fold's first XOR survives (it also folds the one issued sequence to 1000) and a lost reset of the compare control survives; both listed with their reasons in doc/verification.rst |
