@@ -1129,8 +1129,10 @@ are those of ``design.json``; the whole sign-off is the one recorded in
        delay, 4.027 ns, also misses its 3.5 ns limit. The trials on the
        tree (skew bounds, slew aims, pin nets free of the hold, root buffer,
        cluster size and diameter, buffer spacing, wide clock nets, and clock
-       gates moved and copied by the builder) did not bring it back; the
-       last came nearest at the tree stage but its global route failed in
-       H2 (runs/35). Listed open; release 1.6 is declared without
+       gates moved and copied by the builder, lane 1's gates moved to A0's
+       places) did not bring it back; the last two came nearest at the
+       tree stage but their global routes failed in H2. Most of the
+       departure comes from lane 1's queue and gates, which C0's placement
+       puts at H2's west end, far from the clock pin (runs/35). Listed open; release 1.6 is declared without
        it (runs/36).
      - ``make c0-arrival c0-clock-skew``, run 35

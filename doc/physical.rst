@@ -587,13 +587,17 @@ gates: each unit's earliest gate is reached 0.66 to 0.88 ns later than in
 A0, because the builder puts the tree's first level midway between its two
 children, and the north child sits in H2 at x 1,103 um, so the trunk runs
 380 um north of the clock pin before it turns south and the path to lane
-0's coder gates takes five stages where A0's takes four. The one change
-that brought the tree stage's estimate near the targets, letting the
-builder move and copy the clock gates (mean arrival 2.936 ns against 3.272
-ns at that stage), put the coders' gates and their wires into H2, and the
-first global route failed there; A0's die and utilization leave no tracks
-for it. The trials and their figures are in runs/35, "Further trials on
-the tree stage".
+0's coder gates takes five stages where A0's takes four. The north child
+is pulled west by lane 1's queue and its 35 clock gates, which C0's
+placement puts at H2's west end, 1,400 um from the clock pin, where A0's
+puts them at H2's east end by the strip. With those gates moved to A0's
+places before the tree, the first level sits 135 um south of the pin and
+the tree stage's mean arrival falls from 3.272 to 2.986 ns; letting the
+builder move and copy the gates gives 2.936 ns. Both add wires across H2
+as it is now allocated, and the first global route failed there. The
+next layout's region allocation should keep lane 1's queue and gates at
+H2's east end with room for their wires. The trials and their figures are
+in runs/35, "Further trials on the tree stage".
 
 Timing keeps A0's budget at 12.5 ns, with B0's port budgets. The new paths
 are short: the controller's registers drive the line store's request and

@@ -243,13 +243,40 @@ along H2 to x 534 um.
      - the builder leaves the nets behind the clock gates unbuilt when it
        is given nets, so the gated registers had slews up to 5.3 ns; the
        way does not serve this design
+   * - lane 1's 35 coder and queue clock gates moved to their places in
+       A0's layout, at H2's east end, before the tree (nothing else
+       changed)
+     - 2.762 to 2.940 ns, path depth 8 to 12
+     - 2.986 ns
+     - the tree's first level moved to (1,467, 971) um, 135 um south of
+       the pin, and its north child to (1,469, 1,466) um beside the
+       strip; the gates' enable and scan nets now cross H2, and the first
+       global route failed there (GRT-0116, 11,296 tracks over 115%; 1,373
+       nets cross the box from (932, 1,525) to (1,634, 1,870) um, which
+       has 1,578 tracks)
+
+Where lane 1's gates sit. The last trial shows the cause of most of the
+departure. In A0's placement lane 1's queue (320 cells of
+``u_rice1.g_queue``) and its 35 clock gates lie at H2's east end, by the
+strip (queue centre (1,329, 1,671) um, gates x 1,213 to 1,370 um). In C0's
+placement the same cells lie at H2's west end, 1,400 um from the clock pin
+(queue centre (107, 1,633) um, gates x 62 to 246 um; channel 15's gate
+stays in the strip's north end), while the other units' gates sit where
+A0's do. The tree must reach those gates through H2 from the east, which
+pulls its north half west and its first level north, and everything else
+is padded to that branch. Why the placer put the queue there is not
+proven: the east end of H2 is where lane 1's chain of channel 15 now meets
+the strip's north end (review row T4), and it is the area that the global
+router finds fullest. Closing the two targets would need a region
+allocation that leaves lane 1's queue and gates room at H2's east end,
+which is a change of the floorplan and a new layout, not tried here.
 
 None of these reaches the estimate that the targets need: with C0's growth
 of about 0.45 ns in mean arrival from the tree stage to the final layout,
 an insertion delay of 3.5 ns asks for a mean of about 2.75 ns at the tree
-stage, and the port window for about 2.83 ns. The only change that comes
-near, moving the gates to their registers, adds the gates' own wires to
-H2, which has no tracks left for them in A0's die at A0's utilization;
-neither may change in this stepping. The two targets therefore stay
-missed on this layout, with the causes above, and release 1.6 goes on
-without them.
+stage, and the port window for about 2.83 ns. The two that come nearest,
+the gates moved by the builder (2.936 ns) and lane 1's gates at A0's
+places (2.986 ns), both add wires across H2 as it is now allocated, and
+their global routes fail. The two targets therefore stay missed on this
+layout, and release 1.6 goes on without them; the lead for the next layout
+is the placement of lane 1's queue and gates above.

@@ -310,7 +310,7 @@ Verilator, KLayout, ImageMagick (for `make readme-picture`) and Rumur (for
 | Derivative: placement sensitivity of the coder's request to copy path | its block word crosses from the strip to the channel's local selection and back; at the first global route before the tree it read -0.970 ns in run 31 and -4.070 ns in run 32, where only the spare grid had changed (one net of the selection detoured, 0.495 pF). The repairs after the tree closed it both times, and run 32 ends at +1.327 ns at sign-off (+1.661 ns on this path), but a changed placement must be followed through the tree before it is judged |
 | Derivative: north end | starts at 40.9% (run 32), above A0's 40% rule for B0's buffers; the derivative plans no I/O change order, so its limit is 45% |
 | Derivative: survivor 9 | the read capture gate of `u_sram[7]` held open survives the derivative's bench, because the read word is used only in the cycle after its capture, and the macro model holds dout0 until its next clk0 edge, so a later load changes no value that is used; no better test was found (doc/verification.rst) |
-| C0: clock insertion delay and port arrival (review row T5), not signed off in release 1.6 | the insertion delay reaches 4.027 ns at ss against 3.5 ns, and the port registers' mean arrival is 3.618, 2.000 and 1.328 ns at ss, tt and ff, +0.736 and +0.397 ns after B0's at ss and tt against the 0.3 ns window (+0.267 ns at ff holds; runs/35, again in runs/36). Cause: each unit's earliest clock gate is reached 0.66 to 0.88 ns later than in A0, because the tree's first level sits midway between its two children and the north child lies in H2 at x 1,103 um, so the trunk runs 380 um north of the clock pin before it turns south (five stages to lane 0's coder gates, A0 four). Trials that missed: no skew on purpose, a looser skew bound, a higher tree slew aim, the pins' nets left free of the observation hold (best insertion 3.882 ns), root buffer, cluster size and diameter, buffer spacing, wide clock nets (no change), the builder moving and copying the clock gates (tree-stage mean 2.936 ns against 3.272 ns, but the global route fails in H2), gates locked with copies, and a trunk by hand (runs/35). Closing it needs the coders' gates nearer their registers with tracks for them in H2, which A0's die and utilization do not leave; C0 must not go into B0's slot until it is closed (doc/integration.rst) |
+| C0: clock insertion delay and port arrival (review row T5), not signed off in release 1.6 | the insertion delay reaches 4.027 ns at ss against 3.5 ns, and the port registers' mean arrival is 3.618, 2.000 and 1.328 ns at ss, tt and ff, +0.736 and +0.397 ns after B0's at ss and tt against the 0.3 ns window (+0.267 ns at ff holds; runs/35, again in runs/36). Cause: each unit's earliest clock gate is reached 0.66 to 0.88 ns later than in A0, because the tree's first level sits midway between its two children and the north child lies in H2 at x 1,103 um, so the trunk runs 380 um north of the clock pin before it turns south (five stages to lane 0's coder gates, A0 four); the north child is pulled west by lane 1's queue and 35 clock gates, which C0's placement puts at H2's west end, 1,400 um from the clock pin (A0: at H2's east end by the strip). Trials that missed: no skew on purpose, a looser skew bound, a higher tree slew aim, the pins' nets left free of the observation hold (best insertion 3.882 ns), root buffer, cluster size and diameter, buffer spacing, wide clock nets (no change), the builder moving and copying the clock gates (tree-stage mean 2.936 ns against 3.272 ns, but the global route fails in H2), gates locked with copies, a trunk by hand, and lane 1's gates moved to A0's places (2.986 ns, global route fails in H2) (runs/35). The lead for the next layout is a region allocation that keeps lane 1's queue and gates at H2's east end with room for their wires; C0 must not go into B0's slot until it is closed (doc/integration.rst) |
 | C0: global route after the tree | 932 gcell edges over the router's reserve, all on met1 by at most two tracks, in H2 from x 800 to 1,100 um, beside the macro pins (A0: 3); without the observation steps a trial was 640 over; the detailed route leaves 0 markers (runs/34, runs/35) |
 | C0: synthesis at A0's budgets | synthesized at A0's port budgets and signed off at B0's; at B0's budgets the synthesis grew the coders by about 5,400 um2 and the slice started at 46.4%, over its 46% bound (doc/physical.rst) |
 | C0: survivors outside the sign-off's draw | in two more mutant draws a mutant of the signature fold's first XOR survives (it also folds the one issued sequence to 1000) and a lost reset of the compare control survives; both listed with their reasons in doc/verification.rst |
