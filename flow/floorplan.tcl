@@ -138,6 +138,7 @@ if {[info exists region_input_cones]} {
 }
 
 set fenced [dict create]
+set followers [dict create]
 foreach instance [$block getInsts] {
     if {[[$instance getMaster] isBlock]} continue
     if {[dict exists $cone_region [$instance getName]]} {
@@ -147,6 +148,17 @@ foreach instance [$block getInsts] {
         continue
     }
     set name [string map {\\ {}} [$instance getName]]
+    if {[info exists region_follow_units]} {
+        set follows 0
+        foreach {pattern regions} $region_follow_units {
+            if {[string match $pattern $name]} {
+                dict set followers $instance $regions
+                set follows 1
+                break
+            }
+        }
+        if {$follows} continue
+    }
     foreach {pattern region} $region_units {
         if {[string match $pattern $name]} {
             $group($region) addInst $instance
@@ -154,6 +166,62 @@ foreach instance [$block getInsts] {
             break
         }
     }
+}
+
+# Gates that synthesis left at a unit's own level, with no register or
+# sub-unit in their names, go where most of the fenced cells that they share
+# nets with are, among the regions listed for them. Each pass fences the
+# gates next to fenced cells, all at once, so that the order of the
+# instances does not matter; nets of more than region_follow_fanout pins
+# (clock, reset, enables) are not counted.
+if {[dict size $followers]} {
+    set remaining [dict keys $followers]
+    for {set pass 0} {$pass < 100 && [llength $remaining]} {incr pass} {
+        set decided {}
+        set next {}
+        foreach instance $remaining {
+            set allowed [dict get $followers $instance]
+            set votes [dict create]
+            foreach term [$instance getITerms] {
+                set net [$term getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                set terms [$net getITerms]
+                if {[llength $terms] > $region_follow_fanout} continue
+                foreach other $terms {
+                    set neighbour [[$other getInst] getGroup]
+                    if {$neighbour eq "NULL"} continue
+                    set region [$neighbour getName]
+                    if {$region in $allowed} { dict incr votes $region }
+                }
+            }
+            if {[dict size $votes] == 0} {
+                lappend next $instance
+                continue
+            }
+            set best [lindex $allowed 0]
+            set most -1
+            foreach region $allowed {
+                if {[dict exists $votes $region] && [dict get $votes $region] > $most} {
+                    set best $region
+                    set most [dict get $votes $region]
+                }
+            }
+            lappend decided $instance $best
+        }
+        if {![llength $decided]} break
+        foreach {instance region} $decided {
+            $group($region) addInst $instance
+            dict incr fenced $region
+        }
+        set remaining $next
+    }
+    foreach instance $remaining {
+        set region [lindex [dict get $followers $instance] 0]
+        $group($region) addInst $instance
+        dict incr fenced $region
+    }
+    puts "floorplan: [dict size $followers] gates fenced with their neighbours' regions in $pass passes,\
+        [llength $remaining] with no fenced neighbour"
 }
 dict for {region count} $fenced {
     puts "floorplan: $count instances fenced into $region"

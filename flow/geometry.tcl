@@ -59,6 +59,19 @@ set region_box(h1) [list $h1_west_x1 $row_top(1) $strip_x0 $row_y(2)]
 set pin_end_x1 [snap_up [expr {$east_x + $h1_pin_end_length}] $site_width $core_x0]
 set partial_box(h1_pin_end) [list $east_x $row_top(1) $pin_end_x1 $row_y(2)]
 set region_box(h2) [list $core_x0 $row_top(3) $strip_x0 $row_y(4)]
+# Where the settings give a length, H2's cells are thinned east of the column
+# gap as H1's are, and H2's east end is a region of its own
+if {[info exists h2_pin_end_length]} {
+    set h2_pin_end_x1 [snap_up [expr {$east_x + $h2_pin_end_length}] $site_width $core_x0]
+    set partial_box(h2_pin_end) [list $east_x $row_top(3) $h2_pin_end_x1 $row_y(4)]
+}
+# H2's whole channel, which the scan path follows
+set channel_box(h2) $region_box(h2)
+if {[info exists h2_east_length]} {
+    set h2_east_x0 [snap_up [expr {$strip_x0 - $h2_east_length}] $site_width $core_x0]
+    set region_box(h2) [list $core_x0 $row_top(3) $h2_east_x0 $row_y(4)]
+    set region_box(h2_east) [list $h2_east_x0 $row_top(3) $strip_x0 $row_y(4)]
+}
 set strip_north_y0 [snap_up [expr {$core_y1 - $strip_north_length}] $row_height $core_y0]
 set region_box(strip) [list $strip_x0 $core_y0 $core_x1 $strip_north_y0]
 set region_box(strip_north) [list $strip_x0 $strip_north_y0 $core_x1 $core_y1]

@@ -18,9 +18,13 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 check_macros
 check_supplies
 
-# Thin out the cells at the west end of H1's east pin row, for the global
-# placements only; the taps under it stay legal
-set pin_end [create_blockage -region $partial_box(h1_pin_end) -max_density $h1_pin_end_density]
+# Thin out the cells at the west end of H1's east pin row, and in any other
+# box that the settings thin, for the global placements only; the taps under
+# them stay legal
+set thinned {}
+foreach name [lsort [array names partial_box]] {
+    lappend thinned [create_blockage -region $partial_box($name) -max_density [set ${name}_density]]
+}
 
 # Place once for the scan order, then stitch
 set started [clock seconds]
@@ -41,7 +45,7 @@ puts "place: timing-driven placement at [expr {[clock seconds] - $started}] s"
 # Release the fences and the thinned area: the units stay where they are
 # placed, and buffers of this and later stages go next to their loads
 set block [ord::get_db_block]
-odb::dbBlockage_destroy $pin_end
+foreach blockage $thinned { odb::dbBlockage_destroy $blockage }
 foreach group [$block getGroups] {
     set region [$group getRegion]
     odb::dbGroup_destroy $group

@@ -24,7 +24,7 @@ if {$count < $scan_chains} {
 lassign $region_box(strip) strip_x0 strip_y0 strip_x1
 lassign $region_box(strip_north) - - - strip_y1
 lassign $region_box(h1) h1_x0 h1_y0 h1_x1 h1_y1
-lassign $region_box(h2) h2_x0 h2_y0 h2_x1 h2_y1
+lassign $channel_box(h2) h2_x0 h2_y0 h2_x1 h2_y1
 set path [list \
     [list $strip_x0 $strip_y0 $strip_x1 $strip_y1] y 1 \
     [list $h2_x0 $h2_y0 $h2_x1 $h2_y1] x -1 \

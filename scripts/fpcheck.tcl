@@ -129,19 +129,25 @@ foreach name [concat [lsort -unique [lmap {pattern name} $region_units {set name
 }
 
 # Units in their regions, by the cells' centres; tie cells sit at the pins they hold
+# (gates that follow their neighbours count inside any of their regions)
 set unit_totals [dict create]
 set unit_inside [dict create]
+set unit_rules [expr {[info exists region_follow_units] ? [concat $region_follow_units $region_units] : $region_units}]
 foreach instance $cells {
     if {[[$instance getMaster] getName] eq $tie_cell} continue
     set name [string map {\\ {}} [$instance getName]]
-    foreach {pattern region} $region_units {
+    foreach {pattern regions} $unit_rules {
         if {![string match $pattern $name]} continue
         set box [$instance getBBox]
-        lassign $region_box($region) x0 y0 x1 y1
         set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
         set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set inside 0
+        foreach region $regions {
+            lassign $region_box($region) x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set inside 1 }
+        }
         dict incr unit_totals $pattern
-        dict incr unit_inside $pattern [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+        dict incr unit_inside $pattern $inside
         break
     }
 }
@@ -155,13 +161,13 @@ foreach net [$block getNets] {
         break
     }
 }
-foreach {pattern region} $region_units {
+foreach {pattern region} $unit_rules {
     if {![dict exists $unit_totals $pattern]} {
         verdict 0 "units $pattern: no cell matches"
         continue
     }
     set share [expr {double([dict get $unit_inside $pattern]) / [dict get $unit_totals $pattern]}]
-    set text [format "units %s: %.1f%% of %d cells in %s" $pattern [expr {100 * $share}] [dict get $unit_totals $pattern] $region]
+    set text [format "units %s: %.1f%% of %d cells in %s" $pattern [expr {100 * $share}] [dict get $unit_totals $pattern] [join $region " or "]]
     if {$routed} {
         puts "fpcheck: note  $text, judged at placement only"
     } else {

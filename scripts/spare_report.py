@@ -286,6 +286,9 @@ region_box = box_array("region_box")
 spare_box = box_array("spare_box")
 regions = [("h1", ["h1", "h1_west"]), ("h2", ["h2"]), ("strip", ["strip"]),
            ("strip_north", ["strip_north"]), ("west", ["west"])]
+# H2's east end is a region of its own where the settings give it a length
+if "h2_east" in region_box:
+    regions[1][1].append("h2_east")
 for region, names in regions:
     for name in names:
         if name not in region_box:
