@@ -69,6 +69,37 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: $gates clock gates set to sky130_fd_sc_hd__sdlclkp_4 and kept"
+
+# Where the settings ask for it, put each clock gate of registers at the
+# centre of the clock pins that it drives, so that its branch of the tree
+# spreads half the registers' span each way and the tree reaches the gate
+# without a detour. A macro's gate keeps its place beside the macro, and the
+# step below may hang it nearer the root.
+# In C0's placement lane 1's coder and queue gates sat at H2's west end,
+# 1,400 um from the clock pin, with most of their registers east of them,
+# and the whole tree was padded to the branch that reached them.
+if {[info exists clock_gates_at_loads] && $clock_gates_at_loads} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+        set sum_x 0
+        set sum_y 0
+        set pins 0
+        set macro 0
+        foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$term isInputSignal]} continue
+            if {[[[$term getInst] getMaster] isBlock]} { set macro 1 }
+            set box [$term getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+            incr pins
+        }
+        if {$pins == 0 || $macro} continue
+        $inst setLocation [expr {$sum_x / $pins}] [expr {$sum_y / $pins}]
+        incr moved
+    }
+    puts "cts: $moved clock gates of registers moved to the centre of the clock pins they drive"
+}
 detailed_placement
 
 # Build the tree from the clock port to the registers, the clock gates and the

@@ -35,3 +35,9 @@ set macro_observation 1
 # free, one sat between the framer's records and a lane register and read
 # -3.195 ns at the first global route.
 set region_follow_top 1
+
+# Each clock gate of registers goes to the centre of the clock pins that it
+# drives before the tree is built. At the placer's places lane 1's coder and
+# queue gates lay at H2's west end, and the tree's insertion delay and port
+# arrival missed their targets (runs 35 and 37).
+set clock_gates_at_loads 1
