@@ -579,25 +579,40 @@ Clock and timing
 
 The tree is built with A0's settings, and the macros' clock gates stay the
 last stage of each macro branch. The self-test opens every macro's gate in
-every cycle of the test, which the tree already balances for. On the layout
-of run 35 the insertion delay reaches 4.027 ns at ss and the port registers'
-mean arrival 3.618 ns, 0.736 ns after B0's; both miss their limits and are
-open (runs/35). The skew is 0.510 ns. The time is lost above the clock
-gates: each unit's earliest gate is reached 0.66 to 0.88 ns later than in
-A0, because the builder puts the tree's first level midway between its two
-children, and the north child sits in H2 at x 1,103 um, so the trunk runs
-380 um north of the clock pin before it turns south and the path to lane
-0's coder gates takes five stages where A0's takes four. The north child
-is pulled west by lane 1's queue and its 35 clock gates, which C0's
-placement puts at H2's west end, 1,400 um from the clock pin, where A0's
-puts them at H2's east end by the strip. With those gates moved to A0's
-places before the tree, the first level sits 135 um south of the pin and
-the tree stage's mean arrival falls from 3.272 to 2.986 ns; letting the
-builder move and copy the gates gives 2.936 ns. Both add wires across H2
-as it is now allocated, and the first global route failed there. The
-next layout's region allocation should keep lane 1's queue and gates at
-H2's east end with room for their wires. The trials and their figures are
-in runs/35, "Further trials on the tree stage".
+every cycle of the test, which the tree already balances for. Before the
+tree is built, each clock gate of registers moves to the centre of the
+clock pins that it drives (``clock_gates_at_loads``, C0 only), and the
+detailed placer legalizes it; the eight macro gates keep their places
+beside their macros.
+
+The move answers the cause found on run 35's layout, which had the
+placer's gate places: its insertion delay reached 4.027 ns at ss and its
+port registers' mean arrival 3.618 ns, 0.736 ns after B0's. Lane 1's queue
+and its 35 clock gates lay at H2's west end, 1,400 um from the clock pin
+(A0: at H2's east end by the strip), lane 1's channel gates at x 63 to
+184 um while their registers' mean x is 890 um; each gate's branch ran
+back across the channel, the tree reached the gates only after crossing
+H2, its first level sat 380 um north of the pin, and everything else was
+padded to that branch. With the gates at their registers' centres the
+tree stage's mean arrival falls from 3.272 to 2.685 ns and the tree's wire
+from 363,198 to 326,003 um. On the routed layout of run 37 the insertion
+delay is 3.265 ns at ss, the skew 0.390 ns, and the port registers' mean
+arrival 3.106, 1.713 and 1.130 ns at ss, tt and ff, +0.224, +0.110 and
++0.069 ns from B0's: both targets are met.
+
+The margins, 0.235 ns on the insertion delay and 0.076 ns on the window at
+ss, are smaller than the spread of this tree builder's results between
+small changes: moving all 183 gates to their cells' centres gave 3.373 ns
+and +0.249 ns, moving them to their pins' centres 3.621 ns and +0.358 ns
+(runs/37). A change of C0's placement or tree settings must be followed
+through the routed clock checks. A region allocation that keeps lane 1's
+coder at H2's east end, the lead of run 35, brought the tree stage to
+2.58 to 2.98 ns, but its first global route failed in every trial: the
+border between the channels and the coder then carries channel 15's 200
+residual nets from the strip's north end to the copy selection, with the
+copy register's and the line store's, over 1,032 to 1,114 nets against
+1,168 to 1,322 tracks (runs/37). The earlier trials on the tree are in
+runs/35, "Further trials on the tree stage".
 
 Timing keeps A0's budget at 12.5 ns, with B0's port budgets. The new paths
 are short: the controller's registers drive the line store's request and

@@ -31,3 +31,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 32-d384-spare-grid,d384,1.327,0.000,0.090,116,0,532344
 34-c0-first-placement,place,0.910,0.000,0.147,0,,513538
 35-c0-signoff,c0,1.585,0.000,0.083,932,0,547550
+37-c0-clock-gates,c0,0.586,0.000,0.095,896,0,543741

@@ -84,15 +84,15 @@ cmpr_c0,bench_cycles,32446
 cmpr_c0,bench_drain_cycles,175
 cmpr_c0,bench_lost_samples,0
 cmpr_c0,bench_samples_per_cycle,2
-cmpr_c0,cell_area_um2,547550
+cmpr_c0,cell_area_um2,543741
 cmpr_c0,core_area_um2,3.56734e+06
 cmpr_c0,die_area_um2,3.60531e+06
 cmpr_c0,excepted_endpoints,0
 cmpr_c0,exceptions,2
-cmpr_c0,hold_slack_ns,0.08343
+cmpr_c0,hold_slack_ns,0.095042
 cmpr_c0,period_ns,12.5
-cmpr_c0,power_mw,81.4145
-cmpr_c0,setup_slack_ns,1.58487
+cmpr_c0,power_mw,81.456
+cmpr_c0,setup_slack_ns,0.586183
 cmpr_c0,synth_cells,30754
 cmpr_c0,timed_endpoints,55074
-cmpr_c0,wire_length_um,3.04066e+06
+cmpr_c0,wire_length_um,3.13102e+06
