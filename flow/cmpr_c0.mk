@@ -143,14 +143,16 @@ c0-observe-mutant:
 	    test $$status -eq 1 && grep -q 'observe: FAIL, .* nets of the macros' $(C0_OWN)/observe/a0_none.log
 	@echo "c0-observe-mutant: caught"
 
-# Seen to fail: the fill-level loop checked on the sample bus, which carries
-# hold cells at B0's budget
+# Seen to fail: the one-cycle loops' rule applied to the lane outputs,
+# which carry hold repair cells at B0's output budget (7 on run 37's
+# layout). The sample bus carried them on run 35's layout but carries none
+# on run 37's, so it is no bad input there.
 c0-paths-mutant:
 	@mkdir -p $(C0_OWN)/paths
-	status=0; $(C0_PATHS) PATHS_LOOPS=sample_bus PATHS_REPORT=$(C0_OWN)/paths/mutant.rpt \
+	status=0; $(C0_PATHS) PATHS_LOOPS=lanes_out PATHS_REPORT=$(C0_OWN)/paths/mutant.rpt \
 	    openroad -no_splash -no_init -exit -threads 4 scripts/path_classes.tcl > $(C0_OWN)/paths/mutant.log 2>&1 || status=$$?; \
 	    grep 'paths: ERROR' $(C0_OWN)/paths/mutant.log; \
-	    test $$status -eq 1 && grep -q 'paths: ERROR sample_bus carries' $(C0_OWN)/paths/mutant.log
+	    test $$status -eq 1 && grep -q 'paths: ERROR lanes_out carries' $(C0_OWN)/paths/mutant.log
 	@echo "c0-paths-mutant: caught"
 
 # The SRAM estimate seen to fail at a 4 ns clock, whose half period is
