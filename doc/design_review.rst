@@ -1123,16 +1123,19 @@ are those of ``design.json``; the whole sign-off is the one recorded in
        (doc/physical.rst).
      - ``make c0-fpcheck``, runs/34
    * - T5
-     - Not met. The port registers' mean arrival is 3.618, 2.000 and 1.328 ns
-       at ss, tt and ff against B0's 2.882, 1.603 and 1.061 ns: +0.736 and
-       +0.397 ns miss the 0.3 ns window, +0.267 ns at ff holds. The insertion
-       delay, 4.027 ns, also misses its 3.5 ns limit. The trials on the
-       tree (skew bounds, slew aims, pin nets free of the hold, root buffer,
-       cluster size and diameter, buffer spacing, wide clock nets, and clock
-       gates moved and copied by the builder, lane 1's gates moved to A0's
-       places) did not bring it back; the last two came nearest at the
-       tree stage but their global routes failed in H2. Most of the
-       departure comes from lane 1's queue and gates, which C0's placement
-       puts at H2's west end, far from the clock pin (runs/35). Listed open; release 1.6 is declared without
-       it (runs/36).
-     - ``make c0-arrival c0-clock-skew``, run 35
+     - Met on run 37's layout. The port registers' mean arrival is 3.106,
+       1.713 and 1.130 ns at ss, tt and ff against B0's 2.882, 1.603 and
+       1.061 ns: +0.224, +0.110 and +0.069 ns, inside the 0.3 ns window;
+       the insertion delay is 3.265 ns (limit 3.5 ns), the skew 0.390 ns.
+       Run 35's layout had missed both (+0.736 and +0.397 ns at ss and tt,
+       4.027 ns), because C0's placement puts lane 1's queue and its clock
+       gates at H2's west end, far from the clock pin, and the tree was
+       padded to the branch that reaches them. Trials on the tree's
+       settings and a region allocation that keeps lane 1's coder at H2's
+       east end did not close it (the latter's global routes failed;
+       runs/35, runs/37). Moving each clock gate of registers to the
+       centre of the clock pins that it drives before the tree is built
+       did. The margins, 0.076 ns on the window at ss and 0.235 ns on the
+       insertion delay, are smaller than the builder's spread between
+       small changes of the gates' places (runs/37).
+     - ``make c0-arrival c0-clock-skew``, runs 35, 37 and 38

@@ -566,27 +566,28 @@ bit at its reset value every port behaves as in A1.
 
    * - Ports
      - Budget at 12.5 ns
-     - Slack at ss (run 35, extracted)
+     - Slack at ss (run 37, extracted, hand-off timing)
    * - ``smp_valid``, ``smp_data`` (west edge, at H1)
      - input delay 6.25 ns
-     - +3.589 ns
+     - +3.680 ns
    * - ``credit0``, ``credit1`` (east third of the north edge)
      - input delay 6.8 ns
-     - +3.278 ns
+     - +3.741 ns
    * - ``lane0_*``, ``lane1_*`` (east third of the north edge)
      - output delay 6.25 ns
-     - +3.568 ns
+     - +3.288 ns
    * - ``rst_n``, ``scan_*`` (south edge)
      - 5.0 ns in functional mode
      -
 
 The budgets count from the mean clock arrival at the port registers. C0's
-mean is 3.618, 2.000 and 1.328 ns at ss, tt and ff, against B0's 2.882,
-1.603 and 1.061 ns. At ss and tt that is outside the 0.3 ns that the top
-level allows for a slice in B0's slot (open, runs/35): placed in that slot,
-C0's lanes keep about 0.74 ns less than their budget at ss, and its sample bus
-and credits lose as much of their hold margin. Do not take C0 into B0's slot
-before this is closed, or balance the top's port flops to C0's own mean.
+mean is 3.106, 1.713 and 1.130 ns at ss, tt and ff, against B0's 2.882,
+1.603 and 1.061 ns: +0.224, +0.110 and +0.069 ns, inside the 0.3 ns that
+the top level allows for a slice in B0's slot (runs/37). Placed in that
+slot, C0's lanes keep up to 0.224 ns less than their budget at ss, and its
+sample bus and credits lose as much of their hold margin. Run 35's layout,
+with +0.736 ns at ss, was not to be taken into B0's slot; run 37's layout
+replaces it.
 
 Memory self-test
 ~~~~~~~~~~~~~~~~
@@ -632,7 +633,5 @@ Hand-off views
 ``make handoff-c0`` writes the views of ``make handoff`` into
 ``build/cmpr_c0/handoff/`` from C0's constraints, one corner per session,
 with the same checks. The supply pins are the met5 straps, as in A0.
-The views are released with release 1.6 on commit c813713, whose clean
-``make signoff`` built and checked them (runs/36), with C0's clock
-insertion delay and port arrival not signed off (see the budgets at the
-start of this section).
+The views are released with release 1.6 on commit 4619802, whose clean
+``make signoff`` built and checked them from run 37's layout (runs/38).

@@ -267,8 +267,9 @@ C0's own checks (``make -k c0-checks``, exit 0), each PASS:
    * - spares
      - 749 in 45 groups; flops within 231.6 um but for the west gap's ties
      - 749 in 45 groups, gates within 199.0 um; a slew buffer of the tree
-       stage's repair at (9, 1,118) um in the west gap lies 592 um from
-       the nearest spare flop (the report judges no reach)
+       stage's repair at (9, 1,118) um in the west gap lies 591.8 um
+       from the nearest spare scan flop and 597.3 um from the nearest
+       spare enable scan flop (the report judges no reach)
    * - SRAM estimate at the design's ratio 1.98
      - read +2.858 ns
      - read +3.137 ns

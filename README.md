@@ -20,8 +20,9 @@ nets on met1 to met3 near the strip's north end that
 `doc/images/cmpr_100_routed.png` is the routed 100 MHz grade of run 28 in
 the same outline (`make grade-readme-picture`).
 
-**Status: release 1.6, declared on commit c813713, with two of C0's clock
-targets not signed off.** Release 1.6 adds stepping C0 (`cmpr_c0`): A1's
+**Status: release 1.6, declared on commit 4619802: SIGNOFF PASS for all
+six levels and every own check passing; the open items below stay
+listed.** Release 1.6 adds stepping C0 (`cmpr_c0`): A1's
 function with a memory self-test of the eight line store macros (March C-
 over two backgrounds, started by `MEMORY_TEST` at address 2 with the key
 0xA5C, results and a 4-bit signature in S3) and observation flops on the
@@ -29,25 +30,29 @@ macros' input cones, a full-layer stepping in A0's die on B0's pins. Its RTL
 and bench are the patches `eco/c0/rtl.patch` and `eco/c0/bench.patch`,
 applied after A1's to a copy (`make c0-src`); the bench patch was written
 from the specification's C0 section. `make signoff` from a clean clone of
-c813713, with an empty build folder and an empty home, gave **SIGNOFF
+4619802, with an empty build folder and an empty home, gave **SIGNOFF
 PASS** under `--release` for A0 (`cmpr`, 29 checks), A1 (`cmpr_a1`, 30), B0
 (`cmpr_b0`, 30), the grade (`cmpr_100`, 29), the derivative (`cmpr_384`, 29)
-and C0 (`cmpr_c0`, 29), with the record check on all six, and built and
-checked the six levels' hand-off views (runs/36). Every own check passed
-but two of C0's, so `make signoff` exited with status 2: **C0's clock
-insertion delay is 4.027 ns against 3.5 ns, and its port registers' mean
-arrival is 0.736 ns (ss) and 0.397 ns (tt) after B0's against a 0.3 ns
-window (review row T5).** These are not signed off; C0 must not go into
-B0's slot until they are closed, or the top balances its port flops to
-C0's own mean (doc/integration.rst). Their causes and the trials that
-missed them are in runs/35; they are listed under Open items, not in a
-pending list, because the sign-off keeps one list, the locked
-`tb/pending`, which takes only 'tool:' rows. A0, A1, B0, the grade and the
-derivative are those of release 1.5, rebuilt byte for byte, and C0's
-layout is that of run 35 (layout from commit 80e68b9), byte for byte. C0's
-first synthesis and placement are in runs/34, its routing, sign-off, own
-checks and clock trials in runs/35. A CI run on a clean clone of c813713
-(empty home) exited 0 in 11 minutes 18 seconds.
+and C0 (`cmpr_c0`, 29), with the record check on all six, passed every own
+check of the six levels, and built and checked their hand-off views
+(runs/38). It exited with status 2 because one check of C0 run to be seen
+failing, the path-class mutant, named the sample bus, which carries no hold
+cell on C0's new layout and so was no bad input; commit 350b47d names the
+lane outputs instead (7 hold cells), changes nothing else, and `make -k
+c0-mutants` on it in the same build caught every C0 mutant (runs/38). C0's layout is that of
+run 37: run 35's placement, with each clock gate of registers moved to the
+centre of the clock pins that it drives before the tree is built. Its
+insertion delay is 3.265 ns (limit 3.5 ns) and its port registers' mean
+arrival +0.224, +0.110 and +0.069 ns from B0's at ss, tt and ff (window
+0.3 ns; review row T5). Release 1.6 was first declared on commit c813713
+with those two targets missed (insertion 4.027 ns, arrival +0.736 and
++0.397 ns; runs/35, runs/36); that declaration is replaced by this one. A0,
+A1, B0, the grade and the derivative are those of release 1.5, rebuilt byte
+for byte. C0's first synthesis and placement are in runs/34, its first
+routing and sign-off in runs/35, the region trials and the clock gates in
+runs/37. A CI run of the README's test command on a clean clone of 4619802
+(empty home, `sh .ci/run`) exited 0 in 10 minutes 54 seconds; the commits
+after it change documents and run records only.
 
 <img src="doc/images/cmpr_c0_routed.png" width="300" alt="cmpr_c0 routed: A0's die, two columns of four SRAMs, channels H1 and H2, the east strip">
 
@@ -96,37 +101,37 @@ Every figure names the run that gave it. The whole sign-offs of A0 (run 20),
 A1 (run 23), B0 on A1 (run 24, signed off again under its own limits in
 run 26 with no figure moved) and the 100 MHz grade (run 28, commit 3f2aed3),
 the 384-sample derivative (run 32, layout from commit febba24) and stepping
-C0 (run 35, layout from commit 80e68b9) are recorded in `runs/signoff.csv`;
-release 1.6's clean run (run 36) rebuilt all six byte for byte and passed
+C0 (run 37, layout from commit 4900bb4) are recorded in `runs/signoff.csv`;
+release 1.6's clean run (run 38) rebuilt all six byte for byte and passed
 the record check on each. The grade's, the derivative's and C0's targets
 differ from A0's where their columns say so; they are locked in
 `signoff/cmpr_100.limits.toml`, `signoff/cmpr_384.limits.toml` and
 `signoff/cmpr_c0.limits.toml`.
 
-| Target | Specification | A0 (run 20) | A1 (run 23) | B0 on A1 (run 24) | 100 MHz grade (run 28) | 384-sample derivative (run 32) | Stepping C0 (run 35) |
+| Target | Specification | A0 (run 20) | A1 (run 23) | B0 on A1 (run 24) | 100 MHz grade (run 28) | 384-sample derivative (run 32) | Stepping C0 (run 37) |
 |---|---|---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS at every level | 29 checks | 30 checks, `[frozen]` included | 30 checks, `[frozen]` included | 29 checks | 29 checks | 29 checks, with the record |
 | Status word S3[1:0] | A1: `credit_overflow` of lanes 1 and 0 | 0 | the flags, 14 of 14 mutants of their logic killed (`make a1-mutants`) | as A1 | as A1 | as A1 | as A1; S3[15:2] the self-test's signature, fail flags, running and done (`doc/interface.rst`) |
 | `LENGTH` | even, 2 to 768, reset value 768; derivative 2 to 384, reset value 384; other writes ignored and counted | 2 to 768, 768 at reset | as A0 | as A0 | as A0 | 2 to 384, 384 at reset; 386, 768 and 770 refused and counted in `protocol_errors` (the derivative's bench patch) | as A0 |
-| Power on the workload at tt | at most 90.0 mW (sign-off goal); grade at most 100 mW; derivative at most 90 mW | 79.65 mW | 79.67 mW | 79.84 mW | 89.74 mW (goal at most 100 mW) | 77.88 mW | 81.41 mW; 87.84 mW during the self-test (`make c0-selftest-power`) |
-| Clock, functional | 12.5 ns, setup uncertainty 375 ps, hold 50 ps; grade 10 ns | setup +1.761 ns at ss, hold +0.089 ns at ff, TNS 0 | setup +1.628 ns at ss, hold +0.089 ns at ff, TNS 0 | setup +0.878 ns at ss (the sample bus at its 6.25 ns budget), hold +0.089 ns at ff, TNS 0 | 10 ns, same uncertainty: setup +1.097 ns at ss, hold +0.093 ns at ff, TNS 0 | setup +1.327 ns at ss, hold +0.090 ns at ff, TNS 0 | setup +1.585 ns at ss (an observation flop's input), hold +0.083 ns at ff, TNS 0 |
-| Credit loop, counter to counter | one cycle | +6.581 ns at ss (stage's timing) | +5.662 ns at ss | not measured apart | +1.723 ns at ss (flow), no hold cell on the loop (`make grade-paths`) | +5.836 ns at ss, no hold cell on the loop (`make d384-paths`) | +5.905 ns at ss, no hold cell on the loop (`make c0-paths`) |
-| Clock, scan shift | 50 ns | setup +22.184 ns at ss, hold +0.089 ns at ff | the same paths | +22.184 ns | +22.837 ns | +23.373 ns | +21.987 ns |
-| Sample bus input delay | A0 5.0 ns, B0 6.25 ns, grade 5.25 ns, west pins | +2.030 ns at ss at 5.0 ns (flow's final report) | as A0 | +0.878 ns at ss at 6.25 ns (sign-off) | +2.363 ns at ss at 5.25 ns (flow); one gate from pin to register | +4.915 ns at ss at 5.0 ns (flow); one gate from pin to register | +3.589 ns at ss at 6.25 ns (extracted) |
-| Credit input delay | A0 5.6 ns, B0 6.8 ns, grade 5.68 ns | +4.327 ns at ss at 5.6 ns | as A0 | +2.487 ns at ss, north pins (flow) | +2.070 ns at ss at 5.68 ns (flow) | +4.972 ns at ss at 5.6 ns (flow) | +3.278 ns at ss at 6.8 ns (extracted) |
-| Lane output delay | A0 5.0 ns, B0 6.25 ns, grade 5.25 ns | +5.335 ns at ss at 5.0 ns | as A0 | +3.587 ns at ss, north pins (flow) | +1.766 ns at ss at 5.25 ns (flow) | +5.281 ns at ss at 5.0 ns (flow) | +3.568 ns at ss at 6.25 ns (extracted) |
+| Power on the workload at tt | at most 90.0 mW (sign-off goal); grade at most 100 mW; derivative at most 90 mW | 79.65 mW | 79.67 mW | 79.84 mW | 89.74 mW (goal at most 100 mW) | 77.88 mW | 81.46 mW; 87.73 mW during the self-test (`make c0-selftest-power`) |
+| Clock, functional | 12.5 ns, setup uncertainty 375 ps, hold 50 ps; grade 10 ns | setup +1.761 ns at ss, hold +0.089 ns at ff, TNS 0 | setup +1.628 ns at ss, hold +0.089 ns at ff, TNS 0 | setup +0.878 ns at ss (the sample bus at its 6.25 ns budget), hold +0.089 ns at ff, TNS 0 | 10 ns, same uncertainty: setup +1.097 ns at ss, hold +0.093 ns at ff, TNS 0 | setup +1.327 ns at ss, hold +0.090 ns at ff, TNS 0 | setup +0.586 ns at ss (lane 1's request register to the copy register), hold +0.095 ns at ff, TNS 0 |
+| Credit loop, counter to counter | one cycle | +6.581 ns at ss (stage's timing) | +5.662 ns at ss | not measured apart | +1.723 ns at ss (flow), no hold cell on the loop (`make grade-paths`) | +5.836 ns at ss, no hold cell on the loop (`make d384-paths`) | +5.957 ns at ss, no hold cell on the loop (`make c0-paths`) |
+| Clock, scan shift | 50 ns | setup +22.184 ns at ss, hold +0.089 ns at ff | the same paths | +22.184 ns | +22.837 ns | +23.373 ns | +22.281 ns |
+| Sample bus input delay | A0 5.0 ns, B0 6.25 ns, grade 5.25 ns, west pins | +2.030 ns at ss at 5.0 ns (flow's final report) | as A0 | +0.878 ns at ss at 6.25 ns (sign-off) | +2.363 ns at ss at 5.25 ns (flow); one gate from pin to register | +4.915 ns at ss at 5.0 ns (flow); one gate from pin to register | +3.680 ns at ss at 6.25 ns (extracted, hand-off timing) |
+| Credit input delay | A0 5.6 ns, B0 6.8 ns, grade 5.68 ns | +4.327 ns at ss at 5.6 ns | as A0 | +2.487 ns at ss, north pins (flow) | +2.070 ns at ss at 5.68 ns (flow) | +4.972 ns at ss at 5.6 ns (flow) | +3.741 ns at ss at 6.8 ns (extracted, hand-off timing) |
+| Lane output delay | A0 5.0 ns, B0 6.25 ns, grade 5.25 ns | +5.335 ns at ss at 5.0 ns | as A0 | +3.587 ns at ss, north pins (flow) | +1.766 ns at ss at 5.25 ns (flow) | +5.281 ns at ss at 5.0 ns (flow) | +3.288 ns at ss at 6.25 ns (extracted, hand-off timing) |
 | Lane and credit pins | A0 east edge, B0 and grade east third of the north edge | east edge at the north end | A0's (frozen) | 38 pins from x 1,459.80 to 1,619.78 um | B0's places, from `flow/cmpr_100/pins.tcl` (`make grade-pins`) | A0's sides: east edge at the north end | B0's places, from `flow/cmpr_100/pins.tcl` (`make c0-pins`) |
-| Insertion delay | at most 3.5 ns | 3.078 ns at ss (`make clock-skew`) | 3.079 ns (`make a1-clock-skew`) | 3.079 ns (`make b0-clock-skew`) | 3.304 ns (`make grade-clock-skew`) | 3.147 ns; SRAM clk0 2.893 to 3.134 ns (`make d384-clock-skew`) | **4.027 ns, over the limit (open)** (`make c0-clock-skew`) |
-| Skew | within 0.6 ns | 0.390 ns over 12,956 clock pins | 0.390 ns | 0.390 ns | 0.340 ns over 12,958 clock pins | 0.390 ns over 12,961 clock pins | 0.510 ns over 13,085 clock pins (sign-off 0.487 ns) |
-| Port registers' mean clock arrival | grade and C0 within 0.3 ns of B0's at ss, tt and ff | 2.877 ns at ss | 2.880 ns | 2.882 ns at ss, 1.603 at tt, 1.061 at ff | 3.127 ns (+0.245), 1.717 (+0.114), 1.129 (+0.068), PASS (`make grade-arrival`) | 2.875 ns at ss (sign-off) | **3.618 ns (+0.736), 2.000 (+0.397), 1.328 (+0.267): misses at ss and tt (open)** (`make c0-arrival`) |
-| Clock-pin slew at tt | at most 150 ps | 127.8 ps | 127.8 ps | 127.8 ps | 128.3 ps | 130.99 ps | 143.4 ps |
+| Insertion delay | at most 3.5 ns | 3.078 ns at ss (`make clock-skew`) | 3.079 ns (`make a1-clock-skew`) | 3.079 ns (`make b0-clock-skew`) | 3.304 ns (`make grade-clock-skew`) | 3.147 ns; SRAM clk0 2.893 to 3.134 ns (`make d384-clock-skew`) | 3.265 ns at ss (`make c0-clock-skew`) |
+| Skew | within 0.6 ns | 0.390 ns over 12,956 clock pins | 0.390 ns | 0.390 ns | 0.340 ns over 12,958 clock pins | 0.390 ns over 12,961 clock pins | 0.390 ns over 13,085 clock pins |
+| Port registers' mean clock arrival | grade and C0 within 0.3 ns of B0's at ss, tt and ff | 2.877 ns at ss | 2.880 ns | 2.882 ns at ss, 1.603 at tt, 1.061 at ff | 3.127 ns (+0.245), 1.717 (+0.114), 1.129 (+0.068), PASS (`make grade-arrival`) | 2.875 ns at ss (sign-off) | 3.106 ns (+0.224), 1.713 (+0.110), 1.130 (+0.069), PASS (`make c0-arrival`) |
+| Clock-pin slew at tt | at most 150 ps | 127.8 ps | 127.8 ps | 127.8 ps | 128.3 ps | 130.99 ps | 129.4 ps |
 | Outline | about 1.3:1 at 45% starting utilization; die 3,559,000 to 3,625,000 um2; grade A0's die; derivative 1.25 to 1.35 at 44.5% to 46%, every region at 50% or less, die 2.6 to 3.0 mm2 | die 1,634.4 x 2,205.9 um (1.350:1, 3,605,310 um2), 44.7% at the start with the spares (`make fpcheck`) | A0's (frozen) | A0's (frozen) | A0's die; 45.4% at the start, measured (`make grade-fpcheck`) | 1,468.3 x 1,923.0 um (1.310:1), 2,823,638 um2, 78.3% of A0's die; 44.6% at the start with the spares; H1 42.2%, H2 39.5%, strip 48.8%, north end 40.9% (`make d384-fpcheck`) | A0's die to the database unit; 45.6% at the start with the spares; H1 49.4%, H2 49.2%, strip 47.2%, north end 37.7% (`make c0-fpcheck`) |
-| Cells | about 34,000 (ceiling 68,000) | 29,771 synthesized, 35,438 placed with the spares, 12,948 flops, 530,090 um2 | A0's 135,548 instances with fillers and taps, the same places; 17 spares used | A1's and 39 added | 31,073 synthesized, 37,293 placed with the spares, 12,950 flops, 549,138 um2 | 29,780 synthesized, 35,936 placed with the spares, 12,953 flops, 532,344 um2 | 30,754 synthesized, 37,620 placed with the spares, 13,077 flops, 547,550 um2; test logic about 10,400 um2 |
+| Cells | about 34,000 (ceiling 68,000) | 29,771 synthesized, 35,438 placed with the spares, 12,948 flops, 530,090 um2 | A0's 135,548 instances with fillers and taps, the same places; 17 spares used | A1's and 39 added | 31,073 synthesized, 37,293 placed with the spares, 12,950 flops, 549,138 um2 | 29,780 synthesized, 35,936 placed with the spares, 12,953 flops, 532,344 um2 | 30,754 synthesized, 37,620 placed with the spares, 13,077 flops, 543,741 um2; test logic about 10,400 um2 |
 | Masks against A0 | A1: metal only, via3 to met5 held | | mcon, met1, via, met2, via2, met3 changed; nwell to li1 and via3 to met5 the same (`make a1-masks`, sign-off `[frozen] layers`); 38 nets rerouted | A1's and B0's own | all, a new set | all, a new set in its own outline | all, a new set in A0's die |
 | Change order | at most 3% of the start's instances changed, no clock change | | | 39 added (36 lane buffers, an antenna buffer, 2 router diodes), 0 resized, moved or removed, 0.110% of 35,446; clock network unchanged against A1 and against A0 (`make b0-checks`) | |  |  |
-| Spare cells | about 40 groups, about 200 um from every cell | 45 groups, 749 cells; every logic cell within 198.5 um of each spare gate type, delay cell and diode, and within 231 um of a spare flop but for the west gap's 36 tie cells | 732 left; gates and delay cells within 253.4 um, diodes within 193.9 um, flops within 246.9 um but for the west gap's tie cells (`make a1-spare-report`) | A1's | A0's 45 groups, 749 cells; gates and delay cells within A0's reach, diodes 194.1 um, flops 253.4 um but for the west gap's tie cells (`make grade-spare-report`) | 52 groups, 868 cells; every logic cell within 201.6 um of each spare gate type, delay cell and diode, and within 195.5 um of a spare flop but for the west gap's 24 macro tie cells (`make d384-spare-report`) | A0's plan: 45 groups, 749 cells; gates and delay cells within 199.0 um, diodes 194.1 um, flops 231.6 um but for the west gap's tie cells (`make c0-spare-report`) |
-| Routing | no overflow, met1 to met4 | global route 3 gcell edges over the router's reserve; 0 router, DRC and antenna markers, LVS clean | new wires on met1 to met3 alone; 0 markers, LVS clean | 0 markers, LVS clean | global route after the tree 12 gcell edges over the reserve by one track; 0 markers, LVS clean | global route after the tree 116 gcell edges over the router's reserve (open); 0 markers, LVS clean | global route after the tree 932 gcell edges over the reserve, met1, by up to 2 tracks (open); 0 markers, LVS clean |
-| SRAM paths and clk0 limits at ss, macro derated by the design's ss/tt ratio | estimate | worst read +3.024 ns, write +7.615 ns; +1.433 ns read at the library's worst ratio 5.43 (`make sram-ss-estimate`) | not run (A0's paths) | not run | read +2.472 ns, write +3.206 ns at the design's 1.95; clk0 high and low time +2.800 and +3.142 ns over the derated pulse width; at the worst ratio 5.43 read +1.061 ns, but clk0 high time -0.604 ns, low -0.261 ns, period -0.621 ns (open) (`make grade-sram`) | 1 KB macro: read +4.241 ns, write +6.277 ns at the design's 1.99; clk0 high, low and period +4.313, +4.489 and +8.936 ns; at the worst ratio 5.43 read +2.735 ns, clk0 +1.233, +1.408 and +2.775 ns (`make d384-sram`) | read +2.858 ns, write +6.281 ns at the design's 1.98; clk0 high, low and period +4.030, +4.433 and +8.627 ns; at the worst ratio 5.43 read +1.273 ns, clk0 +0.656, +1.059, +1.879 ns (`make c0-sram`) |
+| Spare cells | about 40 groups, about 200 um from every cell | 45 groups, 749 cells; every logic cell within 198.5 um of each spare gate type, delay cell and diode, and within 231 um of a spare flop but for the west gap's 36 tie cells | 732 left; gates and delay cells within 253.4 um, diodes within 193.9 um, flops within 246.9 um but for the west gap's tie cells (`make a1-spare-report`) | A1's | A0's 45 groups, 749 cells; gates and delay cells within A0's reach, diodes 194.1 um, flops 253.4 um but for the west gap's tie cells (`make grade-spare-report`) | 52 groups, 868 cells; every logic cell within 201.6 um of each spare gate type, delay cell and diode, and within 195.5 um of a spare flop but for the west gap's 24 macro tie cells (`make d384-spare-report`) | A0's plan: 45 groups, 749 cells; gates and delay cells within 199.0 um, diodes 194.1 um; flops within 597.3 um, at a slew buffer in the west gap (open), but for the west gap's tie cells (`make c0-spare-report`) |
+| Routing | no overflow, met1 to met4 | global route 3 gcell edges over the router's reserve; 0 router, DRC and antenna markers, LVS clean | new wires on met1 to met3 alone; 0 markers, LVS clean | 0 markers, LVS clean | global route after the tree 12 gcell edges over the reserve by one track; 0 markers, LVS clean | global route after the tree 116 gcell edges over the router's reserve (open); 0 markers, LVS clean | global route after the tree 896 gcell edges over the reserve (open); 0 markers, LVS clean |
+| SRAM paths and clk0 limits at ss, macro derated by the design's ss/tt ratio | estimate | worst read +3.024 ns, write +7.615 ns; +1.433 ns read at the library's worst ratio 5.43 (`make sram-ss-estimate`) | not run (A0's paths) | not run | read +2.472 ns, write +3.206 ns at the design's 1.95; clk0 high and low time +2.800 and +3.142 ns over the derated pulse width; at the worst ratio 5.43 read +1.061 ns, but clk0 high time -0.604 ns, low -0.261 ns, period -0.621 ns (open) (`make grade-sram`) | 1 KB macro: read +4.241 ns, write +6.277 ns at the design's 1.99; clk0 high, low and period +4.313, +4.489 and +8.936 ns; at the worst ratio 5.43 read +2.735 ns, clk0 +1.233, +1.408 and +2.775 ns (`make d384-sram`) | read +3.137 ns, write +6.297 ns at the design's 1.98; clk0 high, low and period +4.148, +4.290 and +8.627 ns; at the worst ratio 5.43 read +1.468 ns, clk0 +0.774, +0.916, +1.879 ns (`make c0-sram`) |
 | Throughput | 2.0 samples a cycle, none lost | 2.000, 0 lost | the same | the same | 2.000, 0 lost | 2.000, 0 lost | 2.000, 0 lost |
 | Static IR drop | within 2% per rail | 0.032%, fed over the block's met5 supply pins | 0.032% | the same grid | 0.035% | 0.031% | 0.032%; 0.052% during the self-test |
 | Coverage | 90% of lines and branches | 100% lines (812), 99.4% branches (329 of 331) | 100% lines (817), 99.4% branches (331 of 333) | A1's RTL and bench | A1's RTL and bench: 100% lines, 99.4% branches | the derivative's RTL and bench: 100% lines (828), 99.41% branches (337 of 339) | C0's RTL and bench: 99.79% lines (947 of 949), 99.47% branches (375 of 377) |
@@ -136,12 +141,12 @@ Power by class at tt on the workload, from the sign-off's figures. The
 sign-off's `macro_power_mw` holds the specification's 6 mW for each SRAM
 and the macros' own Liberty power.
 
-| Class | 1.0 (run 12) | 1.1 A0 (run 17) | 1.2 A0 (run 20) | 100 MHz grade (run 28) | 384-sample derivative (run 32) | Stepping C0 (run 35) |
+| Class | 1.0 (run 12) | 1.1 A0 (run 17) | 1.2 A0 (run 20) | 100 MHz grade (run 28) | 384-sample derivative (run 32) | Stepping C0 (run 37) |
 |---|---|---|---|---|---|---|
 | SRAM, Liberty power and 8 x 6 mW as specified | 65.83 mW | 50.95 mW | 50.95 mW | 51.65 mW | 49.93 mW | 50.95 mW |
-| Sequential | 24.24 mW | 12.55 mW | 12.79 mW | 16.12 mW | 12.37 mW | 13.28 mW |
-| Clock tree | 10.72 mW | 7.60 mW | 8.00 mW | 11.41 mW | 8.39 mW | 8.68 mW |
-| Combinational | 8.13 mW | 7.90 mW | 7.91 mW | 10.56 mW | 7.19 mW | 8.50 mW |
+| Sequential | 24.24 mW | 12.55 mW | 12.79 mW | 16.12 mW | 12.37 mW | 13.31 mW |
+| Clock tree | 10.72 mW | 7.60 mW | 8.00 mW | 11.41 mW | 8.39 mW | 8.44 mW |
+| Combinational | 8.13 mW | 7.90 mW | 7.91 mW | 10.56 mW | 7.19 mW | 8.75 mW |
 
 The derivative's limits are locked in `signoff/cmpr_384.limits.toml`; its
 column comes from the whole sign-off of run 32 and `make d384-checks` on the
@@ -254,7 +259,7 @@ do. `make own-mutants` shows each of them failing on a bad input.
 | A1's flag logic against the bench | `make a1-mutants` | 14 of 14 mutants killed, PASS |
 | Grade: insertion and skew, the port registers' mean arrival within 0.3 ns of B0's at ss, tt and ff, scan shift, four-state run of A1's RTL, floorplan with the starting utilization measured and each region's density (at most 52%), spares, the SRAM estimate with the macro's clock limits, the pin plan against B0's DEF, no hold cell on the one-cycle loops | `make grade-checks` | 3.304 ns, 0.340 ns; +0.245, +0.114, +0.068 ns; 12,950 flops; PASS; 45.4%, H2 50.7%; 749 spares; read +2.472 ns and clk0 limits met at the design's ratio; 86 pins; 0 hold cells; all PASS (runs/28) |
 | Derivative: insertion and skew, scan shift through the final netlist, four-state run of its RTL, floorplan (44.5% to 46%, aspect, regions at 50% or less, north end 45%), spares, the SRAM estimate with the 1 KB macro's read arc and clock limits, no hold cell on the one-cycle loops; each seen to fail on a bad input by `make d384-mutants` | `make d384-checks` | 3.147 ns, 0.390 ns; 12,953 flops on 8 chains; PASS; 44.6%, aspect 1.310, strip 48.8%, 0 failed; 52 groups, reach 201.6 um; read +4.241 ns and clk0 limits met at the design's ratio 1.99; 0 hold cells; all PASS (runs/32, again in runs/33) |
-| C0: insertion and skew, the port registers' mean arrival against B0's at ss, tt and ff, scan shift through the final netlist (observation flops and test bit included), four-state run of C0's RTL, floorplan (A0's die to the database unit, 44.5% to 46%, regions at 50% or less), spares, the SRAM estimate, the pin plan, path classes (no hold cell on the one-cycle loops), observation of the macros' input cones on C0 and on A0, the algorithm test, power and IR during the self-test; each seen to fail by `make c0-mutants` | `make c0-checks` | **4.027 ns (FAIL), 0.510 ns; +0.736 (FAIL), +0.397 (FAIL), +0.267 ns**; 13,077 flops; PASS; 45.6%, all regions within; 749 spares; read +2.858 ns at the design's ratio; 86 pins; 0 hold cells; none unobserved on C0, 328 pins listed on A0; 17 cases PASS; 87.84 mW, 0.052%, PASS (runs/35, again in runs/36) |
+| C0: insertion and skew, the port registers' mean arrival against B0's at ss, tt and ff, scan shift through the final netlist (observation flops and test bit included), four-state run of C0's RTL, floorplan (A0's die to the database unit, 44.5% to 46%, regions at 50% or less), spares, the SRAM estimate, the pin plan, path classes (no hold cell on the one-cycle loops), observation of the macros' input cones on C0 and on A0, the algorithm test, power and IR during the self-test; each seen to fail by `make c0-mutants` | `make c0-checks` | 3.265 ns, 0.390 ns; +0.224, +0.110, +0.069 ns; 13,077 flops; PASS; 45.6%, all regions within; 749 spares; read +3.137 ns at the design's ratio; 86 pins; 0 hold cells; none unobserved on C0, 328 pins listed on A0; 17 cases PASS; 87.73 mW, 0.052%, PASS (runs/37, again in runs/38) |
 
 `make own-mutants` shows the A0 checks, the spare check, the schedule
 assertions and the survivor proof failing on bad inputs, `make
@@ -310,8 +315,11 @@ Verilator, KLayout, ImageMagick (for `make readme-picture`) and Rumur (for
 | Derivative: placement sensitivity of the coder's request to copy path | its block word crosses from the strip to the channel's local selection and back; at the first global route before the tree it read -0.970 ns in run 31 and -4.070 ns in run 32, where only the spare grid had changed (one net of the selection detoured, 0.495 pF). The repairs after the tree closed it both times, and run 32 ends at +1.327 ns at sign-off (+1.661 ns on this path), but a changed placement must be followed through the tree before it is judged |
 | Derivative: north end | starts at 40.9% (run 32), above A0's 40% rule for B0's buffers; the derivative plans no I/O change order, so its limit is 45% |
 | Derivative: survivor 9 | the read capture gate of `u_sram[7]` held open survives the derivative's bench, because the read word is used only in the cycle after its capture, and the macro model holds dout0 until its next clk0 edge, so a later load changes no value that is used; no better test was found (doc/verification.rst) |
-| C0: clock insertion delay and port arrival (review row T5), not signed off in release 1.6 | the insertion delay reaches 4.027 ns at ss against 3.5 ns, and the port registers' mean arrival is 3.618, 2.000 and 1.328 ns at ss, tt and ff, +0.736 and +0.397 ns after B0's at ss and tt against the 0.3 ns window (+0.267 ns at ff holds; runs/35, again in runs/36). Cause: each unit's earliest clock gate is reached 0.66 to 0.88 ns later than in A0, because the tree's first level sits midway between its two children and the north child lies in H2 at x 1,103 um, so the trunk runs 380 um north of the clock pin before it turns south (five stages to lane 0's coder gates, A0 four); the north child is pulled west by lane 1's queue and 35 clock gates, which C0's placement puts at H2's west end, 1,400 um from the clock pin (A0: at H2's east end by the strip). Trials that missed: no skew on purpose, a looser skew bound, a higher tree slew aim, the pins' nets left free of the observation hold (best insertion 3.882 ns), root buffer, cluster size and diameter, buffer spacing, wide clock nets (no change), the builder moving and copying the clock gates (tree-stage mean 2.936 ns against 3.272 ns, but the global route fails in H2), gates locked with copies, a trunk by hand, and lane 1's gates moved to A0's places (2.986 ns, global route fails in H2) (runs/35). The lead for the next layout is a region allocation that keeps lane 1's queue and gates at H2's east end with room for their wires; C0 must not go into B0's slot until it is closed (doc/integration.rst) |
-| C0: global route after the tree | 932 gcell edges over the router's reserve, all on met1 by at most two tracks, in H2 from x 800 to 1,100 um, beside the macro pins (A0: 3); without the observation steps a trial was 640 over; the detailed route leaves 0 markers (runs/34, runs/35) |
+| C0: clock margins | the insertion delay (3.265 ns against 3.5 ns) and the port arrival at ss (+0.224 ns against the 0.3 ns window) are met by 0.235 and 0.076 ns, less than the tree builder's spread between small changes: moving all 183 clock gates to their cells' centres gave 3.373 ns and +0.249 ns, to their pins' centres 3.621 ns and +0.358 ns (runs/37). A change of C0's placement or tree settings must be followed through `make c0-clock-skew c0-arrival` on the routed layout before it is taken |
+| C0: setup margin on the coder's request to copy path | +0.586 ns at sign-off (run 35: +1.585 ns on another path), lane 1's request registers at H2's west end to the copy register, whose gate now sits at its registers' centre and clocks them earlier (runs/37) |
+| C0: spare flop reach | a slew buffer that the tree stage's repair put in the west gap at (9, 1,118) um (`load_slew19301`) lies 591.8 um from the nearest spare scan flop and 597.3 um from the nearest spare enable scan flop, against about 200 um (run 35: 231.6 um at most, but for the west gap's tie cells); every spare gate type is within 199.0 um; the spare report judges no reach (runs/37, again in runs/38) |
+| C0: region allocation with lane 1's coder at H2's east end | tried (`flow/cmpr_c0/trial_h2_east.tcl`, used by no target): the tree stage came down to 2.58 to 2.98 ns, but every first global route failed on the border between the channels and the coder, which then carries channel 15's 200 residual nets from the strip's north end (runs/37) |
+| C0: global route after the tree | 896 gcell edges over the router's reserve in run 37 (run 35: 932, all on met1 by at most two tracks, in H2 from x 800 to 1,100 um, beside the macro pins; A0: 3); the detailed route leaves 0 markers (runs/35, runs/37) |
 | C0: synthesis at A0's budgets | synthesized at A0's port budgets and signed off at B0's; at B0's budgets the synthesis grew the coders by about 5,400 um2 and the slice started at 46.4%, over its 46% bound (doc/physical.rst) |
 | C0: survivors outside the sign-off's draw | in two more mutant draws a mutant of the signature fold's first XOR survives (it also folds the one issued sequence to 1000) and a lost reset of the compare control survives; both listed with their reasons in doc/verification.rst |
 | A1: start word latency behind a discarded firing | C0's bench found, on A1's RTL with A1's bench, a start word held about 400 cycles behind a later firing that was discarded whole, more than the specification's 16 cycles once every earlier frame has ended; A1's bench does not check it, and C0's bench widens its bound rather than fail A1's behaviour (doc/verification.rst) |
