@@ -110,3 +110,5 @@ compare there; ``signoff lock`` on main passed, 0 of 9 locked files missing or c
 A CI run of the README's test command on a clean clone of 4619802 (empty
 home, ``sh .ci/run``), made before this run, exited 0 in 10 minutes 54
 seconds. Commit 350b47d changes a mutant's recipe that CI does not run.
+A CI run on a clean clone of 3586d08, which holds 350b47d and this
+record, exited 0 in 17 minutes 52 seconds.

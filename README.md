@@ -50,9 +50,9 @@ with those two targets missed (insertion 4.027 ns, arrival +0.736 and
 A1, B0, the grade and the derivative are those of release 1.5, rebuilt byte
 for byte. C0's first synthesis and placement are in runs/34, its first
 routing and sign-off in runs/35, the region trials and the clock gates in
-runs/37. A CI run of the README's test command on a clean clone of 4619802
-(empty home, `sh .ci/run`) exited 0 in 10 minutes 54 seconds; the commits
-after it change documents and run records only.
+runs/37. A CI run of the README's test command on a clean clone of 3586d08
+(empty home, `sh .ci/run`) exited 0 in 17 minutes 52 seconds; the commit
+after it changes the README and runs/38 alone.
 
 <img src="doc/images/cmpr_c0_routed.png" width="300" alt="cmpr_c0 routed: A0's die, two columns of four SRAMs, channels H1 and H2, the east strip">
 
