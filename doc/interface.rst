@@ -166,7 +166,12 @@ the one defined under Status frames in the specification.
      - the status frame starts after that frame's end or abort word
    * - a firing accepted while a status frame waits
      - the status frame goes first on lane 0 (order of start events); lane 1
-       starts the data frame at once
+       starts the data frame at once. Status frames hold no data frame
+       descriptor, so the firing is kept
+   * - a firing accepted while either lane holds two data frames that have
+       not ended
+     - discarded whole; no word of it is sent, and its sequence number is
+       used (specification, Discard)
    * - start beat during a firing (early firing)
      - ends the firing, the new firing is refused
    * - credit pulse in cycle t and a word sent (``laneN_valid`` high) in

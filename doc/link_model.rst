@@ -301,7 +301,10 @@ What the models leave out
 Proposed specification changes
 ------------------------------
 
-1. Full descriptor queue (section Discard). A firing accepted while either
+1. Full descriptor queue (section Discard). The slice's rule is now the one
+   in the specification's Discard section, under which status frames hold no
+   data frame descriptor, so that no firing is lost at line rate. The models
+   keep the rule first proposed here. A firing accepted while either
    lane has no free frame descriptor, or while a status frame waits for one,
    is discarded whole. No word of it goes out on either lane, not even the
    start word. Its payload words count in ``words_dropped``, it counts once
@@ -348,12 +351,14 @@ the serializer model + credits on the way back = 8 per lane.
    * - Descriptor queue full
      - Set ``LENGTH`` to 2 and withhold credit on lane 0 after the start and
        header of the first firing. Send a status request during the firing,
-       then a second firing ``GAP_MIN`` cycles after the first one's end
-       event. Then return credit at line rate.
-     - Lane 0 carries the first data frame complete, then the status frame.
-       The second firing has no word on either lane, ``firings_aborted`` is
-       1, ``words_dropped`` counts its payload words, and the next firing's
-       header has sequence number 2 and ``history`` 0.
+       then a second and a third firing, each ``GAP_MIN`` cycles after the
+       end event of the one before. Then return credit at line rate.
+     - Lane 0 carries the first data frame complete, then the status frame,
+       then the second data frame; the status frame holds no data frame
+       descriptor. The third firing has no word on either lane,
+       ``firings_aborted`` is 1, ``words_dropped`` counts its payload words,
+       and the next firing's header has sequence number 3 and ``history``
+       0.
    * - One lane starved
      - Run a full firing with credit at line rate on lane 0 and none on
        lane 1 after its header, then return credit on lane 1.

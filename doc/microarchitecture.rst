@@ -224,9 +224,13 @@ Each lane has a sequencer after its FIFO. It sends the start and header words
 when a frame opens, the FIFO's payload words, and after the last one the
 trailer, CRC and end words (or the abort word). The CRC is computed on the
 input side as the payload words are admitted, and held with the trailer for
-the lane side. Frame descriptors (header, trailer, CRC, the write pointer at
-the frame's close, abort) wait in a queue of two per lane, so a FIFO word
-needs no end flag. The lane flop is loaded from the FIFO head in the cycle
+the lane side. Data frame descriptors (header, trailer, CRC, the write
+pointer at the frame's close, abort) wait in a queue of two per lane, so a
+FIFO word needs no end flag. A firing is admitted when both lanes have a
+data descriptor free. The status frame has its own descriptor on lane 0
+(``status_queued`` and the position in the data queue where it was taken),
+which a request fills at once unless a status frame already waits, so
+status requests never block a firing. The lane flop is loaded from the FIFO head in the cycle
 in which the credit counter is above 0.
 
 The lane port flops (``laneN_valid``, ``laneN_ctrl``, ``laneN_data``) and

@@ -447,21 +447,26 @@ of that coding. Each such beat reads y[d] as 0, and only the lane 0 sample
 of a channel's first such beat still takes y[d-1] as the channel's previous
 beat read it.
 
-Each lane keeps the frames that it still has to send (header, trailer, CRC,
-the count of payload words admitted, and whether the frame was discarded) in
-a queue of two frame descriptors. A frame holds its descriptor on lane 0 from
-its start event until its end or abort word is sent, and on lane 1 likewise
-for data frames. While the serializer withholds credit, every discarded
-firing still owes its start, header and abort words, so no queue depth would
-be enough. The rule is therefore:
+Each lane keeps the data frames that it still has to send (header, trailer,
+CRC, the count of payload words admitted, and whether the frame was
+discarded) in a queue of two data frame descriptors. A data frame holds its
+descriptor on each lane from its start event until its end or abort word is
+sent on that lane. Status frames hold none of these descriptors. Lane 0 keeps
+one status frame waiting to start beside the one it may be sending, and
+merges a later request into the waiting frame (see Frame order), so status
+requests never take a data frame's place. While the serializer withholds
+credit, every discarded firing still owes its start, header and abort words,
+so no queue depth would be enough. The rule is therefore:
 
-* A firing accepted while either lane has no free descriptor, or while a
-  status frame waits for one, is discarded whole. No word of it is sent on
-  either lane. It counts once in ``firings_aborted`` and its payload words in
-  ``words_dropped``, every v_c is set to 0, and its sequence number is used,
-  so the receiver sees the gap in the sequence numbers.
-* A status frame that waits for a descriptor takes the first one that is
-  freed on lane 0, ahead of any later firing.
+* A firing accepted while either lane holds two data frames that have not
+  ended is discarded whole. No word of it is sent on either lane. It counts
+  once in ``firings_aborted`` and its payload words in ``words_dropped``,
+  every v_c is set to 0, and its sequence number is used, so the receiver
+  sees the gap in the sequence numbers.
+* Status frames never cause a discard. With credits at line rate, the frame
+  of the previous firing is the only one that can still hold a descriptor
+  when a firing starts ``GAP_MIN`` cycles after its end event, so no firing
+  is discarded.
 
 Schedule
 --------
@@ -514,8 +519,8 @@ which the status start word is sent.
      - ``GAP_MIN`` + 8 cycles after the end event, for a firing discarded in
        mid-frame
 
-A frame's descriptor is free again in the cycle after its end or abort word
-is sent. Whether a firing accepted within 8 cycles of that moment finds the
+A data frame's descriptor is free again in the cycle after its end or abort
+word is sent. Whether a firing accepted within 8 cycles of that moment finds the
 descriptor free is not specified; either outcome of the descriptor rule
 above may occur then.
 

@@ -88,27 +88,23 @@ module cmpr_framer #(
   logic        record_aborted [2];
   logic [4:0]  record_end [2];
 
-  // Status frame descriptor, lane 0 only
-  logic       status_pending;
+  // Status frame descriptor, lane 0 only, apart from the data frames' queue:
+  // one status frame waits to start while another may be on the lane, and a
+  // request while one waits is merged into it
   logic       status_queued;
-  logic       status_active;
   logic [1:0] status_position;
-  logic       status_new;
   logic       status_take;
   logic [2:0] lane0_used;
   logic [2:0] lane1_used;
 
-  assign lane0_used = {1'b0, tail - head[0]} + {2'b0, status_queued} + {2'b0, status_active};
+  assign lane0_used = {1'b0, tail - head[0]};
   assign lane1_used = {1'b0, tail - head[1]};
-  assign status_new = in_status && !status_queued && !status_pending;
-  assign status_take = (status_new || status_pending) && (lane0_used < QUEUE_DEPTH);
+  assign status_take = in_status && !status_queued;
 
-  // Admit a firing only with a descriptor free on both lanes and no status frame waiting for one
+  // Admit a firing only with a data frame descriptor free on both lanes
   logic admit;
-  logic waiting_status;
 
-  assign waiting_status = status_pending || status_new;
-  assign admit = in_first && ((lane0_used + {2'b0, waiting_status}) < QUEUE_DEPTH) && (lane1_used < QUEUE_DEPTH);
+  assign admit = in_first && (lane0_used < QUEUE_DEPTH) && (lane1_used < QUEUE_DEPTH);
 
   // Input side: open, fill, close or discard the firing's frame
   typedef enum logic [1:0] {
@@ -533,26 +529,19 @@ module cmpr_framer #(
   // Status descriptor
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      status_pending <= 1'b0;
       status_queued <= 1'b0;
-      status_active <= 1'b0;
       status_sequence <= 8'd0;
       status_index <= 4'd0;
       status_steps <= 3'd4;
     end else begin
       if (status_take) begin
-        status_pending <= 1'b0;
         status_queued <= 1'b1;
-      end else if (status_new) begin
-        status_pending <= 1'b1;
       end
       if (status_start_sent) begin
         status_queued <= 1'b0;
-        status_active <= 1'b1;
         status_index <= 4'd0;
       end
       if (status_end_sent) begin
-        status_active <= 1'b0;
         status_sequence <= status_sequence + 8'd1;
       end
       if (send[0] && (send_state[0] == SEND_STATUS)) begin

@@ -238,6 +238,7 @@ package cmpr_model_pkg;
     int outcome;
     int admitted;
     int abort_cycle;
+    int start_word_cycle[2];
     int end_word_cycle[2];
     bit whole;
 
@@ -278,6 +279,8 @@ package cmpr_model_pkg;
       this.outcome = OUTCOME_OPEN;
       this.admitted = 0;
       this.abort_cycle = NEVER;
+      this.start_word_cycle[0] = NEVER;
+      this.start_word_cycle[1] = NEVER;
       this.end_word_cycle[0] = NEVER;
       this.end_word_cycle[1] = NEVER;
       this.whole = 0;
@@ -559,7 +562,7 @@ package cmpr_model_pkg;
     endfunction
   endclass
 
-  // An entry of a lane's frame order, from its start event until its descriptor is free
+  // An entry of a lane's frame order, from its start event until its end or abort word is sent
   class cmpr_item;
     bit is_status;
     cmpr_firing firing;
@@ -802,16 +805,14 @@ package cmpr_model_pkg;
           if (!item.is_status && item.firing == firing)
             break;
 
+          // Status frames hold no data frame descriptor
+          if (item.is_status)
+            continue;
+
           // Existence of the frame
-          if (item.is_status) begin
-            if (item.merged)
-              continue;
-            exists = !item.optional;
-          end else begin
-            if (item.firing.decision == DECISION_DISCARDED)
-              continue;
-            exists = item.firing.decision == DECISION_GRANTED;
-          end
+          if (item.firing.decision == DECISION_DISCARDED)
+            continue;
+          exists = item.firing.decision == DECISION_GRANTED;
 
           // Descriptor held at the acceptance: 0 free, 1 inside the window, 2 held, 3 not known yet
           if (item.free_cycle != NEVER)

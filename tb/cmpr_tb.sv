@@ -681,7 +681,7 @@ module cmpr_tb;
     return null;
   endfunction
 
-  // An end or abort word: the frame's descriptor is free from the next cycle
+  // An end or abort word: a data frame's descriptor is free from the next cycle
   function automatic void close_item(int lane, cmpr_item item);
     if (item == null)
       return;
@@ -809,6 +809,7 @@ module cmpr_tb;
       return;
     firing = item.firing;
     frame.firing = firing;
+    firing.start_word_cycle[lane] = frame.cycles[0];
     closing = frame.words[frame.words.size() - 1];
     if (frame.cycles[0] <= firing.accept_cycle)
       fail($sformatf("lane %0d: frame of firing %0d started before the firing", lane, firing.number));
@@ -1311,6 +1312,14 @@ module cmpr_tb;
     return words.size() - receiving[lane].words.size();
   endfunction
 
+  // Start cycle of the first status frame sent after a cycle, or NEVER
+  function automatic int status_start_after(int after);
+    foreach (status_records[i])
+      if (status_records[i].cycle > after)
+        return status_records[i].cycle;
+    return NEVER;
+  endfunction
+
   task automatic wait_freed(int lane, int number);
     int start;
     start = cycle;
@@ -1799,17 +1808,28 @@ module cmpr_tb;
   task automatic test_descriptors();
     int number;
     int frames_before;
+    int request;
+    int status_start;
+    int latency;
+    int room;
     reset_slice(RESET_MIN);
     idle(4);
     write_register(ADDRESS_LENGTH, 2);
     idle(4);
 
-    // Lane 0 holds the first frame and the status frame requested in it
-    note("descriptors: firing, status request in it, firing at the gap end");
+    // Lane 0 holds the first frame while the status frame requested in it waits. A status frame holds no data
+    // frame descriptor, so the firing at the gap end is sent, and the one after it finds both of lane 0's taken.
+    note("descriptors: firing, status request in it, firing at the gap end, then one more");
     number = model.firings.size();
     set_drain(0, DRAIN_STOP, 0);
     fire(PATTERN_MIXED, 8, 0);
     send(source.status_request());
+    idle_gap();
+    fire(PATTERN_MIXED, -1, 0);
+
+    // Count the room left in lane 0's FIFO. The first frame's rest, less its trailer, CRC and end words, is payload
+    // that waits there.
+    room = LANE_FIFO_DEPTH - (frame_rest(0, number) - 3);
     idle_gap();
     fire(PATTERN_MIXED, -1, 0);
     idle(GAP_MIN);
@@ -1819,11 +1839,28 @@ module cmpr_tb;
     send(source.status_request());
     settle();
     expect_outcome(number, OUTCOME_COMPLETE);
-    expect_whole(number + 1, 1);
-    expect_outcome(number + 2, OUTCOME_COMPLETE);
-    if (model.firings[number + 2].header[11] != 0 || model.firings[number + 2].header[23:16] != 8'(number + 2))
-      fail($sformatf("firing %0d: header 0x%08h after a firing discarded whole", number + 2,
-                     model.firings[number + 2].header));
+    expect_whole(number + 1, 0);
+
+    // The second frame fills lane 0's FIFO behind the first one's payload, so it is aborted when its payload does
+    // not fit in the room left
+    note($sformatf("descriptors: firing %0d has %0d payload words, lane 0's FIFO had room for %0d", number + 1,
+                   model.firings[number + 1].payload_words(), room));
+    if (model.firings[number + 1].payload_words() <= room) begin
+      expect_outcome(number + 1, OUTCOME_COMPLETE);
+    end else begin
+      expect_outcome(number + 1, OUTCOME_ABORTED);
+      if (model.firings[number + 1].admitted != room)
+        fail($sformatf("firing %0d: %0d payload words admitted, expected %0d", number + 1,
+                       model.firings[number + 1].admitted, room));
+    end
+    if (model.firings[number + 1].header[11] != 1 || model.firings[number + 1].header[23:16] != 8'(number + 1))
+      fail($sformatf("firing %0d: header 0x%08h after a firing sent whole", number + 1,
+                     model.firings[number + 1].header));
+    expect_whole(number + 2, 1);
+    expect_outcome(number + 3, OUTCOME_COMPLETE);
+    if (model.firings[number + 3].header[11] != 0 || model.firings[number + 3].header[23:16] != 8'(number + 3))
+      fail($sformatf("firing %0d: header 0x%08h after a firing discarded whole", number + 3,
+                     model.firings[number + 3].header));
 
     // Lane 1 alone holds two frames
     note("descriptors: lane 1 holds two frames, lane 0 none");
@@ -1845,8 +1882,9 @@ module cmpr_tb;
     expect_whole(number + 2, 1);
     expect_outcome(number + 3, OUTCOME_COMPLETE);
 
-    // A waiting status frame takes the first descriptor freed on lane 0, ahead of a later firing
-    note("descriptors: status frame waits, then takes the first freed descriptor");
+    // A status frame that waits on lane 0 holds no data frame descriptor, so the firing after the first freed
+    // descriptor is sent. The status frame still goes out ahead of it, in the order of their start events.
+    note("descriptors: status frame waits, the firing after the first freed descriptor is sent behind it");
     number = model.firings.size();
     frames_before = status_frames;
     set_drain(0, DRAIN_STOP, 0);
@@ -1855,6 +1893,7 @@ module cmpr_tb;
     idle_gap();
     fire_short(2);
     idle(20);
+    request = cycle + 1;
     send(source.status_request());
     idle_gap();
     fire_short(2);
@@ -1875,12 +1914,19 @@ module cmpr_tb;
     expect_outcome(number, OUTCOME_COMPLETE);
     expect_outcome(number + 1, OUTCOME_COMPLETE);
     expect_whole(number + 2, 1);
-    expect_whole(number + 3, 1);
+    expect_whole(number + 3, 0);
+    expect_outcome(number + 3, OUTCOME_COMPLETE);
     expect_outcome(number + 4, OUTCOME_COMPLETE);
     if (status_frames != frames_before + 1)
       fail($sformatf("%0d status frames, expected 1", status_frames - frames_before));
+    status_start = status_start_after(request);
+    if (model.firings.size() > number + 3 && (status_start < model.firings[number + 1].end_word_cycle[0]
+        || status_start > model.firings[number + 3].start_word_cycle[0]))
+      fail($sformatf("lane 0: status frame requested at cycle %0d started at cycle %0d, not between the frames of firings %0d and %0d",
+                     request, status_start, number + 1, number + 3));
 
-    // Firings accepted just inside and just outside the window after a freed descriptor
+    // Firings accepted just inside and just outside the window after a freed descriptor. Lane 0 holds a second
+    // data frame behind the status frame, since the status frame alone holds no descriptor.
     for (int offset = 1; offset <= DESCRIPTOR_WINDOW + 1; offset += DESCRIPTOR_WINDOW) begin
       note($sformatf("descriptors: firing %0d cycles after a freed descriptor", offset));
       number = model.firings.size();
@@ -1889,6 +1935,8 @@ module cmpr_tb;
       fire(PATTERN_MIXED, -1, 0);
       send(source.status_request());
       idle_gap();
+      fire_short(2);
+      idle_gap();
       set_drain(0, DRAIN_COUNT, frame_rest(0, number));
       wait_freed(0, number);
       idle_until(free_cycle_of(0, number) + offset);
@@ -1896,11 +1944,139 @@ module cmpr_tb;
       idle(GAP_MIN);
       set_drain(0, DRAIN_LINE, 0);
       settle();
+      expect_whole(number + 1, 0);
+      expect_outcome(number + 1, OUTCOME_COMPLETE);
       if (offset > DESCRIPTOR_WINDOW)
-        expect_whole(number + 1, 0);
+        expect_whole(number + 2, 0);
+      else if (model.firings.size() <= number + 2 || model.firings[number + 2].rule != RULE_EITHER)
+        fail($sformatf("bench: firing %0d, %0d cycles after a freed descriptor, was not judged inside the window",
+                       number + 2, offset));
     end
+
+    // Time a status frame of idle lanes
+    write_register(ADDRESS_LENGTH, RESET_LENGTH);
+    idle(4);
+    request = cycle + 1;
     send(source.status_request());
     settle();
+    latency = status_start_after(request) - request;
+    note($sformatf("descriptors: status start word %0d cycles after the request on idle lanes", latency));
+    if (latency < 1 || latency > STATUS_READY)
+      fail($sformatf("bench: status start word %0d cycles after the request", latency));
+
+    // Two status requests in the gap, the second one cycle after the first start word or one cycle before it
+    status_before_firing(latency, -6, -5);
+    status_before_firing(latency, -2, -3);
+    send(source.status_request());
+    settle();
+  endtask
+
+  // Firing A ended by a CONTROL write in cycle T, a status frame whose start word goes out at T + GAP_MIN + first,
+  // a second request at T + GAP_MIN + second, and a full-rate firing B from T + GAP_MIN, with credits at line rate
+  // throughout. Neither status frame holds a data frame descriptor, so B must be sent whole.
+  task automatic status_before_firing(int latency, int first, int second);
+    int number;
+    int end_event;
+    int start;
+    int first_request;
+    int second_request;
+    status_record records[$];
+    bit [31:0] earlier[4];
+    bit [31:0] later[4];
+
+    note($sformatf("descriptors: status start word at T + GAP_MIN - %0d, request at T + GAP_MIN - %0d, firing at T + GAP_MIN",
+                   -first, -second));
+    set_drains(DRAIN_LINE, 0);
+    idle_gap();
+    for (int lane = 0; lane < 2; lane++)
+      if (in_frame[lane] || serial_fifo[lane].size() != 0 || credit_count[lane] != SERIAL_DEPTH)
+        fail($sformatf("bench: lane %0d is not idle with full credit before firing A", lane));
+
+    // Firing A, ended by a CONTROL write that changes nothing
+    number = model.firings.size();
+    fire(PATTERN_MIXED, 100, 0);
+    write_register(ADDRESS_CONTROL, 0);
+    end_event = cycle;
+    if (model.firings.size() != number + 1 || model.firings[number].end_cycle != end_event) begin
+      fail($sformatf("bench: firing %0d did not end at the CONTROL write in cycle %0d", number, end_event));
+      return;
+    end
+    start = end_event + GAP_MIN + first;
+    first_request = start - latency;
+    second_request = end_event + GAP_MIN + second;
+
+    // First request with lane 0 idle
+    idle_until(first_request);
+    if (in_frame[0] || head_item(0) != null)
+      fail($sformatf("bench: lane 0 still owes a frame at the status request in cycle %0d", first_request));
+    send(source.status_request());
+    if (cycle != first_request)
+      fail($sformatf("bench: status request in cycle %0d, not %0d", cycle, first_request));
+
+    // Second request, after the first start word is seen where it is due
+    if (second_request > start) begin
+      idle_until(start + 1);
+      if (!in_frame[0] || receiving[0].cycles[0] != start || receiving[0].words[0][15:8] != CONTROL_STATUS_START)
+        fail($sformatf("bench: no status start word at cycle %0d on lane 0, so the case went unchecked", start));
+    end
+    idle_until(second_request);
+    send(source.status_request());
+    if (cycle != second_request)
+      fail($sformatf("bench: second status request in cycle %0d, not %0d", cycle, second_request));
+
+    // Firing B at the gap end
+    idle_until(end_event + GAP_MIN);
+    fire(PATTERN_MIXED, -1, 0);
+    if (model.firings.size() != number + 2 || model.firings[number + 1].accept_cycle != end_event + GAP_MIN) begin
+      fail($sformatf("bench: firing %0d was not accepted in cycle %0d", number + 1, end_event + GAP_MIN));
+      return;
+    end
+    settle();
+
+    // Status frames of the two requests, in the order of the start events, ahead of B on lane 0
+    foreach (status_records[i])
+      if (status_records[i].cycle > first_request)
+        records.push_back(status_records[i]);
+    if (records.size() == 0 || records[0].cycle != start) begin
+      fail($sformatf("bench: first status start word at cycle %0d, not at cycle %0d, so the case went unchecked",
+                     (records.size() > 0) ? records[0].cycle : -1, start));
+      return;
+    end
+    if (second_request > start && records.size() != 2)
+      fail($sformatf("%0d status frames for a request before the start word and one after it, expected 2",
+                     records.size()));
+    if (records.size() > 2)
+      fail($sformatf("%0d status frames for two requests", records.size()));
+    if (records[records.size() - 1].cycle > model.firings[number + 1].start_word_cycle[0])
+      fail($sformatf("lane 0: status frame started at cycle %0d, after the frame of firing %0d at cycle %0d",
+                     records[records.size() - 1].cycle, number + 1, model.firings[number + 1].start_word_cycle[0]));
+
+    // Firing B whole on both lanes
+    expect_whole(number + 1, 0);
+    expect_outcome(number + 1, OUTCOME_COMPLETE);
+    for (int lane = 0; lane < 2; lane++)
+      if (model.firings[number + 1].end_word_cycle[lane] == NEVER)
+        fail($sformatf("lane %0d: no END word for firing %0d", lane, number + 1));
+    if (last_throttle[0] >= model.firings[number].accept_cycle || last_throttle[1] >= model.firings[number].accept_cycle)
+      fail("bench: credits were not at line rate throughout");
+
+    // Counters of the first status frame and of one after B
+    earlier = records[0].words;
+    send(source.status_request());
+    settle();
+    if (status_records.size() == 0 || status_records[status_records.size() - 1].cycle
+        <= model.firings[number + 1].end_word_cycle[0]) begin
+      fail($sformatf("bench: no status frame after firing %0d", number + 1));
+      return;
+    end
+    later = status_records[status_records.size() - 1].words;
+    if (later[1][15:0] != earlier[1][15:0] || later[2][31:16] != earlier[2][31:16])
+      fail($sformatf("firing %0d: firings_aborted %0d to %0d and words_dropped %0d to %0d over it", number + 1,
+                     earlier[1][15:0], later[1][15:0], earlier[2][31:16], later[2][31:16]));
+    else
+      note($sformatf("descriptors: firing %0d sent whole behind %0d status frames, START words at T + %0d and %0d",
+                     number + 1, records.size(), model.firings[number + 1].start_word_cycle[0] - end_event,
+                     model.firings[number + 1].start_word_cycle[1] - end_event));
   endtask
 
   // Firing lengths, early and late beats
@@ -2056,8 +2232,9 @@ module cmpr_tb;
     send(source.status_request());
     settle();
 
-    // Lane 0 holds the frame of a short firing and the status frame behind it, so the next firing has no descriptor
-    note("firing accepted while a status frame waits");
+    // Lane 0 holds the frame of a short firing and the status frame behind it. The status frame holds no data
+    // frame descriptor, so the next firing is sent, and the one after it finds both of lane 0's taken.
+    note("firing accepted while a status frame waits, then one more");
     write_register(ADDRESS_LENGTH, 2);
     idle_gap();
     number = model.firings.size();
@@ -2068,13 +2245,18 @@ module cmpr_tb;
     idle_gap();
     fire(PATTERN_MIXED, 1, 0);
     write_register(ADDRESS_LENGTH, 32);
+    idle_gap();
+    fire(PATTERN_MIXED, 1, 0);
+    write_register(ADDRESS_LENGTH, 32);
     idle(30);
     set_drain(0, DRAIN_LINE, 0);
     settle();
     expect_outcome(number, OUTCOME_COMPLETE);
-    expect_whole(number + 1, 1);
+    expect_whole(number + 1, 0);
+    expect_outcome(number + 1, OUTCOME_COMPLETE);
+    expect_whole(number + 2, 1);
 
-    // Lane 0 has no credit, so the status frame holds a descriptor and waits to start
+    // Lane 0 has no credit, so the status frame waits to start
     note("request merged into a waiting status frame keeps its place ahead of a firing");
     write_register(ADDRESS_LENGTH, 2);
     idle_gap();

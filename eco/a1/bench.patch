@@ -15,7 +15,7 @@
    // Packet kinds
    localparam int KIND_SAMPLE = 0;
    localparam int KIND_WRITE = 1;
-@@ -616,6 +624,11 @@
+@@ -619,6 +627,11 @@
      int clears[$];
      length_write_t length_writes[$];
  
@@ -27,7 +27,7 @@
      function new(int block_size = RICE_BLOCK, int status_slack = STATUS_SLACK, int merge_window = STATUS_SLACK);
        this.block_size = block_size;
        this.status_slack = status_slack;
-@@ -644,6 +657,12 @@
+@@ -647,6 +660,12 @@
        events = {};
        clears = {};
        length_writes = {};
@@ -40,7 +40,7 @@
      endfunction
  
      // First cycle with rst_n high again
-@@ -651,6 +670,53 @@
+@@ -654,6 +673,53 @@
        ignore_until = cycle + RESET_IGNORE;
      endfunction
  
@@ -94,7 +94,7 @@
      function void count(int counter, int cycle);
        counted_event_t entry;
        entry.counter = counter;
-@@ -1039,7 +1105,9 @@
+@@ -1040,7 +1106,9 @@
        string names[COUNTERS];
        string problems;
        bit length_found;
@@ -104,7 +104,7 @@
        names[COUNTER_ACCEPTED] = "firings_accepted";
        names[COUNTER_ABORTED] = "firings_aborted";
        names[COUNTER_DROPPED] = "words_dropped";
-@@ -1060,8 +1128,10 @@
+@@ -1061,8 +1129,10 @@
            length_found = 1;
        if (!length_found)
          problems = {problems, $sformatf(" LENGTH %0d, expected %0d;", status[0][9:0], lengths[lengths.size() - 1])};
@@ -137,7 +137,7 @@
  
    // Stimulus
    int first_beat_cycle;
-@@ -906,6 +910,10 @@
+@@ -907,6 +911,10 @@
        covered.push_back(record.words[i]);
      if (decoder.crc(covered) != {frame.words[10][15:0], frame.words[9][15:0]})
        fail($sformatf("lane 0: status frame at cycle %0d has a bad CRC", start));
@@ -148,7 +148,7 @@
      status_records.push_back(record);
      status_total++;
    endfunction
-@@ -1031,6 +1039,10 @@
+@@ -1032,6 +1040,10 @@
          credit_now[lane] = source.chance(30);
        end else if (!rst_n) begin
          serial_fifo[lane] = {};
@@ -159,7 +159,7 @@
        end else begin
          case (drain_mode[lane])
            DRAIN_LINE: drain = 1;
-@@ -1139,6 +1151,14 @@
+@@ -1140,6 +1152,14 @@
      end
    endfunction
  
@@ -174,7 +174,7 @@
    // One clock cycle, done by a single process so that the work is compiled once
    event cycle_done;
    bit started;
-@@ -1151,6 +1171,7 @@
+@@ -1152,6 +1172,7 @@
        drain_serializer();
        observe_lanes();
        if (active) begin
@@ -182,7 +182,7 @@
          update_decisions();
          compare_waiting();
        end
-@@ -1366,6 +1387,9 @@
+@@ -1375,6 +1396,9 @@
      words = {32'h5C08_0300, 32'h0003_0001, 32'h0000_0002, 32'h0004_0000};
      if (crc32_words(words) != 32'h0B74_8485 || decoder.crc(words) != 32'h0B74_8485)
        fail("model: CRC of a status frame");
@@ -192,7 +192,7 @@
      words = {};
      for (int i = 1; i <= 100; i++)
        words.push_back(i);
-@@ -2276,6 +2300,171 @@
+@@ -2458,6 +2482,171 @@
      settle();
    endtask
  
@@ -364,7 +364,7 @@
    // End of a run
    function automatic void finish_run();
      if (finished)
-@@ -2366,6 +2555,8 @@
+@@ -2548,6 +2737,8 @@
      status_frames = 0;
      status_total = 0;
      drop_next_frame = 0;
@@ -373,7 +373,7 @@
      frames_decoded = 0;
      frames_aborted = 0;
      whole_discards = 0;
-@@ -2447,8 +2638,17 @@
+@@ -2629,8 +2820,17 @@
        "history": test_history();
        "short": test_short();
        "random": test_random();

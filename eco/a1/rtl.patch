@@ -34,7 +34,7 @@
    input  logic        credit0,
    input  logic        credit1,
    output logic        lane0_valid,
-@@ -515,6 +516,10 @@
+@@ -511,6 +512,10 @@
        end
      end
  

@@ -141,7 +141,7 @@
    // Bit stream packer, most significant bit first
    class bit_packer;
      bit [63:0] accumulator;
-@@ -600,6 +720,13 @@
+@@ -603,6 +723,13 @@
      int value;
    } length_write_t;
  
@@ -155,7 +155,7 @@
    // The slice as seen at its ports
    class cmpr_model;
      int block_size;
-@@ -629,6 +756,12 @@
+@@ -632,6 +759,12 @@
      bit credit_delay[2][CREDIT_MEETS_WORD];
      int overflow_credits[2][$];
  
@@ -168,7 +168,7 @@
      function new(int block_size = RICE_BLOCK, int status_slack = STATUS_SLACK, int merge_window = STATUS_SLACK);
        this.block_size = block_size;
        this.status_slack = status_slack;
-@@ -636,6 +769,9 @@
+@@ -639,6 +772,9 @@
        this.descriptors = DESCRIPTORS;
        this.length_low_bits = 0;
        this.merging = 1;
@@ -178,7 +178,7 @@
        reset(0);
        ignore_until = 0;
      endfunction
-@@ -663,6 +799,7 @@
+@@ -666,6 +802,7 @@
            credit_delay[lane][age] = 0;
          overflow_credits[lane] = {};
        end
@@ -186,7 +186,7 @@
      endfunction
  
      // First cycle with rst_n high again
-@@ -717,6 +854,89 @@
+@@ -720,6 +857,89 @@
        return flags;
      endfunction
  
@@ -276,7 +276,7 @@
      function void count(int counter, int cycle);
        counted_event_t entry;
        entry.counter = counter;
-@@ -787,6 +1007,7 @@
+@@ -790,6 +1010,7 @@
            if (value[1])
              clears.push_back(cycle);
          end
@@ -284,7 +284,7 @@
          default: count(COUNTER_PROTOCOL, cycle);
        endcase
      endfunction
-@@ -934,6 +1155,14 @@
+@@ -935,6 +1156,14 @@
          int channel;
          start = data[24];
          channel = data[23:20];
@@ -299,7 +299,7 @@
          case (state)
            STATE_READY: begin
              if (start && channel == 0)
-@@ -1106,8 +1335,10 @@
+@@ -1107,8 +1336,10 @@
        string problems;
        bit length_found;
        bit [1:0] flags;
@@ -310,7 +310,7 @@
        names[COUNTER_ACCEPTED] = "firings_accepted";
        names[COUNTER_ABORTED] = "firings_aborted";
        names[COUNTER_DROPPED] = "words_dropped";
-@@ -1128,8 +1359,10 @@
+@@ -1129,8 +1360,10 @@
            length_found = 1;
        if (!length_found)
          problems = {problems, $sformatf(" LENGTH %0d, expected %0d;", status[0][9:0], lengths[lengths.size() - 1])};
@@ -341,13 +341,12 @@
  
    // Stimulus
    int first_beat_cycle;
-@@ -607,6 +609,30 @@
+@@ -607,6 +609,29 @@
      end
      undecided = later;
  
-+    // A granted firing with no start word on a lane that holds credit was refused by the slice, which happens only
-+    // during a memory test, so the run stops there. The bound allows GAP_MIN and DRAIN_MAX more than the ready-by
-+    // latency, because the slice holds a start word while a later firing that is discarded whole is coded.
++    // A granted firing with no start word on a lane that holds credit, by the ready-by latency and the three cycles
++    // of the credit rule, was refused by the slice. That happens only during a memory test, so the run stops there.
 +    for (int lane = 0; lane < 2; lane++) begin
 +      cmpr_item item;
 +      int ready;
@@ -361,7 +360,7 @@
 +        ready = lane_free[lane];
 +      if (ready < credit_since[lane])
 +        ready = credit_since[lane];
-+      if (cycle < ready + GAP_MIN + DRAIN_MAX)
++      if (cycle < ready + SEND_LATENCY)
 +        continue;
 +      fail($sformatf("lane %0d: no start word for firing %0d (start beat at cycle %0d) by cycle %0d, so the slice refused a firing that the model took",
 +                     lane, item.firing.number, item.firing.accept_cycle, cycle));
@@ -372,7 +371,7 @@
      // A frame that may or may not exist and did not start in time does not exist
      for (int lane = 0; lane < 2; lane++) begin
        cmpr_item item;
-@@ -873,6 +899,7 @@
+@@ -874,6 +899,7 @@
      lane_word_t expected[$];
      status_record record;
      bit [31:0] covered[$];
@@ -380,7 +379,7 @@
      int start;
      start = frame.cycles[0];
      if (lane != 0) begin
-@@ -912,6 +939,15 @@
+@@ -913,6 +939,15 @@
        fail($sformatf("lane 0: status frame at cycle %0d has a bad CRC", start));
      else if (record.words[3][1:0] != 0)
        flagged_frames++;
@@ -396,7 +395,7 @@
      last_status = record.words;
      last_status_cycle = start;
      status_records.push_back(record);
-@@ -1019,8 +1055,16 @@
+@@ -1020,8 +1055,16 @@
        open = model.current;
        if (inject == "unexpected" && !injected && packet_data[27:25] == KIND_STATUS && rst_n)
          injected = 1;
@@ -413,7 +412,7 @@
        if (open != null && open.ended)
          note($sformatf("firing %0d ended after %0d beats", open.number, open.beats));
        if (model.current != null && model.current != open) begin
-@@ -1373,6 +1417,7 @@
+@@ -1382,6 +1425,7 @@
      int lengths[5];
      int patterns[5];
      int expected[4];
@@ -421,7 +420,7 @@
  
      // CRC-32 values computed with zlib.crc32 of the words written little-endian
      words = {32'h0000_0000};
-@@ -1504,6 +1549,24 @@
+@@ -1513,6 +1557,24 @@
                       firing.predictor_blocks[0], firing.predictor_blocks[1], firing.predictor_blocks[2],
                       firing.predictor_blocks[3], expected[0], expected[1], expected[2], expected[3]));
      source.clear();
@@ -446,7 +445,7 @@
    endfunction
  
    // Tests
-@@ -2465,6 +2528,301 @@
+@@ -2647,6 +2709,301 @@
      note($sformatf("%0d status frames with a flag set passed the CRC check", flagged_frames));
    endtask
  
@@ -748,7 +747,7 @@
    // End of a run
    function automatic void finish_run();
      if (finished)
-@@ -2556,6 +2914,7 @@
+@@ -2738,6 +3095,7 @@
      status_total = 0;
      drop_next_frame = 0;
      last_status_cycle = -1;
@@ -756,7 +755,7 @@
      flagged_frames = 0;
      frames_decoded = 0;
      frames_aborted = 0;
-@@ -2623,8 +2982,11 @@
+@@ -2805,8 +3163,11 @@
               RICE_BLOCK, GAP_MIN, DRAIN_MAX);
  
      injected = 0;
@@ -768,7 +767,7 @@
      started = 1;
      case (test_name)
        "workload": test_workload();
-@@ -2639,6 +3001,7 @@
+@@ -2821,6 +3182,7 @@
        "short": test_short();
        "random": test_random();
        "overflow": test_overflow();
@@ -776,7 +775,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2646,6 +3009,7 @@
+@@ -2828,6 +3190,7 @@
      if ($value$plusargs("then=%s", then_name)) begin
        case (then_name)
          "overflow": test_overflow();

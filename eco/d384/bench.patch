@@ -19,7 +19,7 @@
    parameter int DESCRIPTORS = 2;
 --- a/tb/cmpr_tb.sv
 +++ b/tb/cmpr_tb.sv
-@@ -939,6 +939,12 @@
+@@ -940,6 +940,12 @@
      end
      receiving[lane].words.push_back(word);
      receiving[lane].cycles.push_back(cycle);
@@ -32,7 +32,7 @@
      if (word[16] && receiving[lane].words.size() > 1) begin
        in_frame[lane] = 0;
        if (receiving[lane].words[0][15:8] == CONTROL_STATUS_START)
-@@ -1226,6 +1232,25 @@
+@@ -1227,6 +1233,25 @@
      send(source.register_write(address, value));
    endtask
  
@@ -58,7 +58,7 @@
    function automatic void set_drain(int lane, int mode, int value);
      drain_mode[lane] = mode;
      drain_value[lane] = value;
-@@ -1298,6 +1323,14 @@
+@@ -1299,6 +1324,14 @@
      end
    endfunction
  
@@ -73,7 +73,7 @@
    function automatic void expect_firings(int count);
      if (model.firings.size() != count)
        fail($sformatf("bench: %0d firings accepted since reset, the test expects %0d", model.firings.size(), count));
-@@ -1359,7 +1392,7 @@
+@@ -1368,7 +1401,7 @@
    // A firing of a few beats, ended by a write that keeps LENGTH
    task automatic fire_short(int beats);
      fire(PATTERN_MIXED, beats, 0);
@@ -82,7 +82,7 @@
    endtask
  
    // Model checks that need no design
-@@ -1405,7 +1438,7 @@
+@@ -1414,7 +1447,7 @@
        fail("model: residual mapping or prediction");
  
      // Round trips through the bench's own decoder
@@ -91,7 +91,7 @@
      patterns = '{PATTERN_MIXED, PATTERN_MIXED, PATTERN_MIXED, PATTERN_RANDOM, PATTERN_MIXED};
      local_decoder = new();
      previous = null;
-@@ -1524,6 +1557,10 @@
+@@ -1533,6 +1566,10 @@
        fire(patterns[k], -1, 0);
        if (model.firings[k].end_cycle != last_beat_cycle)
          fail($sformatf("bench: firing %0d did not end at its last beat", k));
@@ -102,7 +102,7 @@
      end
      settle();
  
-@@ -1591,7 +1628,7 @@
+@@ -1600,7 +1637,7 @@
  
        // Traffic with a stalled lane
        length = 2 * source.range(8, 48);
@@ -111,7 +111,7 @@
        idle(source.range(1, 5));
        stalled = source.range(0, 2);
        stall_beat = source.range(0, 8 * length - 1);
-@@ -1657,7 +1694,7 @@
+@@ -1666,7 +1703,7 @@
      for (int offset = -3; offset <= 6; offset++) begin
        int low_from;
        note($sformatf("reset from %0d cycles after the last beat of a firing", offset));
@@ -120,7 +120,7 @@
        idle(4);
        source.make(PATTERN_MIXED);
        low_from = NEVER;
-@@ -1676,7 +1713,7 @@
+@@ -1685,7 +1722,7 @@
        idle_until(low_from + RESET_MIN);
        planned_rst_n = 1;
        idle(RESET_IGNORE);
@@ -129,7 +129,7 @@
        fire(PATTERN_MIXED, -1, 0);
        send(source.status_request());
        settle();
-@@ -1692,7 +1729,7 @@
+@@ -1701,7 +1738,7 @@
      reset_slice(RESET_MIN);
      idle(4);
      length = 256;
@@ -138,7 +138,7 @@
      idle(2);
      fire(PATTERN_MIXED, -1, 0);
      idle_gap();
-@@ -1744,7 +1781,7 @@
+@@ -1753,7 +1790,7 @@
  
      // Three-cycle credit rule with sparse credits
      note("sparse credits to waiting lanes");
@@ -147,7 +147,7 @@
      set_drains(DRAIN_STOP, 0);
      idle(4);
      fire(PATTERN_RANDOM, -1, 0);
-@@ -1780,7 +1817,7 @@
+@@ -1789,7 +1826,7 @@
  
      // Lane 1 takes just enough words that its FIFO is full at the last payload word, or one word earlier or later
      note("lane FIFO full at the end of the payload");
@@ -156,16 +156,25 @@
      for (int spare = -1; spare <= 1; spare++) begin
        cmpr_firing plan;
        int payload;
-@@ -1825,7 +1862,7 @@
-     int frames_before;
+@@ -1838,7 +1875,7 @@
+     int room;
      reset_slice(RESET_MIN);
      idle(4);
 -    write_register(ADDRESS_LENGTH, 2);
 +    write_length(2);
      idle(4);
  
-     // Lane 0 holds the first frame and the status frame requested in it
-@@ -1930,33 +1967,38 @@
+     // Lane 0 holds the first frame while the status frame requested in it waits. A status frame holds no data
+@@ -1978,7 +2015,7 @@
+     end
+ 
+     // Time a status frame of idle lanes
+-    write_register(ADDRESS_LENGTH, RESET_LENGTH);
++    write_length(RESET_LENGTH);
+     idle(4);
+     request = cycle + 1;
+     send(source.status_request());
+@@ -2106,33 +2143,38 @@
    // Firing lengths, early and late beats
    task automatic test_lengths();
      int number;
@@ -211,7 +220,7 @@
  
      note("early firing: refused one cycle before the gap ends, accepted at its end");
      idle_until(model.gap_end - 1);
-@@ -2003,16 +2045,22 @@
+@@ -2179,16 +2221,22 @@
      // coders lag about one block time per channel, so the pause before the last beat takes every cycle around the
      // moment at which they finish channel 14.
      note("pause before the last beats of a firing of whole blocks");
@@ -236,7 +245,7 @@
      idle(40);
      send(source.status_request());
      settle();
-@@ -2020,34 +2068,61 @@
+@@ -2196,34 +2244,61 @@
        expect_outcome(k, OUTCOME_COMPLETE);
    endtask
  
@@ -309,7 +318,7 @@
  
      note("unknown addresses and reserved kinds");
      for (int address = 2; address < 16; address++)
-@@ -2066,7 +2141,7 @@
+@@ -2242,7 +2317,7 @@
      idle(100);
  
      note("status request right after a firing and during one");
@@ -318,17 +327,21 @@
      idle(3);
      fire(PATTERN_MIXED, -1, 0);
      send(source.status_request());
-@@ -2082,7 +2157,7 @@
- 
-     // Lane 0 holds the frame of a short firing and the status frame behind it, so the next firing has no descriptor
-     note("firing accepted while a status frame waits");
+@@ -2259,7 +2334,7 @@
+     // Lane 0 holds the frame of a short firing and the status frame behind it. The status frame holds no data
+     // frame descriptor, so the next firing is sent, and the one after it finds both of lane 0's taken.
+     note("firing accepted while a status frame waits, then one more");
 -    write_register(ADDRESS_LENGTH, 2);
 +    write_length(2);
      idle_gap();
      number = model.firings.size();
      set_drain(0, DRAIN_STOP, 0);
-@@ -2091,7 +2166,7 @@
+@@ -2268,10 +2343,10 @@
      send(source.status_request());
+     idle_gap();
+     fire(PATTERN_MIXED, 1, 0);
+-    write_register(ADDRESS_LENGTH, 32);
++    write_length(32);
      idle_gap();
      fire(PATTERN_MIXED, 1, 0);
 -    write_register(ADDRESS_LENGTH, 32);
@@ -336,16 +349,16 @@
      idle(30);
      set_drain(0, DRAIN_LINE, 0);
      settle();
-@@ -2100,7 +2175,7 @@
+@@ -2282,7 +2357,7 @@
  
-     // Lane 0 has no credit, so the status frame holds a descriptor and waits to start
+     // Lane 0 has no credit, so the status frame waits to start
      note("request merged into a waiting status frame keeps its place ahead of a firing");
 -    write_register(ADDRESS_LENGTH, 2);
 +    write_length(2);
      idle_gap();
      number = model.firings.size();
      set_drain(0, DRAIN_STOP, 0);
-@@ -2129,7 +2204,7 @@
+@@ -2311,7 +2386,7 @@
      write_register(ADDRESS_CONTROL, 2);
      idle_gap();
      fire(PATTERN_MIXED, 60, 0);
@@ -354,7 +367,7 @@
      idle_gap();
      fire(PATTERN_MIXED, -1, 0);
      idle(50);
-@@ -2154,7 +2229,7 @@
+@@ -2336,7 +2411,7 @@
      int number;
      reset_slice(RESET_MIN);
      idle(4);
@@ -363,7 +376,7 @@
      idle(4);
  
      note("first firing after reset");
-@@ -2217,7 +2292,7 @@
+@@ -2399,7 +2474,7 @@
        fire(PATTERN_MIXED, counts[k], 0);
        idle(delays[k]);
        case (k % 4)
@@ -372,7 +385,7 @@
          1: send(source.status_request());
          2: write_register(5, 0);
          default: send(source.reserved_packet(7));
-@@ -2263,7 +2338,7 @@
+@@ -2445,7 +2520,7 @@
          set_drains(DRAIN_LINE, 0);
        if (choice < 50) begin
          if (model.length_register > 64 || source.chance(30))
@@ -381,7 +394,7 @@
          if (model.state != STATE_READY && source.chance(80))
            idle_until(model.gap_end - source.range(0, 2));
          pattern = source.range(0, PATTERN_MIXED);
-@@ -2367,7 +2442,7 @@
+@@ -2549,7 +2624,7 @@
        fail($sformatf("credit_overflow %b after reset", last_status[3][1:0]));
  
      // Line-rate credits on a data frame set no flag
