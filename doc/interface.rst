@@ -60,7 +60,7 @@ Ports
      - in
      - 1 each
      - east, north end
-     - one-cycle pulse returning one credit
+     - credit return; high in n consecutive cycles returns n credits
    * - ``scan_en``
      - in
      - 1
@@ -161,7 +161,8 @@ the one defined under Status frames in the specification.
    * - status request during a firing
      - ends the firing; the status frame follows that firing's data frame
    * - status request while a status frame waits to start
-     - merged into the waiting frame
+     - merged into the waiting frame; a request in the last 4 cycles before
+       that frame's start word may get a frame of its own
    * - status request while a data frame is open on lane 0
      - the status frame starts after that frame's end or abort word
    * - a firing accepted while a status frame waits

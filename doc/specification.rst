@@ -244,8 +244,8 @@ lane codes its p residuals with one parameter k:
 
 * The code of z with parameter k is q = floor(z / 2^k) one bits, a zero bit,
   and the k low bits of z, most significant first. Its length is q + 1 + k.
-* k may be 0 to 8, and only where every code of the block is at most 10 bits
-  long.
+* k may be 0 to 8, and only where every code of the lane's block is at most
+  10 bits long.
 * Of those, the k with the smallest total length is chosen, the smaller k on
   a tie.
 * If no k qualifies, the block is raw: each residual is sent as the 10 bits of
@@ -408,15 +408,17 @@ Frames go out on lane 0 in the order of their start events: a data frame's is
 the acceptance of its firing, a status frame's is the request. A status frame
 requested during a firing therefore follows that firing's data frame, which
 the request ended. A request while another status frame is waiting to start
-is merged with it, and keeps that frame's place in the order.
+is merged into the waiting frame, and keeps that frame's place in the order. A
+request in the last 4 cycles before that frame's start word may get a frame of
+its own.
 
 Credits
 -------
 
 Each lane has a credit counter that starts at D = 8 after reset. A lane sends a
 word (``laneN_valid`` high) only in a cycle in which its counter is above 0,
-and the word costs one credit. A credit pulse (``creditN`` high for one cycle)
-returns one credit. A credit and a send in the same cycle leave the counter
+and the word costs one credit. ``creditN`` high in n consecutive cycles
+returns n credits. A credit and a send in the same cycle leave the counter
 unchanged. A credit that would raise the counter above 8 is ignored.
 
 A credit pulse in cycle t that reaches a lane whose counter is 0 while it has a
@@ -440,10 +442,12 @@ then the abort control word in place of the trailer, CRC and end. Every
 dropped payload word counts in ``words_dropped``, and the firing counts once in
 ``firings_aborted``. Every v_c is set to 0, so the next accepted firing is
 coded without this one and its header has ``history`` = 0. The receiver
-resynchronizes at that firing. The clear takes effect at the discard, so the
-beats of the discarded firing that the slice takes after it are coded
-without the previous firing, and ``words_dropped`` counts the payload words
-of that coding. Each such beat reads y[d] as 0, and only the lane 0 sample
+resynchronizes at that firing. The clear takes effect at the discard. For a
+firing discarded whole, that is from the beat 3 cycles after its start beat
+on. For a discard in mid-frame the beat is not specified. The beats of the
+discarded firing that the slice takes after the clear are coded without the
+previous firing, and ``words_dropped`` counts the payload words of that
+coding. Each such beat reads y[d] as 0, and only the lane 0 sample
 of a channel's first such beat still takes y[d-1] as the channel's previous
 beat read it.
 
@@ -500,7 +504,11 @@ Latencies inside the slice
 The credit rule applies once a lane has a word to send. The slice has a word
 ready no later than the cycles below, counted from the port event. The status
 words include every counted event at least 16 cycles older than the cycle in
-which the status start word is sent.
+which the status start word is sent, and every ``LENGTH`` or
+``CLEAR_COUNTERS`` write at least 16 cycles older; a later write may or may
+not show in them.
+
+A ready word is sent in that cycle if the lane's counter is above 0.
 
 .. list-table::
    :header-rows: 1
@@ -508,11 +516,14 @@ which the status start word is sent.
    * - Word
      - Ready by
    * - start and header of a data frame
-     - 16 cycles after its start beat, once every earlier frame of the lane
-       has ended
+     - 16 cycles after its start beat, or 1 cycle after the end or abort word
+       of the lane's frame before it, whichever is later
    * - status start
      - 64 cycles after the request, once every earlier frame of lane 0 has
        ended
+   * - the words after a status start word
+     - the first 2 cycles after it, each later one 1 cycle after the word
+       before
    * - trailer, CRC and end
      - ``GAP_MIN`` + 8 cycles after the end event
    * - abort
