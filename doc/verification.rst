@@ -88,6 +88,35 @@ The same twelve runs also run in the simulator, in four states
 ``BENCH PASS``. The ``resets`` runs start with traffic before the first reset,
 so the design's own assertions are off while their signals are unknown.
 
+Frame descriptors
+-----------------
+
+The starvation run's descriptor cases follow the specification's Discard
+rule, under which only data frames hold a descriptor. Each case withholds
+credit on one lane, so that the lane's two data descriptors fill, and then
+checks which firing is discarded whole, the header of the firing after it
+(``history`` 0 and the next sequence number), and where the status frame
+goes on lane 0. Where a firing fills lane 0's FIFO behind a frame that
+cannot be sent, the bench computes the room left and expects the firing
+complete when its payload fits and aborted in mid-frame with exactly that
+many words admitted when it does not (the derivative, 15 words against a
+room of 14).
+
+``status_before_firing`` checks the line-rate case. With credits returned
+one cycle after each word, a firing A ends by a ``CONTROL`` write at T, two
+status requests are sent in the gap and a full-rate firing B starts at
+T + ``GAP_MIN``. The requests are at T + 372 and T + 379 (one cycle after
+the first start word) in one input and at T + 376 and T + 381 in the other.
+The case fails the bench if its own timing is off (idle lanes before A, the
+end event at the write, the first status start word at T + 378 or T + 382,
+B accepted at T + ``GAP_MIN``). It expects B complete with an end word on
+both lanes, the status frames ahead of B on lane 0 in the order of their
+requests, and ``firings_aborted`` and ``words_dropped`` unchanged over B.
+On a copy of the RTL with the earlier framer, in which a waiting or sending
+status frame held a lane 0 descriptor, both inputs fail (``firing 1:
+outcome 0 on the lanes, expected 1``, ``no END word for firing 1`` on both
+lanes).
+
 Stepping A1
 -----------
 
@@ -546,13 +575,14 @@ rest on a measured status latency, and a change fails a run rather than
 passing it; a test is started only in the directed run, never in the random
 runs; the kit's SRAM model is always good, so only the injection sets a
 flag in the bench. With other seeds, a random write to address 2 in the
-registers run could hold the key (1 in 4,096 writes) and stop that run. On
-A1's RTL with A1's bench, the starvation run's descriptors case holds
-firing 8's start word about 400 cycles behind a later firing that was
-discarded whole, more than the specification's 16 cycles after the start
-beat once every earlier frame has ended; A1's bench does not check that
-latency, and C0's bench widens its refused-firing bound by ``GAP_MIN`` +
-``DRAIN_MAX`` rather than fail A1's behaviour. It is listed open.
+registers run could hold the key (1 in 4,096 writes) and stop that run.
+
+C0's bench fails a run when a granted firing has no start word on a lane
+that holds credit by its ready-by cycle (specification, Latencies inside
+the slice) plus the three cycles of the credit rule. The ready-by cycle is
+the later of 16 cycles after the start beat, 1 cycle after the lane's
+frame before it ends, and the first credit that reaches the lane at a
+count of 0.
 
 Algorithm test
 ~~~~~~~~~~~~~~
