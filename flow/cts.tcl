@@ -118,7 +118,9 @@ foreach family {inv clkinv buf clkbuf} {
         lappend clock_cells sky130_fd_sc_hd__${family}_$size
     }
 }
-layout_clock_tree 0.3 0.3 0.22 -buf_list $clock_cells -apply_ndr root_only
+set tree_options {}
+if {[info exists clock_tree_options]} { set tree_options $clock_tree_options }
+layout_clock_tree 0.3 0.3 0.22 -buf_list $clock_cells -apply_ndr root_only {*}$tree_options
 puts "cts: tree built in [expr {[clock seconds] - $started}] s"
 
 # Hang an SRAM's clock gate on the net ahead of its leaf buffer where that

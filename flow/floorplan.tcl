@@ -258,6 +258,34 @@ if {[info exists region_follow_top] && $region_follow_top} {
     puts "floorplan: $followed top-level gates fenced with the one region they connect to"
 }
 
+# Give each pin that the settings list a tie cell of its own, kept from the
+# repairs, which would merge it with the others
+if {[info exists own_tie_pins]} {
+    set tie_master [[ord::get_db] findMaster $tie_cell]
+    set index 0
+    foreach pin $own_tie_pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "floorplan: no pin $pin for a tie cell" }
+        set output ""
+        foreach other [[$term getNet] getITerms] {
+            if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $tie_cell} {
+                set output [[$other getMTerm] getName]
+            }
+        }
+        if {$output eq ""} { error "floorplan: $pin is not tied" }
+        set tie [odb::dbInst_create $block $tie_master own_tie_$index]
+        set net [odb::dbNet_create $block own_tie_${index}_out]
+        $term disconnect
+        $term connect $net
+        [$tie findITerm $output] connect $net
+        $tie setDoNotTouch 1
+        incr index
+    }
+    puts "floorplan: $index pins tied by cells of their own"
+}
+
 # Pins on their edges, or where a pin plan puts each of them
 if {[info exists pin_plan]} {
     source $pin_plan

@@ -64,6 +64,18 @@ estimate_parasitics -placement
 layout_repair_design
 layout_keep_registers
 repair_timing -setup -setup_margin $place_setup_margin
+
+# Put each tie cell of its own beside its pin, so that its net stays short
+# and low
+foreach inst [$block getInsts] {
+    if {![string match own_tie_* [$inst getName]]} continue
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach term [[$output getNet] getITerms] {
+            if {[$term getInst] ne $inst} { $inst setLocation {*}[[$term getInst] getLocation] }
+        }
+    }
+}
 detailed_placement
 check_placement
 global_connect

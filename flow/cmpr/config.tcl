@@ -102,6 +102,27 @@ set pins_south {rst_n scan_en scan_in* scan_out*}
 set clock_port clk
 set pins_clock {clk}
 
+# Lay the pins where A0 of release 1.2 has them. The pin placer orders them
+# by the netlist, and the line-rate repair's netlist moved 74 of A0's 86
+# pins along their edges (run 39).
+set pin_plan flow/cmpr/pins.tcl
+
+# Let a leaf of the clock tree gather registers over up to 400 um. With the
+# builder's own span the line-rate repair's placement of A0 reached an
+# insertion delay of 3.588 ns (run 39); C0 in the same die came down from
+# 3.935 to 3.482 ns with this span.
+set clock_tree_options {-sink_clustering_max_diameter 400}
+
+# The two status bits that A1 takes over (S3[1:0]) each get a tie cell of
+# their own. A1's edits take these pins off their constant, and its metal
+# stage routes a net that loses a pin again on met1 to met3 only; a tie net
+# shared with 21 other loads reached met4 in the line-rate repair's layout
+# (run 39).
+set own_tie_pins {
+    u_framer.snapshot\[3\]\[0\]$_DFF_P_/D
+    u_framer.snapshot\[3\]\[1\]$_DFF_P_/D
+}
+
 # Power grid
 set power_net VDD
 set ground_net VSS

@@ -3,6 +3,12 @@
 # A0's outline, macros, regions, power grid, scan and spares
 source flow/cmpr/config.tcl
 
+# No metal stepping is planned, so no pin needs a tie cell of its own
+unset own_tie_pins
+
+# The clock tree is built with the builder's own cluster span
+unset clock_tree_options
+
 # Pins at B0's places: lanes and credits on the north edge over the strip
 set pin_plan flow/cmpr_100/pins.tcl
 set pins_east {}

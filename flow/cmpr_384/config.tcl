@@ -8,6 +8,15 @@ set macro_master sky130_sram_1kbyte_1rw1r_32x256_8
 set macro_lef $::env(MACRO_VIEWS)/$macro_master.lef
 set macro_lib $::env(MACRO_VIEWS)/$macro_master.lib
 
+# No metal stepping is planned, so no pin needs a tie cell of its own
+unset own_tie_pins
+
+# The clock tree is built with the builder's own cluster span
+unset clock_tree_options
+
+# Pins where the derivative of release 1.5 has them
+set pin_plan flow/cmpr_384/pins.tcl
+
 # Floorplan: the outline is derived in the physical notes for 45% at about
 # 1.3:1. Each channel holds seven of its lane's residual chains with the
 # local block selection, and the strip the rest of both coders.
@@ -19,6 +28,13 @@ set strip_north_length 265.0
 # The north end's 40% keeps room for A0's I/O change order; the derivative
 # has none planned, so it starts at up to 45%
 set strip_north_density_limit 0.45
+
+# Hold the cells of H1 east of the column gap at 40%, over the whole of the
+# 1 KB macro's width of 479.8 um rather than A0's 140 um at the pin end.
+# Placed freely they reached 48% there while H1 started at 41.8%, and the
+# first global route failed in that half (run 39)
+set h1_pin_end_length 480.0
+set h1_pin_end_density 40
 
 # Regions, the first matching pattern deciding
 set region_units {

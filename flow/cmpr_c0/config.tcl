@@ -3,6 +3,9 @@
 # A0's outline, macros, regions, power grid, scan and spares
 source flow/cmpr/config.tcl
 
+# No metal stepping is planned, so no pin needs a tie cell of its own
+unset own_tie_pins
+
 # Pins at B0's places: lanes and credits on the north edge over the strip
 set pin_plan flow/cmpr_100/pins.tcl
 set pins_east {}
@@ -41,3 +44,10 @@ set region_follow_top 1
 # queue gates lay at H2's west end, and the tree's insertion delay and port
 # arrival missed their targets (runs 35 and 37).
 set clock_gates_at_loads 1
+
+# Let a leaf of the tree gather registers over up to 400 um. With the
+# builder's own span the line-rate repair's placement took 1,203 leaves of
+# a few registers each (run 37: 908) and 13 levels, and the insertion delay
+# reached 3.935 ns; spans of 200, 400 and 800 um gave 3.527, 3.482 and
+# 3.900 ns (run 39)
+set clock_tree_options {-sink_clustering_max_diameter 400}
