@@ -270,9 +270,12 @@ proc copy_near {net_name polarity x y} {
     for {set index 0} {$index < [llength $copies]} {incr index} {
         lassign [lindex $copies $index] net same
         if {$same eq $polarity} {
-            set driver [$net getFirstOutput]
-            lassign [[$driver getInst] getLocation] dx dy
-            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            # Measure to the nearest pin of the copy, where its wire runs
+            set distance inf
+            foreach pin [$net getITerms] {
+                lassign [[$pin getInst] getLocation] px py
+                set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
+            }
             if {$distance < $best_distance && ![$net isDoNotTouch]} {
                 set best [$net getName]
                 set best_distance $distance
@@ -290,7 +293,7 @@ proc copy_near {net_name polarity x y} {
         }
     }
     if {$best eq ""} { error "metal: no copy of $net_name with polarity $polarity" }
-    puts [format "metal: %s is the nearest %s copy of %s, driven %.1f um from %.1f %.1f um" $best \
+    puts [format "metal: %s is the nearest %s copy of %s, with a pin %.1f um from %.1f %.1f um" $best \
         [expr {$polarity ? "true" : "inverted"}] $net_name [expr {$best_distance / $::dbu}] \
         [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
     return $best

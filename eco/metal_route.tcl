@@ -161,6 +161,10 @@ dict for {name pins} $branched {
         set span [free_span $shape $shapes]
         if {$span eq ""} continue
         lassign $span x0 y0 x1 y1
+
+        # Skip spans shorter than 2 um: a branch joined to a stub among other
+        # nets' wires left spacing markers that three router calls kept
+        if {max($x1 - $x0, $y1 - $y0) < 2 * $dbu} continue
         set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
         set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
         if {$dx + $dy < $best_distance} {

@@ -33,13 +33,11 @@ proc registers_centre {pattern} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-# Each lane's flag takes an enable spare flop near its credit counter, and
-# the gates of that flop's group. Lane 1 takes the free flop nearest its
-# counter. Lane 0 takes group 41, one of the two groups placed at the
-# counters, since the router left markers among the counter's own wires
-# around group 28, the nearest one.
-set group(0) spare_41
-set group(1) [join [lrange [split [nearest_free sedfxtp_1 {*}[registers_centre "u_framer.credits\\\[1\\\]*"]] _] 0 1] _]
+# Each lane's flag takes the free enable spare flop nearest its credit
+# counter, and the gates of that flop's group
+foreach lane {0 1} {
+    set group($lane) [join [lrange [split [nearest_free sedfxtp_1 {*}[registers_centre "u_framer.credits\\\[$lane\\\]*"]] _] 0 1] _]
+}
 set groups [list $group(0) $group(1)]
 foreach lane {0 1} {
     if {[lsearch -exact [lmap inst [free_spares sedfxtp_1] {$inst getName}] $group($lane)_sedfxtp_1_0] < 0} {
@@ -57,7 +55,9 @@ set y [expr {($y0 + $y1) / 2.0 / $dbu}]
 set keep_gate [nearest_free nor2_2 $x $y $groups]
 set keep_group [join [lrange [split $keep_gate _] 0 1] _]
 lassign [[$block findInst $keep_gate] getLocation] kx ky
-set reset_low [copy_near reset_n false [expr {$kx / double($dbu)}] [expr {$ky / double($dbu)}]]
+# Search the inverted reset from the reset register's own output, since the
+# repairs may leave the net named reset_n on one branch of its buffers
+set reset_low [copy_near [register_net reset_n Q] false [expr {$kx / double($dbu)}] [expr {$ky / double($dbu)}]]
 spare_drive $keep_gate Y a1_flags_kept
 spare_connect $keep_gate A $reset_low
 
