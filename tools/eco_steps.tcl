@@ -6,3 +6,9 @@
 proc layout_route_held {args} {
     detailed_route -skip_antennas {*}$args
 }
+
+# Detailed route that cures antenna violations with metal bridges alone and
+# adds no cell (detailed_route -bridge_antennas)
+proc layout_route_bridged {args} {
+    detailed_route -bridge_antennas {*}$args
+}
