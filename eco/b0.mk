@@ -22,7 +22,8 @@ B0_SIGNOFF_THREADS := 8
 B0_SIGNOFF_FLAGS := --release
 B0_WORDS = =$(TOOL_VERSIONS) =threads_$(B0_THREADS) =$(PLATFORM)
 B0_START = $(ECO_FROM)/$(TOP).odb $(ECO_FROM)/$(TOP).def $(foreach corner,$(B0_CORNERS),$(ECO_FROM)/$(TOP).$(corner).spef)
-B0_SETTINGS = eco/cmpr_b0.tcl flow/corners.tcl flow/checks.tcl flow/report.tcl flow/$(TOP)/config.tcl \
+B0_STEPS := tools/eco_steps.tcl
+B0_SETTINGS = eco/cmpr_b0.tcl $(B0_STEPS) flow/cmpr_100/pins.tcl flow/corners.tcl flow/checks.tcl flow/report.tcl flow/$(TOP)/config.tcl \
     $(LAYOUT_STEPS) $(B0_SDC) constraints/cmpr_electrical.sdc /opt/signoff/sdc.tcl \
     $(ECO_KIT)/$(MACRO).lib $(ECO_KIT)/$(MACRO).lef
 
@@ -46,7 +47,7 @@ $(B0)/$(TOP).def: $(B0)/inputs.sha
 	@echo "== b0"
 	@mkdir -p $(B0)
 	BLOCK_CONFIG=flow/$(TOP)/config.tcl MACRO_VIEWS=$(ECO_KIT) FLOW_SDC=$(B0_SDC) THREADS=$(B0_THREADS) \
-	    ECO_FROM=$(ECO_FROM) STAGE_OUT=$(B0) $(LAYOUT) eco/cmpr_b0.tcl 2>&1 | tee $(B0)/log.txt
+	    ECO_FROM=$(ECO_FROM) ECO_PROCS=$(B0_STEPS) STAGE_OUT=$(B0) $(LAYOUT) eco/cmpr_b0.tcl 2>&1 | tee $(B0)/log.txt
 
 # GDS with the kit's cells and the line store macro, merged as A0's
 $(B0)/gds.sha: FORCE | $(B0)/$(TOP).def

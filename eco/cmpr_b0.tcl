@@ -4,6 +4,7 @@ source $::env(BLOCK_CONFIG)
 source flow/corners.tcl
 source flow/checks.tcl
 source $::env(LAYOUT_PROCS)
+source $::env(ECO_PROCS)
 source flow/report.tcl
 set out $::env(STAGE_OUT)
 set start $::env(ECO_FROM)
@@ -97,66 +98,27 @@ set margin [expr {10 * $dbu}]
 set slots_x0 [expr {max($strip_x0, $east_third) + $margin}]
 set slots_x1 [expr {$strip_x1 - $margin}]
 set pin_layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
-lassign [[$block findTrackGrid $pin_layer] getGridPatternX 0] track_x0 - track_step
 
-# Take the pin size of the A0 pins on a horizontal edge
-set pin_size {}
-foreach term [$block getBTerms] {
-    foreach pin [$term getBPins] {
-        foreach box [$pin getBoxes] {
-            if {[$box yMin] == [$die yMin] && [[$box getTechLayer] getName] eq $pin_layer_vertical} {
-                set pin_size [list [expr {[$box getDX] / double($dbu)}] [expr {[$box getDY] / double($dbu)}]]
-            }
-        }
-    }
+# Lay the moved pins where B0 of release 1.3 has them, as the grade and C0
+# do. Ordered by their port registers from west to east, the line-rate
+# repair's placement put them in another order (run 39), and the pins are
+# the chip's interface.
+source flow/cmpr_100/pins.tcl
+set planned [dict create]
+foreach {name layer x0 y0 x1 y1} $pin_plan_boxes {
+    dict set planned $name [list $layer $x0 $y0 $x1 $y1]
 }
-if {$pin_size eq ""} { error "eco: no A0 pin on $pin_layer_vertical at the south edge to take the size from" }
-
-# Order the moved pins as their port registers stand from west to east
-set order {}
-foreach port $moved_ports {
-    set name [get_full_name $port]
-    if {[get_property $port direction] eq "input"} {
-        set path [lindex [find_timing_paths -from $port -path_delay max -group_path_count 1] 0]
-        set register [get_property $path endpoint]
-    } else {
-        set path [lindex [find_timing_paths -to $port -path_delay max -group_path_count 1] 0]
-        set register [get_property $path startpoint]
-    }
-    set inst [$block findInst [get_full_name [$register instance]]]
-    lappend order [list [lindex [$inst getLocation] 0] $name]
-}
-set order [lsort -integer -index 0 $order]
-
-# Place each pin on the track nearest its even share of the slots
-set count [llength $order]
-set index 0
-foreach entry $order {
-    set name [lindex $entry 1]
-    set x [expr {$slots_x0 + ($index + 0.5) * ($slots_x1 - $slots_x0) / $count}]
-    set x [expr {$track_x0 + round(($x - $track_x0) / double($track_step)) * $track_step}]
-    set y [expr {[$die yMax] / double($dbu) - [lindex $pin_size 1] / 2}]
-    place_pin -pin_name $name -layer $pin_layer_vertical -location [list [expr {$x / double($dbu)}] $y] \
-        -pin_size $pin_size -force_to_die_boundary -placed_status
-    incr index
-}
-
-# Set each moved pin's shape to the A0 size from the die's edge inward. The
-# placer centres the shape on the grid and lengthens an odd length by one
-# grid step.
-set pin_width [expr {round([lindex $pin_size 0] * $dbu)}]
-set pin_length [expr {round([lindex $pin_size 1] * $dbu)}]
+set count 0
 foreach name $moved_names {
+    if {![dict exists $planned $name]} { error "eco: the pin plan has no place for $name" }
+    lassign [dict get $planned $name] layer x0 y0 x1 y1
+    if {$layer ne $pin_layer_vertical} { error "eco: the pin plan lays $name on $layer" }
     set term [$block findBTerm $name]
-    foreach pin [$term getBPins] {
-        set box [lindex [$pin getBoxes] 0]
-        set x0 [expr {([$box xMin] + [$box xMax] - $pin_width) / 2}]
-        odb::dbBPin_destroy $pin
-        set pin [odb::dbBPin_create $term]
-        odb::dbBox_create $pin $pin_layer $x0 [expr {[$die yMax] - $pin_length}] \
-            [expr {$x0 + $pin_width}] [$die yMax]
-        $pin setPlacementStatus PLACED
-    }
+    foreach pin [$term getBPins] { odb::dbBPin_destroy $pin }
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin $pin_layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    $pin setPlacementStatus PLACED
+    incr count
 }
 puts [format "eco: %d pins placed on the north edge from x %.2f to %.2f um, east third from %.2f um" \
     $count [expr {$slots_x0 / double($dbu)}] [expr {$slots_x1 / double($dbu)}] [expr {$east_third / double($dbu)}]]
@@ -265,19 +227,21 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/repa
 puts "eco: global routing done at [expr {[clock seconds] - $started}] s"
 
 # Route the changed nets on the tracks; sound wires stay. The router cures
-# antenna violations on the nets that it routes; repair what it leaves with
-# diodes and route again, up to three times.
+# antenna violations on the nets that it routes with metal bridges alone,
+# since its own cure put a diode on a clock net that it routed again beside
+# the new lane buffers (run 39); repair what it leaves with diodes and route
+# again, up to three times.
 foreach inst [$block getInsts] {
     if {[dict exists $a0_cells [$inst getName]]} { $inst setPlacementStatus LOCKED }
 }
 set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1]
-detailed_route {*}$route_args -output_drc $out/drc_route.rpt
+layout_route_bridged {*}$route_args -output_drc $out/drc_route.rpt
 for {set round 1} {$round <= 3} {incr round} {
     set antennas [check_antennas -report_file $out/antenna_route_$round.rpt]
     puts "eco: round $round, $antennas antenna violations after routing"
     if {$antennas == 0} break
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    detailed_route {*}$route_args -output_drc $out/drc_route.rpt
+    layout_route_bridged {*}$route_args -output_drc $out/drc_route.rpt
 }
 foreach inst [$block getInsts] {
     set name [$inst getName]
