@@ -136,9 +136,9 @@ a1-signoff:
 a1-spare-report-mutants:
 	@mkdir -p $(A1_OWN)/spares
 	{ cat $(A1_FINAL)/used_spares.txt; echo spare_00_inv_2_0; } > $(A1_OWN)/spares/extra.txt
-	grep -v '^spare_39_buf_4_0$$' $(A1_FINAL)/used_spares.txt > $(A1_OWN)/spares/missing.txt
+	grep -v '^spare_25_buf_4_0$$' $(A1_FINAL)/used_spares.txt > $(A1_OWN)/spares/missing.txt
 	for mutant in extra:'spare_00_inv_2_0 is listed as used but keeps its ties' \
-	    missing:'spare_39_buf_4_0 X output is connected to a1_clear_far'; do \
+	    missing:'spare_25_buf_4_0 X output is connected to a1_clear_far'; do \
 	    name=$${mutant%%:*}; status=0; \
 	    $(SPARE_CHECK) --def $(A1_FINAL)/$(TOP).def --used $(A1_OWN)/spares/$$name.txt \
 	        --report $(A1_OWN)/spares/$$name.rpt > $(A1_OWN)/spares/$$name.log 2>&1 || status=$$?; \

@@ -67,10 +67,10 @@ grade-paths:
 # The same check seen to fail on a class that does carry hold delay
 grade-paths-mutant:
 	@mkdir -p $(GRADE_OWN)/paths
-	status=0; $(GRADE_PATHS) PATHS_LOOPS=sample_bus PATHS_REPORT=$(GRADE_OWN)/paths/mutant.rpt \
+	status=0; $(GRADE_PATHS) PATHS_LOOPS=lanes_out PATHS_REPORT=$(GRADE_OWN)/paths/mutant.rpt \
 	    openroad -no_splash -no_init -exit -threads 4 scripts/path_classes.tcl > $(GRADE_OWN)/paths/mutant.log 2>&1 || status=$$?; \
 	    grep 'paths: ERROR' $(GRADE_OWN)/paths/mutant.log; \
-	    test $$status -eq 1 && grep -q 'paths: ERROR sample_bus carries' $(GRADE_OWN)/paths/mutant.log
+	    test $$status -eq 1 && grep -q 'paths: ERROR lanes_out carries' $(GRADE_OWN)/paths/mutant.log
 	@echo "grade-paths-mutant: caught"
 
 grade-sram:
