@@ -323,7 +323,7 @@ verdict [expr {[lindex [split $signal_layers -] 1] eq "met4" && [lindex [split $
 proc repeater_kind {instance} {
     set master [[$instance getMaster] getName]
     if {[regexp {__(clk|buf)?inv_} $master]} { return inverter }
-    if {[regexp {__(buf|clkbuf|dlygate|dlymetal|bufbuf)} $master]} { return buffer }
+    if {[regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal|bufbuf)} $master]} { return buffer }
     return ""
 }
 proc next_loads {net {inverted 0}} {
