@@ -1008,8 +1008,10 @@ are those of ``design.json``; the whole sign-off is the one recorded in
        on the clear's wire.
      - run 23
    * - E2
-     - 0 markers from the held routing with lane 0 in group 41.
-     - run 23
+     - 0 markers from the held routing with lane 0 in group 41. On run 39's
+       A0 lane 0 takes its nearest group (28) and the held routing leaves 0
+       markers, with each branch joined to a segment span of at least 2 um.
+     - runs 23 and 39
    * - E3
      - The credit loop keeps +5.662 ns of setup slack at ss (A0 +6.581 ns).
      - run 23
@@ -1123,10 +1125,13 @@ are those of ``design.json``; the whole sign-off is the one recorded in
        (doc/physical.rst).
      - ``make c0-fpcheck``, runs/34
    * - T5
-     - Met on run 37's layout. The port registers' mean arrival is 3.106,
-       1.713 and 1.130 ns at ss, tt and ff against B0's 2.882, 1.603 and
-       1.061 ns: +0.224, +0.110 and +0.069 ns, inside the 0.3 ns window;
-       the insertion delay is 3.265 ns (limit 3.5 ns), the skew 0.390 ns.
+     - Met on run 39's layout, the line-rate repair's. The port registers'
+       mean arrival is 3.304, 1.824 and 1.203 ns at ss, tt and ff against
+       B0's 3.211, 1.765 and 1.153 ns: +0.093, +0.059 and +0.050 ns, inside
+       the 0.3 ns window; the insertion delay is 3.482 ns (limit 3.5 ns),
+       the skew 0.360 ns. On that netlist the builder's own cluster span
+       gave 3.935 ns and +0.352 ns at ss; a leaf gathers registers over up
+       to 400 um now (runs/39). Run 37's layout had 3.265 ns and +0.224 ns.
        Run 35's layout had missed both (+0.736 and +0.397 ns at ss and tt,
        4.027 ns), because C0's placement puts lane 1's queue and its clock
        gates at H2's west end, far from the clock pin, and the tree was
@@ -1135,7 +1140,7 @@ are those of ``design.json``; the whole sign-off is the one recorded in
        east end did not close it (the latter's global routes failed;
        runs/35, runs/37). Moving each clock gate of registers to the
        centre of the clock pins that it drives before the tree is built
-       did. The margins, 0.076 ns on the window at ss and 0.235 ns on the
+       did. The margins, 0.207 ns on the window at ss and 0.018 ns on the
        insertion delay, are smaller than the builder's spread between
-       small changes of the gates' places (runs/37).
-     - ``make c0-arrival c0-clock-skew``, runs 35, 37 and 38
+       small changes (runs/37, runs/39).
+     - ``make c0-arrival c0-clock-skew``, runs 35, 37, 38 and 39

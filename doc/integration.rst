@@ -143,7 +143,9 @@ The eight west-gap groups have no flops. Gate inputs and diodes are on the
 group's net ``spare_NN_tie_lo``, the enable flop's enable on
 ``spare_NN_tie_hi``, and gate outputs are open. The spare flops are clocked
 and on the scan chains, so they count in the block's clock tree and scan
-views. Every spare is fixed. The centres of the groups are:
+views. Every spare is fixed. The centres of the groups on run 39's layout
+are (groups 39 to 44 follow their units' registers, the others the
+regions):
 
 .. list-table::
    :header-rows: 1
@@ -174,13 +176,13 @@ views. Every spare is fixed. The centres of the groups are:
      - x 13.1, y 154.5 to 2,052.5 every 271.1
    * - ``spare_39``, ``spare_40``
      - strip, at the packer's fill level
-     - x 1,538.5, y 1,316.7 and 1,346.7
+     - x 1,519.9, y 1,331.4 and 1,361.4
    * - ``spare_41``, ``spare_42``
      - strip, north end, at the lane credit counters
-     - x 1,561.1, y 1,765.8 and 1,795.8
+     - x 1,545.0, y 1,758.6 and 1,788.6
    * - ``spare_43``, ``spare_44``
      - strip, north end, in the framer
-     - x 1,530.5, y 1,735.2 and 1,765.2
+     - x 1,541.7, y 1,734.9 and 1,764.9
 
 ``doc/images/cmpr_a1_changes.png`` shows A1's change: its 38 changed nets in
 yellow over A0's layout, which A1 keeps, and the 17 spares that it uses
@@ -200,14 +202,15 @@ checks of the change, with ``[frozen] keep = ["base_layers", ...]`` and
 (``signoff/cmpr_a1.toml``). The stage was rehearsed with an edit of each
 spare flop type (runs/23).
 
-A1 uses 17 spares: two ``nor2_2``, two ``nand2_2``, an ``o21ai_2``, the
-``sedfxtp_1`` and the ``buf_4`` of ``spare_41`` (lane 0) and of
-``spare_29`` (lane 1), a ``nor2_2`` and a ``diode_2`` of ``spare_42``, and the
-``buf_4`` of ``spare_39``. 732 spares are left. ``make a1-spare-report``
-lists them and gives their reach again: every gate type and delay cell lies
-within 253.4 um of every logic cell, every diode within 193.9 um, and the
-flops within 246.9 um but for the west gap's macro tie cells. A later change
-must start from A1's database and leave these 17 spares alone.
+On run 39's layout A1 uses 17 spares: two ``nor2_2``, two ``nand2_2``, an
+``o21ai_2``, the ``sedfxtp_1`` and the ``buf_4`` of ``spare_28`` (lane 0)
+and of ``spare_29`` (lane 1), a ``nor2_2`` and a ``diode_2`` of
+``spare_42``, and the ``buf_4`` of ``spare_25``. 732 spares are left.
+``make a1-spare-report`` lists them and gives their reach again: every gate
+type and delay cell lies within 276.3 um of every logic cell, every diode
+within 194.4 um, and the flops within 248.9 um but for the west gap's macro
+tie cells. A later change must start from A1's database and leave these 17
+spares alone.
 
 Hand-off views
 --------------
@@ -566,28 +569,29 @@ bit at its reset value every port behaves as in A1.
 
    * - Ports
      - Budget at 12.5 ns
-     - Slack at ss (run 37, extracted, hand-off timing)
+     - Slack at ss (run 39, extracted, hand-off timing)
    * - ``smp_valid``, ``smp_data`` (west edge, at H1)
      - input delay 6.25 ns
-     - +3.680 ns
+     - +3.860 ns
    * - ``credit0``, ``credit1`` (east third of the north edge)
      - input delay 6.8 ns
-     - +3.741 ns
+     - +3.541 ns
    * - ``lane0_*``, ``lane1_*`` (east third of the north edge)
      - output delay 6.25 ns
-     - +3.288 ns
+     - +3.549 ns
    * - ``rst_n``, ``scan_*`` (south edge)
      - 5.0 ns in functional mode
      -
 
 The budgets count from the mean clock arrival at the port registers. C0's
-mean is 3.106, 1.713 and 1.130 ns at ss, tt and ff, against B0's 2.882,
-1.603 and 1.061 ns: +0.224, +0.110 and +0.069 ns, inside the 0.3 ns that
-the top level allows for a slice in B0's slot (runs/37). Placed in that
-slot, C0's lanes keep up to 0.224 ns less than their budget at ss, and its
-sample bus and credits lose as much of their hold margin. Run 35's layout,
-with +0.736 ns at ss, was not to be taken into B0's slot; run 37's layout
-replaces it.
+mean is 3.304, 1.824 and 1.203 ns at ss, tt and ff, against B0's 3.211,
+1.765 and 1.153 ns: +0.093, +0.059 and +0.050 ns, inside the 0.3 ns that
+the top level allows for a slice in B0's slot (run 39). Placed in that
+slot, C0's lanes keep up to 0.093 ns less than their budget at ss, and its
+sample bus and credits lose as much of their hold margin. Every level of
+run 39 keeps the pins of its release: A0 and A1 those of release 1.2, B0,
+the grade and C0 those of B0 of release 1.3, the derivative those of
+release 1.5, so the top level's floorplan and wiring stand.
 
 Memory self-test
 ~~~~~~~~~~~~~~~~
@@ -633,5 +637,7 @@ Hand-off views
 ``make handoff-c0`` writes the views of ``make handoff`` into
 ``build/cmpr_c0/handoff/`` from C0's constraints, one corner per session,
 with the same checks. The supply pins are the met5 straps, as in A0.
-The views are released with release 1.6 on commit 4619802, whose clean
-``make signoff`` built and checked them from run 37's layout (runs/38).
+The views of release 1.6 on commit 4619802 were built and checked from run
+37's layout by its clean ``make signoff`` (runs/38). ``make handoff-c0``
+built and checked them from run 39's layout in the working build; they are
+not released until a clean ``make signoff`` of main has run.

@@ -175,6 +175,15 @@ into the strip, about 1,400 um from its register. The 100 MHz grade fences
 every gate between a listed input and its first registers with those
 registers (``region_input_cones``); A0, A1 and B0 keep their layouts.
 
+The block's signal pins are laid from pin plans, so that a new netlist
+keeps the chip's interface: A0's and A1's from ``flow/cmpr/pins.tcl`` (the
+places of release 1.2), B0's moved pins, the grade's and C0's from
+``flow/cmpr_100/pins.tcl`` (B0 of release 1.3), and the derivative's from
+``flow/cmpr_384/pins.tcl`` (release 1.5). Each plan is written by
+``scripts/pin_plan.py`` from that release's final DEF. The pin placer
+orders pins by the netlist, and on the line-rate repair's netlist it moved
+74 of A0's 86 pins along their edges.
+
 Spare cells
 -----------
 
@@ -260,11 +269,16 @@ centre of the packer's fill-level registers (two), the lane credit counters
 layout, checks every group's ties and connections, and gives the largest
 distance from any cell to the nearest spare of each type.
 
-Stepping A1 of release 1.3 uses 17 spares of groups 29, 39, 41 and 42 and
-routes its new wires on met1 to met3 with every other wire held, so its
-masks of the base layers and of via3 to met5 are A0's (runs/23). ``make
-a1-spare-report`` checks the used spares and gives the reach of the 732
-that are left.
+Stepping A1 uses 17 spares and routes its new wires on met1 to met3 with
+every other wire held, so its masks of the base layers and of via3 to met5
+are A0's (runs/23). On the line-rate repair's A0 (run 39) the spares are
+those of groups 25, 28, 29 and 42: each lane takes the group nearest its
+credit counter (release 1.3 took group 41 for lane 0). A net that loses a
+pin is routed again whole on met1 to met3, so A0 gives the two pins that A1
+takes off their constant, the D pins of S3[1:0]'s snapshot flops, tie cells
+of their own beside the flops (``own_tie_pins``); shared with 21 other
+loads, their tie net had used met4. ``make a1-spare-report`` checks the used
+spares and gives the reach of the 732 that are left.
 
 Clocking
 --------
@@ -392,10 +406,14 @@ the free tree.
 
 The insertion delay at every register and SRAM clock pin must be at most
 3.5 ns and the skew at most 0.6 ns at the slow corner, measured by the
-project's own script. Release 1.2 aims at 3.30 ns and 0.50 ns, to leave room
-for a metal-only change that adds load to the tree, and has 3.078 ns and
-0.390 ns with the spare flops counted (runs/20). The port budgets count from the mean arrival at the
-port registers.
+project's own script. Release 1.2 aimed at 3.30 ns and 0.50 ns, to leave room
+for a metal-only change that adds load to the tree, and had 3.078 ns and
+0.390 ns with the spare flops counted (runs/20). The line-rate repair's
+layout (run 39) has 3.451 ns and 0.398 ns, which misses that aim and meets
+the limit by 0.049 ns. With the builder's own cluster span its placement
+gave 3.588 ns, so A0's tree lets a leaf gather registers over up to 400 um
+(``clock_tree_options`` in ``flow/cmpr/config.tcl``), as C0's does. The
+port budgets count from the mean arrival at the port registers.
 
 Timing budget
 -------------
@@ -596,15 +614,19 @@ H2, its first level sat 380 um north of the pin, and everything else was
 padded to that branch. With the gates at their registers' centres the
 tree stage's mean arrival falls from 3.272 to 2.685 ns and the tree's wire
 from 363,198 to 326,003 um. On the routed layout of run 37 the insertion
-delay is 3.265 ns at ss, the skew 0.390 ns, and the port registers' mean
-arrival 3.106, 1.713 and 1.130 ns at ss, tt and ff, +0.224, +0.110 and
-+0.069 ns from B0's: both targets are met.
+delay was 3.265 ns at ss and the port registers' mean arrival +0.224 ns
+from B0's.
 
-The margins, 0.235 ns on the insertion delay and 0.076 ns on the window at
-ss, are smaller than the spread of this tree builder's results between
-small changes: moving all 183 gates to their cells' centres gave 3.373 ns
-and +0.249 ns, moving them to their pins' centres 3.621 ns and +0.358 ns
-(runs/37). A change of C0's placement or tree settings must be followed
+The line-rate repair's netlist (run 39) placed differently, and with the
+gates at their registers the builder's own cluster span gave 1,203 leaves
+of a few registers each (run 37: 908), 13 levels, 3.935 ns and +0.352 ns
+at ss. A leaf now gathers registers over up to 400 um
+(``clock_tree_options``): 984 leaves, and on the routed layout 3.482 ns,
+0.360 ns of skew and a mean arrival of 3.304, 1.824 and 1.203 ns at ss, tt
+and ff, +0.093, +0.059 and +0.050 ns from B0's. Spans of 200 and 800 um
+gave 3.527 and 3.900 ns, so the result is not monotone in the span, and
+the margin of 0.018 ns on the insertion delay rests on this placement. A
+change of C0's placement or tree settings must be followed
 through the routed clock checks. A region allocation that keeps lane 1's
 coder at H2's east end, the lead of run 35, brought the tree stage to
 2.58 to 2.98 ns, but its first global route failed in every trial: the
@@ -699,6 +721,15 @@ the derivative has none, so its north end may start at 45% (runs/30).
 The central spine between two macro columns was not tried, because the
 first arrangement passed the floorplan check on density and routed with 8
 gcell edges over at the first global route.
+
+H1's cells east of the column gap are held at 40% over the whole of that
+half, 479.8 um (``h1_pin_end_length`` and ``h1_pin_end_density`` in
+``flow/cmpr_384/config.tcl``), where A0 thins only the first 140 um at the
+east macros' pins. Left free on the line-rate repair's netlist they came to
+48.2% in that half while H1 started at 41.8%, and the first global route
+failed with 576 congested gcells there and at the strip's west edge below
+H1. Held at 40% the half routes, with 379 gcell edges over the router's
+reserve after the tree and no marker after detailed routing (run 39).
 
 Clock and timing
 ~~~~~~~~~~~~~~~~
