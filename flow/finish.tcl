@@ -12,6 +12,42 @@ read_checked_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
+# Resize the cells that the settings name on the routed design, with every
+# other cell held in place, and route their nets again. The sign-off's
+# extraction reads some long nets slower than the flow's, so a driver that
+# it finds over its slew or load limit is named in the settings with a
+# stronger cell of the same function.
+if {[info exists final_resize]} {
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    set resized {}
+    foreach {name master_name} $final_resize {
+        set inst [$block findInst $name]
+        set master [[ord::get_db] findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL"} { error "final: no cell $name or no master $master_name" }
+        puts "final: $name from [[$inst getMaster] getName] to $master_name"
+        $inst swapMaster $master
+        lappend resized $inst
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {$inst in $resized || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    foreach inst $resized {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    layout_global_route -end_incremental
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $out/drc_resize.rpt -verbose 1
+    puts "final: [llength $resized] cells resized and their nets routed again"
+}
+
 # Cells and area by unit, without the fillers
 report_units $out/units.rpt
 

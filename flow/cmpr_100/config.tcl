@@ -9,6 +9,11 @@ unset own_tie_pins
 # The clock tree is built with the builder's own cluster span
 unset clock_tree_options
 
+# Drive the 700 um net from the strip to H1's slew buffer with buf_4: with
+# buf_2 the sign-off read 1.54 ns of slew (limit 1.5) and 202.2 fF (limit
+# 198.7) at ss on run 39's layout, where the flow's extraction saw neither
+set final_resize {load_slew23389 sky130_fd_sc_hd__buf_4}
+
 # Pins at B0's places: lanes and credits on the north edge over the strip
 set pin_plan flow/cmpr_100/pins.tcl
 set pins_east {}
