@@ -501,7 +501,8 @@ be locked with the bench at release 1.5.
 ``make d384-function`` runs the sign-off's design, bench, coverage and
 mutant checks on the copy. In run 31 the bench passed its twelve runs
 (15 items), with 100% of 828 lines and 99.41% of branches covered and 29 of
-30 and 16 of 20 mutants caught. Survivor 9 holds the read capture gate of
+30 and 16 of 20 mutants caught; on the line-rate repair's RTL (run 39) 100%
+of 821 lines and 99.41% of 338 branches, with the same mutant counts. Survivor 9 holds the read capture gate of
 ``u_sram[7]`` open: the read register then loads every cycle. The macro's
 clk0 is gated to the cycles in which it is selected, and its model holds
 dout0 until the next clk0 edge (a write leaves it unknown); the read word
@@ -542,7 +543,8 @@ without history. The twelve runs take 7.7 s of simulator time.
 checks on the copy. With the patches of commits 7635e08 and 955a1ff the
 bench passes its twelve runs (15 items), with 99.79% of 949 lines and
 99.47% of 377 branches covered, and 30 of 30 and 16 of 20 mutants are
-caught. The uncovered lines are the observation flops' load, which runs
+caught; on the line-rate repair's RTL (run 39) 99.79% of 942 lines and
+99.47% of 376 branches, with the same mutant counts. The uncovered lines are the observation flops' load, which runs
 only with a 1 shifted into the test bit, and two branches of the line store
 that A1 leaves uncovered too. The four control survivors (92, 93, 106 and
 109) are the same changes as A1's survivors 92, 93, 104 and 107. Of the

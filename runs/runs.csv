@@ -32,3 +32,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 34-c0-first-placement,place,0.910,0.000,0.147,0,,513538
 35-c0-signoff,c0,1.585,0.000,0.083,932,0,547550
 37-c0-clock-gates,c0,0.586,0.000,0.095,896,0,543741
+39-line-rate-repair,a0,1.770,0.000,0.067,2,0,535104
+39-line-rate-repair,a1,1.770,0.000,0.067,,0,535104
+39-line-rate-repair,b0,1.770,0.000,0.067,,0,535375
+39-line-rate-repair,grade,1.328,0.000,0.095,42,0,547267
+39-line-rate-repair,d384,0.802,0.000,0.104,379,0,535272
+39-line-rate-repair,c0,0.878,0.000,0.046,62,0,544686
