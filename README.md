@@ -351,6 +351,7 @@ Verilator, KLayout, ImageMagick (for `make readme-picture`) and Rumur (for
 | Derivative: survivor 9 | the read capture gate of `u_sram[7]` held open survives the derivative's bench, because the read word is used only in the cycle after its capture, and the macro model holds dout0 until its next clk0 edge, so a later load changes no value that is used; no better test was found (doc/verification.rst) |
 | C0: clock margins | the insertion delay (3.482 ns against 3.5 ns) and the port arrival at ss (+0.093 ns against the 0.3 ns window) are met by 0.018 and 0.207 ns on run 39's layout, less than the tree builder's spread: cluster spans of 200 and 800 um gave 3.527 and 3.900 ns (runs/39). A change of C0's placement or tree settings must be followed through `make c0-clock-skew c0-arrival` on the routed layout before it is taken |
 | C0: timing margins | on run 39's layout setup is +0.878 ns at ss (the reset register to `u_rice1.in_valid`; run 37: +0.586 ns on lane 1's request to copy path) and hold +0.046 ns at ff, on `credit1` to its port register at B0's input budget of 6.8 ns (run 37: +0.095 ns) |
+| C0: spare flop reach | on run 39's layout the spare flops lie within 215.3 um of every logic cell but for the west gap's tie cells (run 37: 597.3 um, at a slew buffer in the west gap), and every spare gate type within 198.5 um; the spare report judges no reach |
 | Derivative: spare flop reach | a slew buffer of the tree stage's repair (`load_slew18929`) lies 521.1 um from the nearest spare scan flop and 523.8 um from the nearest spare enable scan flop on run 39's layout, against about 200 um; every spare gate type is within 200.7 um; the spare report judges no reach (run 32: 195.5 um) |
 | C0: region allocation with lane 1's coder at H2's east end | tried (`flow/cmpr_c0/trial_h2_east.tcl`, used by no target): the tree stage came down to 2.58 to 2.98 ns, but every first global route failed on the border between the channels and the coder, which then carries channel 15's 200 residual nets from the strip's north end (runs/37) |
 | C0: global route after the tree | 62 gcell edges over the router's reserve on run 39's layout (run 37: 896); the detailed route leaves 0 markers |
