@@ -104,8 +104,9 @@ cluster span for A0's and C0's clock trees, and A1's metal stage and B0's
 change order adapted to the new A0. Each level's whole sign-off ran in the
 working build with `--record`, and its own checks, the checks seen to fail
 and its hand-off views ran there too. Release 1.6's A1 edit list, metal
-stage, B0 change order and flow settings, which the new layouts no longer
-use, build at commit 4619802. No clean `make signoff` of main has run, so
+stage and B0 change order, which the new layouts no longer use, are kept in
+`eco/release_1.6/` outside the build and CI; they run, with release 1.6's
+flow settings, at commit 4619802. No clean `make signoff` of main has run, so
 the record check against these figures has not run either. Figures from
 the layouts of commit 41c7291; the later commits change checks and
 documents only.
