@@ -200,5 +200,12 @@ outputs, which carry 2 hold cells, since its sample bus carries none. The
 floorplan check's scan tracer now follows the ``clkdlybuf4s`` cells that
 the hold repair put on two of A0's chains.
 
+A CI run (``sh .ci/run``, clean clone of commit 0510d2e, empty home)
+exited 0 in 11 minutes 49 seconds, and the placed DEFs of A0, the grade,
+the derivative and C0 of an earlier CI clone (commit 0bf556e, the same
+flow up to placement) equal the working build's byte for byte. A0's and
+the derivative's final DEFs rebuilt with the final stage of commit 41c7291
+equal those signed off.
+
 Not done in this run: a clean ``make signoff`` of main from an empty build
 folder, so no release is declared on these layouts.

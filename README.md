@@ -37,7 +37,10 @@ below; runs/39). The specification and interface also state, from commit
 ecbd2df, the status merge window, the timing of the words after a status
 start word and of a start word after the lane's frame before it, the
 per-lane code limit, the writes that show in the status words, where a
-whole discard's clear takes effect, and consecutive credit cycles.
+whole discard's clear takes effect, and consecutive credit cycles. A CI
+run of the README's test command on a clean clone of 0510d2e (empty home,
+`sh .ci/run`) exited 0 in 11 minutes 49 seconds; the commit after it
+changes the README and runs/39 alone.
 
 Release 1.6 (stepping C0, `cmpr_c0`) adds to A1's function a memory
 self-test of the eight line store macros (March C- over two backgrounds,
